@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by working concrete
+cases through it (R1 to R11, then S1 to S6), and all cases are fixed in the
+Specification and the Interface. The runs in the last column are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - I on a 2047-chip Gold code at 3 Mchip/s and Q on a 2^18 - 1 code at
+       28 Mchip/s. One replica finds Q, and I loaded from it is off its
+       code, does not lock and feeds noise to the carrier loop.
+     - Serious
+     - Two searches. The lead channel and the carrier are handed off first,
+       then the replica takes the other code with the carrier tracking.
+       Separate hand-off and lock per channel.
+     - Bench run acquisition, with independent codes and chip rates and
+       both channels locked
+   * - R2
+     - The bins see the derotated sample at least 6 cycles after the
+       tracking channels, 1.5 chips at 28 Mchip/s. Early, prompt and late
+       all read zero after the hand-off.
+     - Serious
+     - Equal stages to all bins, a stated delay D, and a hand-off that
+       advances the loaded code by D samples.
+     - Bench run handoff, code error within a quarter chip at 28 Mchip/s
+   * - R3
+     - At 48 hypotheses, 5 passes write entries 0 to 239. Entries 240 to
+       255 keep power-up data and win the peak scan, and a second search
+       adds onto the first one's sums.
+     - Serious
+     - The first dwell of a pass writes without reading, and the scan reads
+       only passes x HYPOTHESES entries.
+     - Bench run energy, with the RAMs preset to all ones and to random
+       data, and a second search after a miss
+   * - R4
+     - A 4096-sample dwell with 16 LSB of despread signal gives I = 2^16,
+       and I squared alone wraps a 32-bit entry. A fixed shift for that case
+       leaves noise at a 128-sample dwell at 1 LSB.
+     - Serious
+     - Dump shifted by log2(dwell / 128) before squaring, a configured
+       energy shift, saturating accumulation, threshold in scaled units.
+     - Bench run tone_noise, a strong tone at the longest dwell and noise at
+       the shortest, checked against the model
+   * - R5
+     - The hand-off wrote the Doppler offset into the carrier word, and the
+       loop's next update replaced it with nominal plus integrator. The
+       offset was left outside the pull-in range.
+     - Serious
+     - The loop is the only writer. A hand-off loads its integrator and word
+       with nominal plus offset, and the loop holds during the first search.
+     - Bench run outer_bin, hand-off from an outer bin with the carrier
+       locked afterwards
+   * - R6
+     - ``rst_smp_n`` in mid-packet also flushed the FIFO read side. The
+       packet then changed data under valid or stalled. A synchronous foreign
+       reset could make a Gray pointer jump by many bits.
+     - Serious
+     - Crossing state and symbol buffers reset only while both resets are
+       low. A lone reset stops its side, the other side drains, and a
+       restart flag marks the first word after it.
+     - Bench run resets, each reset alone in mid-packet under backpressure,
+       and an access in the first cycle after each reset
+   * - R7
+     - After ``rst_sys_n`` alone the shadow held reset values. A write of
+       one field then loaded the whole bundle and set rates, taps and gains
+       to zero, and all loops lost lock.
+     - Serious
+     - The shadow is crossing state and keeps its data through a lone
+       ``rst_sys_n``.
+     - Bench run sys_reset_update, one field written after a clk_sys reset
+       while tracking, other fields and lock unchanged
+   * - R8
+     - A scan stage flop on clk_smp sampled the last flop of a clk_sys
+       chain in func and capture. This crossing is neither a FIFO nor a
+       bundle and has a 16 ps window when timed synchronously.
+     - Serious
+     - No stage flops. Chains stay within one domain, and scan_clk is
+       balanced between the two controllers.
+     - Flow run crossings check in func and capture with no scan path
+       between domains, and the scan shift simulation through all chains
+   * - R9
+     - With the controller at the west pin, scan_clk ran about 10 mm to the
+       clk_smp registers (6.3 ns against 4.5 ns) and arrived 3 to 4 ns
+       after clk_sys. The controller takes 0.75 to 1.0 ns at ss, and the
+       port buffer 0.3 ns.
+     - Serious
+     - Symbol SRAMs moved to clk_sys, clk_smp held to the west 2.7 mm,
+       controllers mid-domain, budgets of 3.5 ns and 3.3 ns, and scan_clk
+       delayed into ``u_occ_sys``.
+     - Clock tree run, skew and insertion per domain and mode, and the
+       arrival spread of the scan port registers in shift
+   * - R10
+     - Q bank 0 in the north row from x = 2200 left bin 3 a 0.166 mm2 band
+       for 17,000 cells (113% density), with Q0's read flops and the only
+       west to east passage at that x.
+     - Serious
+     - No macro north of a bin. The symbol banks fill both rows from
+       x = 2760.
+     - First placement run, density and global-route overflow maps
+   * - R11
+     - The Liberty limits 212 address and mask pins to 0.04 ns, which no
+       cell meets at ss. Repair then stops and all modes fail slew. Some port 1
+       address bits sit on the far face, and dout allows 27.6 fF.
+     - Serious
+     - Run-time view without the limit, an SDC maximum transition, the pins
+       listed as macro-pin cases, far-face bits driven from registers beside
+       them, capture flops within 100 um of dout.
+     - Electrical check in all modes, and the placed distance from each dout
+       pin to its capture flop
+   * - S1
+     - After tracking at nominal + 40 kHz the signal fades, and a start
+       comes without a reset. The carrier word stays at + 40 kHz, the peak
+       falls in the bin nearest zero, and the hand-off lands 40 kHz off.
+     - Serious
+     - Each first search loads the nominal word into integrator and NCO,
+       clears the proportional term and drops pending updates, then holds
+       the loop.
+     - Bench run reacquire, lock again at the offset after a start without
+       reset
+   * - S2
+     - ``rst_sys_n`` falls just before the clk_sys edge on which the I read
+       pointer steps from 511 to 512. Its ten changing bits can each settle
+       old or new, and hundreds of words are lost or repeated.
+     - Serious
+     - A lone reset is asserted and released on clock edges through its
+       synchronizer. Asynchronous assertion only while both resets are low.
+     - Recovery and removal checks on the synchronized resets in timing
+       sign-off, and bench run resets with each lone reset falling as a
+       pointer steps
+   * - S3
+     - A search covers 5 x 48 = 240 half-chips, or 120 chips. A 1023-chip
+       code 600 chips from the replica's start is missed, and the next start
+       reloads the seeds, so acquisition time has no bound.
+     - Serious
+     - After a miss the replica keeps running and keeps its slip position,
+       and the next start continues at the following phases. A configuration
+       transfer or a clk_smp reset returns to the seeds.
+     - Bench run acquisition, with the code phase beyond the first search
+       and found by repeated starts
+   * - S4
+     - ``rst_sys_n`` alone in mid-packet. The host takes the new header as
+       payload, and the receive parser takes a code seed as a header. Words
+       already taken had left the buffer and are lost if dropped.
+     - Serious
+     - The link logic of the host is reset by ``rst_sys_n`` and drops cut
+       packets. Words leave the buffer only when the last word of their
+       packet is taken, and a cut packet is sent again with
+       ``link_restart``.
+     - Bench runs resets and packets, with a clk_sys reset in mid-packet in
+       both directions and each symbol delivered once
+   * - S5
+     - Four symbols fill the 32-bit SRAM word and leave no room for the
+       restart flag. A single flag register would mark a word 800 words
+       early, a second reset overwrites it, and a full buffer drops it.
+     - Serious
+     - Each buffer keeps up to four restart positions. The marked word opens
+       a packet with ``smp_restart``. With the queue full, such a word is
+       dropped and counted, and the next stored word takes the mark.
+     - Bench run resets, with clk_smp resets while 800 I words are buffered,
+       repeated resets and a full buffer
+   * - S6
+     - ``rst_smp_n`` alone with ``host_rx_ready`` high. A start crosses in
+       the bundle and is acknowledged, but the searcher in reset misses it,
+       and the host waits for an acquisition that does not begin.
+     - Serious
+     - ``host_rx_ready`` is low while the clk_smp domain is in reset, and a
+       lone clk_smp reset keeps the start count, so a start that crossed
+       begins when the reset ends.
+     - Bench run start_in_reset
