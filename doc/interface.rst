@@ -168,9 +168,9 @@ Flow control
 ``host_rx_ready`` is low in each of these cases, and high otherwise:
 
 - the clk_sys domain is in reset;
-- the clk_smp domain is in reset, from the third clk_sys edge after
-  ``rst_smp_n`` falls until the third clk_sys edge after the clk_smp domain
-  has left reset;
+- the clk_smp domain is in reset, from at most two clk_smp edges and three
+  clk_sys edges after ``rst_smp_n`` falls until two or three clk_sys edges
+  after the clk_smp domain has left reset;
 - a configuration bundle transfer is in flight, from the cycle after the
   last word of a configuration write or start packet until its acknowledge
   has returned to clk_sys.

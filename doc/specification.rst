@@ -29,7 +29,7 @@ Numbers
    * - Top chip rate
      - 28 Mchip/s, four samples per chip
    * - HYPOTHESES
-     - 48 planned, 16 to 56 accepted (set from the first synthesis)
+     - 28, set from the first synthesis (48 planned, 16 to 56 accepted)
    * - Doppler bins
      - 4, at offsets (b - 1) x bin_step for bin b = 0 to 3
    * - Coherent dwell
@@ -352,7 +352,9 @@ power-up contents nor an earlier search can leak into a result.
 Passes and the slip
 ~~~~~~~~~~~~~~~~~~~
 
-A pass runs dwells_m1 + 1 dwells with the replica running freely. After each
+Each search first lets the replica run freely for HYPOTHESES half-chip
+strobes, so that the delay line holds the new code before the first dwell. A
+pass then runs dwells_m1 + 1 dwells with the replica running freely. After each
 pass, including the last, the replica holds for HYPOTHESES half-chip strobes
 (its position stands still while the strobes pass), so that it falls back by
 HYPOTHESES half-chips against the signal. Pass p therefore tests the
