@@ -66,6 +66,7 @@
     "files": [
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/signal_source.sv",
       "tb/uqrx_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=codes +seed=2",
+      "+test=handoff +seed=3",
+      "+test=search +sram_fill=ones +seed=4",
+      "+test=search +sram_fill=random +seed=5",
+      "+test=energy +seed=6",
+      "+test=outer_bin +seed=7",
+      "+test=reacquire +seed=8",
+      "+test=resets +seed=9",
+      "+test=buffers +seed=10",
+      "+test=sequence +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
