@@ -22,7 +22,7 @@ Specification and the Interface. The runs in the last column are planned.
      - Two searches. The lead channel and the carrier are handed off first,
        then the replica takes the other code with the carrier tracking.
        Separate hand-off and lock per channel.
-     - Bench run acquisition, with independent codes and chip rates and
+     - Bench run codes, with independent codes and chip rates and
        both channels locked
    * - R2
      - The bins see the derotated sample at least 6 cycles after the
@@ -39,7 +39,7 @@ Specification and the Interface. The runs in the last column are planned.
      - Serious
      - The first dwell of a pass writes without reading, and the scan reads
        only passes x HYPOTHESES entries.
-     - Bench run energy, with the RAMs preset to all ones and to random
+     - Bench runs search, with the RAMs preset to all ones and to random
        data, and a second search after a miss
    * - R4
      - A 4096-sample dwell with 16 LSB of despread signal gives I = 2^16,
@@ -48,7 +48,7 @@ Specification and the Interface. The runs in the last column are planned.
      - Serious
      - Dump shifted by log2(dwell / 128) before squaring, a configured
        energy shift, saturating accumulation, threshold in scaled units.
-     - Bench run tone_noise, a strong tone at the longest dwell and noise at
+     - Bench run energy, a strong tone at the longest dwell and noise at
        the shortest, checked against the model
    * - R5
      - The hand-off wrote the Doppler offset into the carrier word, and the
@@ -76,7 +76,7 @@ Specification and the Interface. The runs in the last column are planned.
      - Serious
      - The shadow is crossing state and keeps its data through a lone
        ``rst_sys_n``.
-     - Bench run sys_reset_update, one field written after a clk_sys reset
+     - Bench run resets, one field written after a clk_sys reset
        while tracking, other fields and lock unchanged
    * - R8
      - A scan stage flop on clk_smp sampled the last flop of a clk_sys
@@ -144,7 +144,7 @@ Specification and the Interface. The runs in the last column are planned.
      - After a miss the replica keeps running and keeps its slip position,
        and the next start continues at the following phases. A configuration
        transfer or a clk_smp reset returns to the seeds.
-     - Bench run acquisition, with the code phase beyond the first search
+     - Bench runs search and sequence, with the code phase beyond the first search
        and found by repeated starts
    * - S4
      - ``rst_sys_n`` alone in mid-packet. The host takes the new header as
@@ -155,7 +155,7 @@ Specification and the Interface. The runs in the last column are planned.
        packets. Words leave the buffer only when the last word of their
        packet is taken, and a cut packet is sent again with
        ``link_restart``.
-     - Bench runs resets and packets, with a clk_sys reset in mid-packet in
+     - Bench run resets, with a clk_sys reset in mid-packet in
        both directions and each symbol delivered once
    * - S5
      - Four symbols fill the 32-bit SRAM word and leave no room for the
@@ -175,4 +175,4 @@ Specification and the Interface. The runs in the last column are planned.
      - ``host_rx_ready`` is low while the clk_smp domain is in reset, and a
        lone clk_smp reset keeps the start count, so a start that crossed
        begins when the reset ends.
-     - Bench run start_in_reset
+     - Bench run resets (a start taken while rst_smp_n is low)

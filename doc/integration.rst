@@ -97,8 +97,9 @@ A lone reset acts at the ports as follows.
      - Ignored while the reset lasts
      - Taken as usual, and tracking goes on
    * - ``host_rx_ready``
-     - Low from the third clk_sys edge after ``rst_smp_n`` falls until the
-       third clk_sys edge after the clk_smp domain has left reset
+     - Low from at most two clk_smp edges and three clk_sys edges after
+       ``rst_smp_n`` falls until two or three clk_sys edges after the clk_smp
+       domain has left reset
      - Low while the reset lasts
    * - ``host_rx_data``, ``host_rx_valid``
      - Words wait at the port while ``host_rx_ready`` is low

@@ -112,16 +112,28 @@ module uqrx_tb;
   // Host to uqrx link
 
   logic [31:0] rx_queue [$];
+  logic [31:0] rx_header;
   int          rx_packet_left = 0;
   longint      rx_taken_cycle = 0;
   int          rx_taken = 0;
+  bit          transfer_pending = 0;
 
+  // A configuration transfer holds host_rx_ready low, so one may be in flight
+  // from a taken configuration write or start until ready is seen high again.
   always @(posedge clk_sys) begin
+    if (host_rx_ready)
+      transfer_pending = 0;
     if (host_rx_valid && host_rx_ready && rst_sys_n) begin
-      if (rx_packet_left > 0)
+      if (rx_packet_left > 0) begin
         rx_packet_left--;
-      else if (rx_queue[0][31:28] == 4'hA)
+        if (rx_packet_left == 0 && rx_header[27:24] == 1 && rx_header[7:0] + rx_header[23:16] <= REGISTERS)
+          transfer_pending = 1;
+      end else if (rx_queue[0][31:28] == 4'hA) begin
+        rx_header = rx_queue[0];
         rx_packet_left = rx_queue[0][23:16];
+        if (rx_header[27:24] == 2 && rx_header[23:16] == 0)
+          transfer_pending = 1;
+      end
       void'(rx_queue.pop_front());
       rx_taken_cycle = source.cycle;
       rx_taken++;
@@ -174,7 +186,6 @@ module uqrx_tb;
   logic [31:0] tx_held;
   bit          sys_was_reset = 1;
   int          sys_reset_edges = 0;
-  int          smp_reset_edges = 0;
 
   always @(negedge clk_sys)
     host_tx_ready <= rst_sys_n && !ready_hold && (ready_percent >= 100 || chance(ready_percent));
@@ -195,16 +206,63 @@ module uqrx_tb;
       if (host_tx_valid && host_tx_ready)
         take_word(host_tx_data);
     end
-    if (!rst_smp_n) begin
-      smp_reset_edges++;
-      if (smp_reset_edges >= 4)
-        check(!host_rx_ready, "host_rx_ready high during a clk_smp reset");
-    end else begin
-      smp_reset_edges = 0;
-    end
     tx_waiting = rst_sys_n && host_tx_valid && !host_tx_ready;
     tx_held = host_tx_data;
     sys_was_reset = !rst_sys_n;
+  end
+
+  // clk_smp reset seen from the host link
+
+  int      smp_low_edges = 0;
+  int      smp_high_edges = 0;
+  bit      smp_domain_reset = 0;
+  bit      smp_reset_ended = 0;
+  bit      smp_reset_lone = 0;
+  realtime smp_entry_time;
+  realtime smp_exit_time;
+  int      sys_edges_in_reset = 0;
+  int      sys_edges_out_of_reset = 0;
+
+  // The domain enters and leaves reset two clk_smp edges after rst_smp_n falls or rises
+  always @(posedge clk_smp) begin
+    if (!rst_smp_n) begin
+      smp_high_edges = 0;
+      smp_low_edges++;
+      if (smp_low_edges == 1)
+        smp_reset_lone = rst_sys_n;
+      if (smp_low_edges == 2) begin
+        smp_domain_reset = 1;
+        smp_reset_ended = 0;
+        smp_entry_time = $realtime;
+        sys_edges_in_reset = 0;
+      end
+    end else begin
+      smp_low_edges = 0;
+      smp_high_edges++;
+      if (smp_high_edges == 2 && smp_domain_reset) begin
+        smp_domain_reset = 0;
+        smp_reset_ended = 1;
+        smp_exit_time = $realtime;
+        sys_edges_out_of_reset = 0;
+      end
+    end
+  end
+
+  // Each count holds the clk_sys edges strictly after the event and before this
+  // one, because ready sampled here is the value that the last of them set.
+  always @(posedge clk_sys) begin
+    if (!rst_sys_n)
+      smp_reset_lone = 0;
+    if (smp_domain_reset && sys_edges_in_reset >= 3)
+      check(!host_rx_ready, "host_rx_ready high during a clk_smp reset");
+    if (smp_reset_ended && sys_edges_in_reset >= 3 && sys_edges_out_of_reset < 2)
+      check(!host_rx_ready, "host_rx_ready high one clk_sys edge after the clk_smp domain left reset");
+    if (smp_reset_ended && sys_edges_out_of_reset == 3 && smp_reset_lone && !transfer_pending)
+      check(host_rx_ready, "host_rx_ready low three clk_sys edges after the clk_smp domain left reset");
+    if ((smp_domain_reset || smp_reset_ended) && $realtime > smp_entry_time)
+      sys_edges_in_reset++;
+    if (smp_reset_ended && $realtime > smp_exit_time)
+      sys_edges_out_of_reset++;
   end
 
   function automatic void take_word(input logic [31:0] word);
