@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R11, then S1 to S6), and all cases are fixed in the
-Specification and the Interface. The runs in the last column are planned.
+Specification and the Interface. Rows from T1 on are architecture changes
+that later runs called for, each worked through the same way. The last
+column names the bench run or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,14 @@ Specification and the Interface. The runs in the last column are planned.
        lone clk_smp reset keeps the start count, so a start that crossed
        begins when the reset ends.
      - Bench run resets (a start taken while rst_smp_n is low)
+   * - T1
+     - Found by the bench on the first RTL. The code discriminator took the
+       dot product over both axes, but the other axis carries the other
+       channel's signal. With a 63-chip Q code and the I channel at twice
+       the Q amplitude, the cross term was a fixed bias that held the Q code
+       a sample late, and 2-chip symbols came out near zero.
+     - Serious
+     - Each channel's discriminator reads its data axis alone. Loop gain
+       shifts round towards zero, so the smallest gains leave the word as it
+       is.
+     - Bench runs handoff and buffers

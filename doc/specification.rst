@@ -244,17 +244,26 @@ imaginary axis.
 Code loop
 ~~~~~~~~~
 
-At each prompt dump, with every dump value first shifted right by dll_shift
-and clamped to 12 bits (sat12):
+At each prompt dump, with the dump values of the channel's data axis (real
+for I, imaginary for Q) first shifted right by dll_shift and clamped to 12
+bits (sat12), giving E, P and L:
 
 .. code-block:: text
 
-   e_code = (Er - Lr) * Pr + (Ei - Li) * Pi
-   integ  <= integ + (e_code >>> code_ki_shift)
-   word   =  rate + integ + (e_code >>> code_kp_shift)
+   e_code = (E - L) * P
+   integ  <= integ + (e_code >>/ code_ki_shift)
+   word   =  rate + integ + (e_code >>/ code_kp_shift)
 
-A positive e_code means the local code is late and the NCO speeds up. The
-integrator is 32 bits and wraps. It is cleared at a hand-off.
+Here ``>>/`` is an arithmetic right shift rounded towards zero, so a gain
+shift larger than the error's magnitude leaves the word unchanged. A positive
+e_code means the local code is late and the NCO speeds up. The integrator is
+32 bits and wraps. It is cleared at a hand-off.
+
+The discriminator reads the data axis alone because the other axis carries
+the other channel's signal. Its correlation with this channel's code is not
+noise for short codes but a fixed bias: with the I channel twice the Q
+channel's amplitude and a 63-chip Q code, a dot product over both axes held
+the Q code about one sample late.
 
 Lock indicator
 ~~~~~~~~~~~~~~
@@ -290,8 +299,8 @@ the lead channel it computes, with s = +1 for I and -1 for Q,
 .. code-block:: text
 
    e = (256 * s_lead * cross_lead + w * s_other * cross_other) >>> 8
-   integ <= integ + (e >>> carrier_ki_shift)
-   word  <= integ_new + (e >>> carrier_kp_shift)
+   integ <= integ + (e >>/ carrier_ki_shift)
+   word  <= integ_new + (e >>/ carrier_kp_shift)
 
 where w is power_ratio while the other channel is tracking and 0 otherwise.
 The new word is in the carrier NCO's word register exactly 8 clk_smp cycles
