@@ -15,8 +15,17 @@ module loop_filter #(
 );
 
     wire signed [31:0] error_wide = {{(32 - ERROR_WIDTH){error[ERROR_WIDTH-1]}}, error};
-    wire signed [31:0] integral_step = error_wide >>> integral_shift;
-    wire signed [31:0] proportional_step = error_wide >>> proportional_shift;
+    wire signed [31:0] integral_floor = error_wide >>> integral_shift;
+    wire signed [31:0] proportional_floor = error_wide >>> proportional_shift;
+
+    // Shifts round towards zero
+    // A negative error that loses set bits in the shift rounds to one above
+    // the floor that the shift gives. We add that one as a carry into the
+    // sum, so that it is worked out beside the shifter.
+    wire [31:0] integral_dropped = error_wide & ~(32'hffffffff << integral_shift);
+    wire [31:0] proportional_dropped = error_wide & ~(32'hffffffff << proportional_shift);
+    wire        integral_round = error_wide[31] && (integral_dropped != 32'd0);
+    wire        proportional_round = error_wide[31] && (proportional_dropped != 32'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -26,8 +35,8 @@ module loop_filter #(
             integral <= load_value;
             proportional <= 32'd0;
         end else if (update) begin
-            integral <= integral + integral_step;
-            proportional <= proportional_step;
+            integral <= integral + integral_floor + {31'd0, integral_round};
+            proportional <= proportional_floor + {31'd0, proportional_round};
         end
     end
 

@@ -241,68 +241,57 @@ module track_channel #(
     wire dump_now = boundary && tracking && started;
 
     // Correlators
-    reg [23:0] early_real;
-    reg [23:0] early_imag;
+    // The early and late correlators take the data axis alone, which is all
+    // the code discriminator reads.
+    reg [23:0] early_data;
     reg [23:0] prompt_real;
     reg [23:0] prompt_imag;
-    reg [23:0] late_real;
-    reg [23:0] late_imag;
+    reg [23:0] late_data;
 
     wire [23:0] sample_real = {{14{y_i[9]}}, y_i};
     wire [23:0] sample_imag = {{14{y_q[9]}}, y_q};
+    wire [23:0] sample_data = (CHANNEL == 0) ? sample_real : sample_imag;
 
     // Chip 1 subtracts the sample as its inverse plus one
-    wire [23:0] early_real_sum = early_real + (sample_real ^ {24{early}}) + {23'd0, early};
-    wire [23:0] early_imag_sum = early_imag + (sample_imag ^ {24{early}}) + {23'd0, early};
+    wire [23:0] early_data_sum = early_data + (sample_data ^ {24{early}}) + {23'd0, early};
     wire [23:0] prompt_real_sum = prompt_real + (sample_real ^ {24{prompt}}) + {23'd0, prompt};
     wire [23:0] prompt_imag_sum = prompt_imag + (sample_imag ^ {24{prompt}}) + {23'd0, prompt};
-    wire [23:0] late_real_sum = late_real + (sample_real ^ {24{late}}) + {23'd0, late};
-    wire [23:0] late_imag_sum = late_imag + (sample_imag ^ {24{late}}) + {23'd0, late};
+    wire [23:0] late_data_sum = late_data + (sample_data ^ {24{late}}) + {23'd0, late};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            early_real <= 24'd0;
-            early_imag <= 24'd0;
+            early_data <= 24'd0;
             prompt_real <= 24'd0;
             prompt_imag <= 24'd0;
-            late_real <= 24'd0;
-            late_imag <= 24'd0;
+            late_data <= 24'd0;
         end else begin
-            early_real <= boundary ? 24'd0 : early_real_sum;
-            early_imag <= boundary ? 24'd0 : early_imag_sum;
+            early_data <= boundary ? 24'd0 : early_data_sum;
             prompt_real <= boundary ? 24'd0 : prompt_real_sum;
             prompt_imag <= boundary ? 24'd0 : prompt_imag_sum;
-            late_real <= boundary ? 24'd0 : late_real_sum;
-            late_imag <= boundary ? 24'd0 : late_imag_sum;
+            late_data <= boundary ? 24'd0 : late_data_sum;
         end
     end
 
     // Prompt dump
-    reg [23:0] dump_early_real;
-    reg [23:0] dump_early_imag;
+    reg [23:0] dump_early;
     reg [23:0] dump_prompt_real;
     reg [23:0] dump_prompt_imag;
-    reg [23:0] dump_late_real;
-    reg [23:0] dump_late_imag;
+    reg [23:0] dump_late;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dump <= 1'b0;
-            dump_early_real <= 24'd0;
-            dump_early_imag <= 24'd0;
+            dump_early <= 24'd0;
             dump_prompt_real <= 24'd0;
             dump_prompt_imag <= 24'd0;
-            dump_late_real <= 24'd0;
-            dump_late_imag <= 24'd0;
+            dump_late <= 24'd0;
         end else begin
             dump <= dump_now;
             if (dump_now) begin
-                dump_early_real <= early_real_sum;
-                dump_early_imag <= early_imag_sum;
+                dump_early <= early_data_sum;
                 dump_prompt_real <= prompt_real_sum;
                 dump_prompt_imag <= prompt_imag_sum;
-                dump_late_real <= late_real_sum;
-                dump_late_imag <= late_imag_sum;
+                dump_late <= late_data_sum;
             end
         end
     end
@@ -363,125 +352,99 @@ module track_channel #(
 
     // Code discriminator inputs
     reg        scaled_valid;
-    reg [11:0] scaled_early_real;
-    reg [11:0] scaled_early_imag;
-    reg [11:0] scaled_prompt_real;
-    reg [11:0] scaled_prompt_imag;
-    reg [11:0] scaled_late_real;
-    reg [11:0] scaled_late_imag;
+    reg [11:0] scaled_early;
+    reg [11:0] scaled_prompt;
+    reg [11:0] scaled_late;
 
     wire flush = stop || handoff;
 
-    wire [11:0] early_real_value = shift_saturate12(dump_early_real, dll_shift);
-    wire [11:0] early_imag_value = shift_saturate12(dump_early_imag, dll_shift);
-    wire [11:0] prompt_real_value = shift_saturate12(dump_prompt_real, dll_shift);
-    wire [11:0] prompt_imag_value = shift_saturate12(dump_prompt_imag, dll_shift);
-    wire [11:0] late_real_value = shift_saturate12(dump_late_real, dll_shift);
-    wire [11:0] late_imag_value = shift_saturate12(dump_late_imag, dll_shift);
+    wire [11:0] early_value = shift_saturate12(dump_early, dll_shift);
+    wire [11:0] prompt_value = shift_saturate12(data_axis, dll_shift);
+    wire [11:0] late_value = shift_saturate12(dump_late, dll_shift);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_valid <= 1'b0;
-            scaled_early_real <= 12'd0;
-            scaled_early_imag <= 12'd0;
-            scaled_prompt_real <= 12'd0;
-            scaled_prompt_imag <= 12'd0;
-            scaled_late_real <= 12'd0;
-            scaled_late_imag <= 12'd0;
+            scaled_early <= 12'd0;
+            scaled_prompt <= 12'd0;
+            scaled_late <= 12'd0;
         end else begin
             scaled_valid <= dump && !flush;
             if (dump) begin
-                scaled_early_real <= early_real_value;
-                scaled_early_imag <= early_imag_value;
-                scaled_prompt_real <= prompt_real_value;
-                scaled_prompt_imag <= prompt_imag_value;
-                scaled_late_real <= late_real_value;
-                scaled_late_imag <= late_imag_value;
+                scaled_early <= early_value;
+                scaled_prompt <= prompt_value;
+                scaled_late <= late_value;
             end
         end
     end
 
     // Early minus late
     reg               difference_valid;
-    reg signed [12:0] difference_real;
-    reg signed [12:0] difference_imag;
-    reg signed [11:0] factor_real;
-    reg signed [11:0] factor_imag;
+    reg signed [12:0] difference;
+    reg signed [11:0] factor;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             difference_valid <= 1'b0;
-            difference_real <= 13'd0;
-            difference_imag <= 13'd0;
-            factor_real <= 12'd0;
-            factor_imag <= 12'd0;
+            difference <= 13'd0;
+            factor <= 12'd0;
         end else begin
             difference_valid <= scaled_valid && !flush;
             if (scaled_valid) begin
-                difference_real <= $signed({scaled_early_real[11], scaled_early_real}) - $signed({scaled_late_real[11], scaled_late_real});
-                difference_imag <= $signed({scaled_early_imag[11], scaled_early_imag}) - $signed({scaled_late_imag[11], scaled_late_imag});
-                factor_real <= scaled_prompt_real;
-                factor_imag <= scaled_prompt_imag;
+                difference <= $signed({scaled_early[11], scaled_early}) - $signed({scaled_late[11], scaled_late});
+                factor <= scaled_prompt;
             end
         end
     end
 
     // Partial products over the low and high six bits of the prompt
     reg               partial_valid;
-    reg signed [19:0] partial_real_low;
-    reg signed [18:0] partial_real_high;
-    reg signed [19:0] partial_imag_low;
-    reg signed [18:0] partial_imag_high;
+    reg signed [19:0] partial_low;
+    reg signed [18:0] partial_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_valid <= 1'b0;
-            partial_real_low <= 20'd0;
-            partial_real_high <= 19'd0;
-            partial_imag_low <= 20'd0;
-            partial_imag_high <= 19'd0;
+            partial_low <= 20'd0;
+            partial_high <= 19'd0;
         end else begin
             partial_valid <= difference_valid && !flush;
             if (difference_valid) begin
-                partial_real_low <= difference_real * $signed({1'b0, factor_real[5:0]});
-                partial_real_high <= difference_real * $signed(factor_real[11:6]);
-                partial_imag_low <= difference_imag * $signed({1'b0, factor_imag[5:0]});
-                partial_imag_high <= difference_imag * $signed(factor_imag[11:6]);
+                partial_low <= difference * $signed({1'b0, factor[5:0]});
+                partial_high <= difference * $signed(factor[11:6]);
             end
         end
     end
 
-    // Products
+    // Product
     reg               product_valid;
-    reg signed [24:0] product_real;
-    reg signed [24:0] product_imag;
+    reg signed [24:0] product;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
-            product_real <= 25'd0;
-            product_imag <= 25'd0;
+            product <= 25'd0;
         end else begin
             product_valid <= partial_valid && !flush;
-            if (partial_valid) begin
-                product_real <= $signed({partial_real_high, 6'd0}) + {{5{partial_real_low[19]}}, partial_real_low};
-                product_imag <= $signed({partial_imag_high, 6'd0}) + {{5{partial_imag_low[19]}}, partial_imag_low};
-            end
+            if (partial_valid)
+                product <= $signed({partial_high, 6'd0}) + {{5{partial_low[19]}}, partial_low};
         end
     end
 
     // Code error
+    // The error waits here one cycle, so that the code word follows the dump
+    // by eight edges, as the carrier word does.
     reg               error_valid;
-    reg signed [25:0] code_error;
+    reg signed [24:0] code_error;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_valid <= 1'b0;
-            code_error <= 26'd0;
+            code_error <= 25'd0;
         end else begin
             error_valid <= product_valid && !flush;
             if (product_valid)
-                code_error <= product_real + product_imag;
+                code_error <= product;
         end
     end
 
@@ -491,7 +454,7 @@ module track_channel #(
     reg  [31:0] loop_sum;
 
     loop_filter #(
-        .ERROR_WIDTH (26)
+        .ERROR_WIDTH (25)
     ) u_loop (
         .clk                (clk),
         .rst_n              (rst_n),
