@@ -1,0 +1,194 @@
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP := uqrx
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+            $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: synth equiv clean
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_VIEWS := $(SYNTH_DIR)/views
+
+synth: $(SYNTH_DIR)/uqrx.v
+
+$(SYNTH_VIEWS)/%.lib: flow/macro_views.sh
+	sh flow/macro_views.sh $(SYNTH_VIEWS) $*
+
+$(SYNTH_DIR)/uqrx.v: design.json $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT) \
+                     $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_THREADS=$(SYNTHESIS_THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_LIBERTY="$(CELL_LIBERTY) $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)" \
+	SYNTH_LEF="$(CELL_LEF) $(SRAMS:%=$(SYNTH_VIEWS)/%.lef)" \
+	SYNTH_SDC=constraints/uqrx_func.sdc \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.rpt
+
+# Equivalence with the RTL
+# NETLIST names another netlist, and SCAN=1 marks one with stitched chains.
+EQUIV_DIR := build/equiv
+NETLIST ?= $(SYNTH_DIR)/uqrx.v
+SCAN ?= 0
+
+equiv: $(NETLIST)
+	EQUIV_DIR=$(EQUIV_DIR) \
+	EQUIV_TOP=$(TOP) \
+	EQUIV_NETLIST=$(NETLIST) \
+	EQUIV_STAGES=$(SYNTH_DIR)/stages \
+	EQUIV_RTL="$(RTL_FILES)" \
+	EQUIV_LIBERTY="$(CELL_LIBERTY) $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)" \
+	EQUIV_SCAN=$(SCAN) \
+	EQUIV_THREADS=$(EQUIVALENCE_THREADS) \
+	EQUIV_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+	$(CHECK_EQUIVALENCE)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
+
+# Layout
+# OpenROAD-flow-scripts runs the stock steps, and the project's own steps run
+# in the same environment. Each step saves its database, so make restarts
+# from the first step whose scripts or settings changed.
+FLOW_DIR := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_DIR)/results
+FLOW_REPORTS := $(FLOW_DIR)/reports
+FLOW_SETTINGS := $(FLOW_DIR)/settings
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(OPENROAD_EXE) \
+    WORK_HOME=$(FLOW_DIR) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+    LOG_DIR=$(FLOW_DIR)/logs OBJECTS_DIR=$(FLOW_DIR)/objects
+
+# A project step writes its database last, so a step that stops leaves none.
+define flow_step
+rm -f $@
+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(notdir $(basename $@))
+test -f $@
+endef
+
+# The settings of a stage are the sections of config.mk that it reads. Each
+# copy is rewritten only when its text changes.
+define flow_settings
+mkdir -p $(FLOW_SETTINGS)
+$(foreach section,$(1),grep -q '^# $(section)$$' flow/config.mk &&) true
+{ $(foreach section,$(1),sed -n '/^# $(section)$$/,/^$$/p' flow/config.mk;) } > $@.new
+cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: floorplan place check_placed
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.def
+
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/place_congestion.png
+
+check_placed: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_1_floorplan.def
+	python3 scripts/check_placed.py
+
+$(FLOW_SETTINGS)/netlist.mk: flow/config.mk
+	$(call flow_settings,Design Netlist Memories Corners)
+
+$(FLOW_SETTINGS)/floorplan.mk: flow/config.mk
+	$(call flow_settings,Floorplan)
+
+$(FLOW_SETTINGS)/macros.mk: flow/config.mk
+	$(call flow_settings,Macros)
+
+$(FLOW_SETTINGS)/power.mk: flow/config.mk
+	$(call flow_settings,Power)
+
+$(FLOW_SETTINGS)/placement.mk: flow/config.mk
+	$(call flow_settings,Placement)
+
+$(FLOW_SETTINGS)/routing.mk: flow/config.mk
+	$(call flow_settings,Routing)
+
+# SRAM views
+$(FLOW_DIR)/macros/%.lef $(FLOW_DIR)/macros/%.lib: flow/macro_views.sh
+	sh flow/macro_views.sh $(FLOW_DIR)/macros $*
+
+# Netlist
+# The flow's SDC times every clock at full rate and leaves the scan pins free.
+FLOW_SDC := constraints/uqrx_flow.sdc
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/uqrx.v $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)/netlist.mk \
+                             $(SRAMS:%=$(FLOW_DIR)/macros/%.lef)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/uqrx.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl $(FLOW_SETTINGS)/floorplan.mk
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_1_floorplan.def: $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_1_floorplan_def \
+	    ODB_FILE=$< DEF_FILE=$@
+	test -f $@
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl $(FLOW_SETTINGS)/macros.mk
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_pins.tcl \
+                                   $(FLOW_SETTINGS)/power.mk
+	$(ORFS) do-2_4_floorplan_pdn
+
+$(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb flow/scan_swap.tcl
+	$(call flow_step,scan_swap)
+
+$(FLOW_RESULTS)/2_6_zones.odb: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/zones.tcl
+	$(call flow_step,zones)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_6_zones.odb
+	cp $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_RESULTS)/2_floorplan.sdc
+	cp $< $@
+
+# Placement
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SETTINGS)/placement.mk
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_1_scan_stitch.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/scan_stitch.tcl
+	$(call flow_step,scan_stitch)
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_scan_stitch.odb flow/pins.tcl
+	$(call flow_step,pins)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/cell_padding.tcl \
+                                 flow/detail_place.tcl flow/release_zones.tcl
+	$(ORFS) do-3_5_place_dp
+
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS) do-3_6_place_repair_timing
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	cp $< $@
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl flow/global_route.tcl \
+                             $(FLOW_SETTINGS)/routing.mk
+	$(call flow_step,place_report)
+
+$(FLOW_REPORTS)/place_congestion.png: $(FLOW_RESULTS)/3_place.def flow/place_images.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad \
+	    RUN_SCRIPT=$(CURDIR)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
+	test -f $@

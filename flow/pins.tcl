@@ -1,0 +1,21 @@
+# Pins on the short edges: samples west, host link and test east
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_1_scan_stitch.odb 2_floorplan.sdc
+
+set west [lmap port [get_ports {clk_smp rst_smp_n smp_i* smp_q*}] {get_full_name $port}]
+set east [lmap port [get_ports {clk_sys rst_sys_n host_* scan_*}] {get_full_name $port}]
+
+# Every signal port has its edge
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ni {POWER GROUND} && $name ni $west && $name ni $east} {
+    error "port $name has no edge"
+  }
+}
+
+set_io_pin_constraint -region left:* -pin_names $west
+set_io_pin_constraint -region right:* -pin_names $east
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
