@@ -4,6 +4,22 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP := uqrx
+.DEFAULT_GOAL := place
+
+# Content stamps
+# Stages depend on the stamps of their sources, and a stamp is rewritten only
+# when the text behind it changes, so a fresh checkout with older results in
+# build/ does not redo stages whose inputs are the same.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -19,10 +35,10 @@ SYNTH_VIEWS := $(SYNTH_DIR)/views
 
 synth: $(SYNTH_DIR)/uqrx.v
 
-$(SYNTH_VIEWS)/%.lib: flow/macro_views.sh
+$(SYNTH_VIEWS)/%.lib: $(call stamp,flow/macro_views.sh)
 	sh flow/macro_views.sh $(SYNTH_VIEWS) $*
 
-$(SYNTH_DIR)/uqrx.v: design.json $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT) \
+$(SYNTH_DIR)/uqrx.v: $(call stamp,design.json) $(call stamp,$(RTL_FILES)) $(call stamp,$(wildcard constraints/*.sdc)) $(call stamp,$(SYNTHESIS_SCRIPT)) \
                      $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) \
@@ -94,33 +110,33 @@ place: $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/place_congestion.png
 check_placed: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_1_floorplan.def
 	python3 scripts/check_placed.py
 
-$(FLOW_SETTINGS)/netlist.mk: flow/config.mk
+$(FLOW_SETTINGS)/netlist.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Design Netlist Memories Corners)
 
-$(FLOW_SETTINGS)/floorplan.mk: flow/config.mk
+$(FLOW_SETTINGS)/floorplan.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Floorplan)
 
-$(FLOW_SETTINGS)/macros.mk: flow/config.mk
+$(FLOW_SETTINGS)/macros.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Macros)
 
-$(FLOW_SETTINGS)/power.mk: flow/config.mk
+$(FLOW_SETTINGS)/power.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Power)
 
-$(FLOW_SETTINGS)/placement.mk: flow/config.mk
+$(FLOW_SETTINGS)/placement.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Placement)
 
-$(FLOW_SETTINGS)/routing.mk: flow/config.mk
+$(FLOW_SETTINGS)/routing.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Routing)
 
 # SRAM views
-$(FLOW_DIR)/macros/%.lef $(FLOW_DIR)/macros/%.lib: flow/macro_views.sh
+$(FLOW_DIR)/macros/%.lef $(FLOW_DIR)/macros/%.lib: $(call stamp,flow/macro_views.sh)
 	sh flow/macro_views.sh $(FLOW_DIR)/macros $*
 
 # Netlist
 # The flow's SDC times every clock at full rate and leaves the scan pins free.
 FLOW_SDC := constraints/uqrx_flow.sdc
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/uqrx.v $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)/netlist.mk \
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/uqrx.v $(call stamp,$(wildcard constraints/*.sdc)) $(FLOW_SETTINGS)/netlist.mk \
                              $(SRAMS:%=$(FLOW_DIR)/macros/%.lef)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/uqrx.v $(FLOW_RESULTS)/1_2_yosys.v
@@ -128,7 +144,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_DIR)/uqrx.v $(wildcard constraints/*.sdc) $
 	$(ORFS) do-1_synth
 
 # Floorplan
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl $(FLOW_SETTINGS)/floorplan.mk
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stamp,flow/floorplan.tcl) $(FLOW_SETTINGS)/floorplan.mk
 	$(ORFS) do-2_1_floorplan
 
 $(FLOW_RESULTS)/2_1_floorplan.def: $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -136,20 +152,20 @@ $(FLOW_RESULTS)/2_1_floorplan.def: $(FLOW_RESULTS)/2_1_floorplan.odb
 	    ODB_FILE=$< DEF_FILE=$@
 	test -f $@
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl $(FLOW_SETTINGS)/macros.mk
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(call stamp,flow/macros.tcl) $(FLOW_SETTINGS)/macros.mk
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(call stamp,flow/tapcell.tcl)
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_pins.tcl \
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(call stamp,flow/pdn.tcl) $(call stamp,flow/supply_pins.tcl) \
                                    $(FLOW_SETTINGS)/power.mk
 	$(ORFS) do-2_4_floorplan_pdn
 
-$(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb flow/scan_swap.tcl
+$(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(call stamp,flow/scan_swap.tcl)
 	$(call flow_step,scan_swap)
 
-$(FLOW_RESULTS)/2_6_zones.odb: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/zones.tcl
+$(FLOW_RESULTS)/2_6_zones.odb: $(FLOW_RESULTS)/2_5_scan_swap.odb $(call stamp,flow/zones.tcl)
 	$(call flow_step,zones)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_6_zones.odb
@@ -160,10 +176,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_6_zones.odb
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SETTINGS)/placement.mk
 	$(ORFS) do-3_1_place_gp_skip_io
 
-$(FLOW_RESULTS)/3_1_scan_stitch.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_1_scan_stitch.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call flow_step,scan_stitch)
 
-$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_scan_stitch.odb flow/pins.tcl
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_scan_stitch.odb $(call stamp,flow/pins.tcl)
 	$(call flow_step,pins)
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
@@ -172,8 +188,8 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized
 
-$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb flow/cell_padding.tcl \
-                                 flow/detail_place.tcl flow/release_zones.tcl
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(call stamp,flow/cell_padding.tcl) \
+                                 $(call stamp,flow/detail_place.tcl) $(call stamp,flow/release_zones.tcl)
 	$(ORFS) do-3_5_place_dp
 
 $(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
@@ -183,12 +199,32 @@ $(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	cp $< $@
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl flow/global_route.tcl \
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(call stamp,flow/place_report.tcl) $(call stamp,flow/global_route.tcl) \
                              $(FLOW_SETTINGS)/routing.mk
 	$(call flow_step,place_report)
 
-$(FLOW_REPORTS)/place_congestion.png: $(FLOW_RESULTS)/3_place.def flow/place_images.tcl
+$(FLOW_REPORTS)/place_congestion.png: $(FLOW_RESULTS)/3_place.def $(call stamp,flow/place_images.tcl)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad \
 	    RUN_SCRIPT=$(CURDIR)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
 	test -f $@
+
+# Sign-off checks
+# Each run of the sign-off command empties its own folder, so every target
+# gives it a folder of its own.
+SIGNOFF_CONFIG := signoff/uqrx.toml
+SIGNOFF_DIR := build/signoff
+
+.PHONY: bench mutants early ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
+
+# Continuous integration
+ci: bench mutants place early check_placed

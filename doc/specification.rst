@@ -29,7 +29,7 @@ Numbers
    * - Top chip rate
      - 28 Mchip/s, four samples per chip
    * - HYPOTHESES
-     - 28, set from the first synthesis (48 planned, 16 to 56 accepted)
+     - 31, set from synthesis (48 planned, 16 to 56 accepted)
    * - Doppler bins
      - 4, at offsets (b - 1) x bin_step for bin b = 0 to 3
    * - Coherent dwell

@@ -3,7 +3,7 @@
 // symbols cross into clk_sys and leave with status on the host link, which
 // also carries the configuration back across to clk_smp.
 module uqrx #(
-    parameter HYPOTHESES = 28
+    parameter HYPOTHESES = 31
 ) (
     input         clk_smp,
     input         rst_smp_n,

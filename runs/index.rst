@@ -19,4 +19,4 @@ Runs
      - n/a
      - n/a
      - n/a
-     - 0.92 (28 hypotheses)
+     - 0.94 (31 hypotheses)

@@ -39,10 +39,41 @@ We then synthesized the same RTL at three sizes, with nothing else changed.
      - 3.695
      - 0.21
 
-HYPOTHESES is set to 28, whose count lies nearest 90,000. A search then
-covers floor(256 / 28) = 9 passes, or 252 half-chips (126 chips), and
-acquisition takes 48 / 28 = 1.7 times as long as planned for a given code
-length. No function was padded or cut to reach the count.
+HYPOTHESES was first set to 28, whose count lay nearest 90,000.
+
+The code discriminator then moved to the data axis alone (review case T1),
+which took about 1,700 cells off each tracking channel, and the design at 28
+hypotheses came to 85,668 cells. We applied the same rule again before RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - HYPOTHESES
+     - Cells
+     - Registers
+     - Area with SRAMs (mm2)
+   * - 28
+     - 85,668
+     - 19,144
+     - 3.361
+   * - 30
+     - 87,949
+     - 19,858
+     - 3.396
+   * - 31
+     - 90,176
+     - 20,215
+     - 3.408
+   * - 32
+     - 91,606
+     - 20,572
+     - 3.419
+
+HYPOTHESES is now 31. A search covers floor(256 / 31) = 8 passes, or 248
+half-chips (124 chips), and acquisition takes 48 / 31 = 1.5 times as long as
+planned for a given code length. No function was padded or cut to reach the
+count.
 
 The slack column is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out. It is not a layout result.
