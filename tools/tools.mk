@@ -12,6 +12,8 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 # Simulation
 SIMULATOR := poppy
 SIMULATE = $(SIMULATOR) sim
+SIMULATION_THREADS := 4
+RUN_SIMULATION = bash tools/simulate.sh "$(SIMULATE)" $(SIMULATION_THREADS)
 
 # Equivalence
 EQUIVALENCE := eqcheck
