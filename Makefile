@@ -228,3 +228,36 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # Continuous integration
 ci: bench mutants place early check_placed
+
+# Gate-level and reset simulations
+# The scan check reads the chains of the placed layout, whose netlist is
+# written here from its database. SCAN_NETLIST names another netlist with
+# the same chains, such as the routed one.
+VERIF_DIR := build/verif
+SCAN_LISTING := $(FLOW_RESULTS)/scan_chains.txt
+SCAN_NETLIST ?= $(VERIF_DIR)/scan/uqrx_placed.v
+
+.PHONY: scan_sim occ_sim reset_sim verif_bad_inputs
+
+$(VERIF_DIR)/scan/uqrx_placed.v: $(FLOW_RESULTS)/3_place.odb tests/scan/write_netlist.tcl
+	mkdir -p $(dir $@)
+	rm -f $@
+	LAYOUT_DB=$< NETLIST=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 tests/scan/write_netlist.tcl \
+	    > $(VERIF_DIR)/scan/netlist.log 2>&1 || (tail -20 $(VERIF_DIR)/scan/netlist.log; exit 1)
+	test -f $@
+
+scan_sim: $(SCAN_NETLIST)
+	python3 -B tests/scan/scan_shift.py --simulate '$(RUN_SIMULATION)' --netlist $(SCAN_NETLIST) \
+	    --listing $(SCAN_LISTING) --out $(VERIF_DIR)/scan
+
+occ_sim: $(SYNTH_DIR)/uqrx.v
+	python3 -B tests/occ/occ_sim.py --simulate '$(RUN_SIMULATION)' --netlist $< --out $(VERIF_DIR)/occ \
+	    --table runs/occ_capture.txt
+
+reset_sim:
+	python3 -B tests/resets/reset_sim.py --simulate '$(RUN_SIMULATION)' --out $(VERIF_DIR)/resets
+
+# Each check above must fail on its own bad input
+verif_bad_inputs: $(SCAN_NETLIST)
+	python3 -B tests/bad_inputs.py --simulate '$(RUN_SIMULATION)' --netlist $(SCAN_NETLIST) \
+	    --listing $(SCAN_LISTING) --out $(VERIF_DIR)/bad_inputs
