@@ -20,3 +20,11 @@ Runs
      - n/a
      - n/a
      - 0.94 (31 hypotheses)
+   * - :doc:`r02-first-placement`
+     - placement, global-route estimate
+     - +0.54 / +1.20 placed; -1.01 / -0.70 estimated
+     - 0 placed; -14.3 estimated (clk_smp)
+     - not timed before the tree
+     - 13,096 tracks
+     - not routed
+     - 1.33 after scan, taps and repair (3.80 with SRAMs)
