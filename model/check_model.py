@@ -141,34 +141,105 @@ expect("stream split", [p[0]["kind"] for p in m.split_tx_stream(stream)], [1, 3]
 expect("pack symbols", m.pack_symbols([1, -1, 127, -128]), 0x807FFF01)
 expect("unpack symbols", m.unpack_symbols(0x807FFF01), [1, -1, 127, -128])
 
+# Rounding towards zero
+
+expect("round towards zero", [m.shift_toward_zero(value, shift) for value, shift in
+                              ((7, 1), (-7, 1), (-1, 1), (-8, 3), (-9, 3), (-1, 0), (-1, 31),
+                               (-(1 << 23), 31), ((1 << 23) - 1, 31), (-(1 << 40), 31))],
+       [3, -3, 0, -1, -1, -1, 0, 0, 0, -512])
+
+# Code discriminator on the data axis
+
+dump = tuple(16 * value for value in (100, 50, 300, -200, 20, 10))
+expect("I discriminator on the real axis", m.code_discriminator(dump, 4, 0), (100 - 20) * 300)
+expect("Q discriminator on the imaginary axis", m.code_discriminator(dump, 4, 1), (50 - 10) * -200)
+extreme = (16 * 5000, 0, -16 * 3000, 0, -16 * 5000, 0)
+expect("discriminator sat12", m.code_discriminator(extreme, 4, 0), (2047 + 2048) * -2048)
+expect("discriminator other axis ignored", m.code_discriminator(extreme, 4, 1), 0)
+
+# Code loop gains
+
+code_loop = m.CodeLoop()
+word = code_loop.update(dump, 1, 1 << 31, 1, 7, 4)
+expect("code loop negative error", (code_loop.integrator, word),
+       (-62 & m.MASK32, (1 << 31) - 62 - 4000))
+word = code_loop.update(dump, 1, 1 << 31, 31, 31, 4)
+expect("code loop shift of 31, negative error", (code_loop.integrator, word),
+       (-62 & m.MASK32, (1 << 31) - 62))
+word = code_loop.update(extreme, 0, 1 << 31, 31, 31, 4)
+expect("code loop shift of 31, largest error", (code_loop.integrator, word),
+       (-62 & m.MASK32, (1 << 31) - 62))
+code_loop.clear()
+expect("code loop cleared at a hand-off", code_loop.integrator, 0)
+word = code_loop.update(extreme, 0, 0xFFFFFFF0, 31, 0, 4)
+expect("code loop integrator wraps", (code_loop.integrator, word),
+       (-8386560 & m.MASK32, (0xFFFFFFF0 - 8386560) & m.MASK32))
+
 # Tracking channel, noiseless and aligned
 
 
-def aligned_channel(code_fields, chips_per_symbol, advance):
-    """Channel whose prompt starts aligned with a signal advanced by some samples."""
-    fields = {"rate": 1 << 31, "chips_per_symbol": chips_per_symbol, "symbol_shift": 9,
-              "code_kp_shift": 31, "code_ki_shift": 31, "dll_shift": 4, "lock_threshold": 20}
+def code_signal(code_fields, advance):
+    """Chips of a code from its seeds at four samples a chip, advanced by some samples."""
     signal = []
     generator = m.CodeGenerator(**code_fields)
     for _ in range(4096):
         signal += [generator.chip()] * 4
         generator.step()
-    channel = m.TrackingChannel(fields, m.CodeGenerator(**code_fields))
+    return signal[advance:]
+
+
+def aligned_channel(code_fields, channel_index, chips_per_symbol, advance, symbol_shift=9):
+    """Channel whose prompt starts aligned with a signal advanced by some samples."""
+    fields = {"rate": 1 << 31, "chips_per_symbol": chips_per_symbol, "symbol_shift": symbol_shift,
+              "code_kp_shift": 31, "code_ki_shift": 31, "dll_shift": 4, "lock_threshold": 20}
+    channel = m.TrackingChannel(channel_index, fields, m.CodeGenerator(**code_fields))
     channel.half_step()
-    return channel, signal[advance:]
+    return channel, code_signal(code_fields, advance)
+
+
+def level(chip, amplitude):
+    return amplitude * (1 - 2 * chip)
 
 
 long_code = {"taps_a": m.recurrence_taps((0, 7), 18), "taps_b": 0, "gold": 0,
              "seed_a": m.settled_seed(m.recurrence_taps((0, 7), 18)), "seed_b": 0, "length": 262143}
-channel, signal = aligned_channel(long_code, 32, 0)
-dumps = [d for d in (channel.sample(127 * (1 - 2 * c), 0) for c in signal[:8000]) if d]
+short_code = {"taps_a": m.recurrence_taps((0, 1), 6), "taps_b": 0, "gold": 0,
+              "seed_a": m.settled_seed(m.recurrence_taps((0, 1), 6)), "seed_b": 0, "length": 63}
+channel, signal = aligned_channel(long_code, 0, 32, 0)
+dumps = [d for d in (channel.sample(level(c, 127), 0) for c in signal[:8000]) if d]
 expect("aligned first prompt", dumps[0][2], 127 * 128)
 expect("first symbol word", (channel.packer.words[0][0] & 0xFF, channel.packer.words[0][1]), (31, True))
 expect("quarter chip at most", min(d[2] for d in dumps) >= 127 * 64, True)
 expect("lock after 15 symbols", channel.lock.locked, True)
-channel, signal = aligned_channel(long_code, 32, 1)
-errors = [m.code_discriminator(d, 4) for d in (channel.sample(127 * (1 - 2 * c), 0) for c in signal[:2000]) if d]
+errors = [m.code_discriminator(d, 4, 0) for d in dumps]
+expect("aligned errors of both signs", min(errors) < 0 < max(errors), True)
+expect("shift of 31 keeps the rate", (channel.code_loop.integrator, channel.word), (0, 1 << 31))
+channel, signal = aligned_channel(long_code, 0, 32, 1)
+errors = [m.code_discriminator(d, 4, 0) for d in (channel.sample(level(c, 127), 0) for c in signal[:2000]) if d]
 expect("late local code gives positive error", all(e > 0 for e in errors), True)
+
+# Q channel beside an I channel of twice its amplitude
+
+
+def q_run(chips_per_symbol, advance, i_amplitude):
+    channel, signal = aligned_channel(short_code, 1, chips_per_symbol, advance, 3)
+    other = code_signal(long_code, 0)
+    dumps = [d for d in (channel.sample(level(c_i, i_amplitude), level(c_q, 127))
+                         for c_q, c_i in zip(signal[:4000], other)) if d]
+    return channel, dumps
+
+
+channel, dumps = q_run(2, 0, 254)
+expect("Q symbols from the imaginary axis", channel.packer.words[0][0], m.pack_symbols([127] * 4))
+expect("Q symbol of one chip", [m.soft_symbol(d[3], 3) for d in dumps[28:33]], [127, 127, 63, 127, 127])
+alone = q_run(2, 0, 0)[1]
+expect("Q errors ignore the I channel",
+       [k for k, (mixed, single) in enumerate(zip(dumps, alone))
+        if m.code_discriminator(mixed, 4, 1) != m.code_discriminator(single, 4, 1)][:4], [])
+errors = [m.code_discriminator(d, 4, 1) for d in q_run(21, 1, 254)[1]]
+expect("late Q code gives positive error beside I", all(e > 0 for e in errors), True)
+
+# Carrier loop
 
 lock = m.LockIndicator()
 states = [lock.update(symbol, 40) for symbol in [50] * 15 + [10] * 14 + [-40] + [0] * 16]
@@ -178,10 +249,6 @@ expect("lock cleared at 0", states[-1], False)
 lock.update(50, 40)
 lock.clear()
 expect("lock cleared at a hand-off", (lock.count, lock.locked), (0, False))
-code_loop = m.CodeLoop()
-code_loop.update((4096, 0, 4096, 0, 0, 0), 1 << 31, 31, 0, 0)
-code_loop.clear()
-expect("code loop cleared at a hand-off", code_loop.integrator, 0)
 loop = m.CarrierLoop()
 loop.start_search(77)
 expect("search start loads the nominal word", (loop.integrator, loop.word), (77, 77))
@@ -192,6 +259,16 @@ loop.dump(1, 1024, -2048, 4)
 word = loop.lead_update(0, True, 128, 3, 8)
 expect("carrier cross", loop.cross, [256 * 128, -64 * 128])
 expect("carrier word", word, 1256 + ((256 * 32768 + 128 * 8192) >> 8 >> 8) + (((256 * 32768 + 128 * 8192) >> 8) >> 3))
+loop.handoff(1000, 0, 1)
+loop.dump(0, -48, 48, 4)
+expect("carrier negative error", loop.lead_update(0, False, 0, 2, 3), 1000 - 1 - 2)
+expect("carrier shift of 31, negative error", loop.lead_update(0, False, 0, 31, 31), 999)
+loop.dump(0, 16 * 2047, -16 * 2048, 4)
+loop.dump(1, -16 * 2048, -16 * 2048, 4)
+expect("carrier shift of 31, largest error", loop.lead_update(0, True, 255, 31, 31), 999)
+loop.dump(0, -16, 16, 4)
+loop.dump(1, -16, 16, 4)
+expect("carrier error floors before the gains", loop.lead_update(0, True, 1, 0, 0), 999 - 1 - 1)
 
 # Search on a noiseless code at half-chip spacing
 

@@ -24,6 +24,11 @@ def saturate(value, bits):
     return max(-high - 1, min(high, value))
 
 
+def shift_toward_zero(value, shift):
+    """Arithmetic right shift rounded towards zero, written >>/ in the specification."""
+    return -(-value >> shift) if value < 0 else value >> shift
+
+
 def parity(value):
     return bin(value).count("1") & 1
 
@@ -472,10 +477,11 @@ class SymbolPacker:
 
 # Tracking loops
 
-def code_discriminator(dump, dll_shift):
-    early_r, early_i, prompt_r, prompt_i, late_r, late_i = (
-        saturate(value >> dll_shift, 12) for value in dump)
-    return (early_r - late_r) * prompt_r + (early_i - late_i) * prompt_i
+def code_discriminator(dump, dll_shift, channel):
+    """E, P and L of the channel's data axis, real for I (0) and imaginary for Q (1)."""
+    early, prompt, late = (saturate(dump[2 * position + channel] >> dll_shift, 12)
+                           for position in range(3))
+    return (early - late) * prompt
 
 
 class CodeLoop:
@@ -485,10 +491,10 @@ class CodeLoop:
     def clear(self):
         self.integrator = 0
 
-    def update(self, dump, rate, kp_shift, ki_shift, dll_shift):
-        error = code_discriminator(dump, dll_shift)
-        self.integrator = (self.integrator + (error >> ki_shift)) & MASK32
-        return (rate + self.integrator + (error >> kp_shift)) & MASK32
+    def update(self, dump, channel, rate, kp_shift, ki_shift, dll_shift):
+        error = code_discriminator(dump, dll_shift, channel)
+        self.integrator = (self.integrator + shift_toward_zero(error, ki_shift)) & MASK32
+        return (rate + self.integrator + shift_toward_zero(error, kp_shift)) & MASK32
 
 
 def carrier_cross(prompt_r, prompt_i, disc_shift):
@@ -520,8 +526,8 @@ class CarrierLoop:
         sign = (1, -1)
         weight = power_ratio if other_tracking else 0
         error = (256 * sign[lead] * self.cross[lead] + weight * sign[other] * self.cross[other]) >> 8
-        self.integrator = (self.integrator + (error >> ki_shift)) & MASK32
-        self.word = (self.integrator + (error >> kp_shift)) & MASK32
+        self.integrator = (self.integrator + shift_toward_zero(error, ki_shift)) & MASK32
+        self.word = (self.integrator + shift_toward_zero(error, kp_shift)) & MASK32
         return self.word
 
 
@@ -547,13 +553,15 @@ class LockIndicator:
 
 
 class TrackingChannel:
-    """One tracking channel with its code position, six correlators, dumps and loops.
+    """One tracking channel, 0 for I and 1 for Q, with its code position, six
+    correlators, dumps and loops.
 
     Each call of sample() takes the derotated sample of one cycle, combines it with
     the chips of that cycle, and then lets the code NCO advance.
     """
 
-    def __init__(self, fields, generator):
+    def __init__(self, channel, fields, generator):
+        self.channel = channel
         self.fields = fields
         self.generator = generator
         self.nco = Nco()
@@ -598,8 +606,8 @@ class TrackingChannel:
     def _dump(self):
         fields = self.fields
         dump = tuple(self.sums)
-        symbol = soft_symbol(dump[2], fields["symbol_shift"])
-        self.word = self.code_loop.update(dump, fields["rate"], fields["code_kp_shift"],
+        symbol = soft_symbol(dump[2 + self.channel], fields["symbol_shift"])
+        self.word = self.code_loop.update(dump, self.channel, fields["rate"], fields["code_kp_shift"],
                                           fields["code_ki_shift"], fields["dll_shift"])
         self.lock.update(symbol, fields["lock_threshold"])
         self.packer.push(symbol)

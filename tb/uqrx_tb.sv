@@ -685,6 +685,15 @@ module uqrx_tb;
     return real'(cfg[10 + 8 * ch]) / 4294967296.0;
   endfunction
 
+  // Symbols start at every multiple of chips_per_symbol and at chip 0, so a code
+  // period that chips_per_symbol does not divide ends in a shorter symbol.
+  function automatic real symbols_per_sample(input int ch);
+    longint length = cfg[9 + 8 * ch][17:0] == 0 ? 1 : cfg[9 + 8 * ch][17:0];
+    longint chips = cfg[11 + 8 * ch][15:0];
+    longint symbols = chips == 0 ? 1 : (length + chips - 1) / chips;
+    return symbols * half_chips_per_sample(ch) / (2.0 * length);
+  endfunction
+
   function automatic void plan_search();
     int passes_field = get_field(PASSES);
     int top = 256 / hypotheses;
@@ -859,10 +868,14 @@ module uqrx_tb;
     check(tracking_i() && tracking_q(), "both channels not tracking");
   endtask
 
+  // A place found while the data was constant can be false, for instance where a
+  // re-acquisition at the other polarity meets the last random symbols sent, so
+  // we look for the place again in random data.
   task automatic start_data();
     for (int ch = 0; ch < 2; ch++) begin
       source.data_random[ch] = 1;
       armed[ch] = 1;
+      aligned[ch] = 0;
       unmatched[ch] = 0;
       realigning[ch] = 0;
       new_run_queue(ch);
@@ -1033,6 +1046,7 @@ module uqrx_tb;
   endtask
 
   task automatic run_handoff();
+    logic [31:0] handoff_word;
     foreach (cfg[i])
       cfg[i] = 0;
     set_field(BIN_STEP, 0, 64'h0400_0000);
@@ -1091,6 +1105,15 @@ module uqrx_tb;
           check(run_first[ch][k] >= bound, $sformatf("%s symbol %0d after the hand-off is %0d, below %0d for a quarter chip",
                                                      ch ? "Q" : "I", k, run_first[ch][k], bound));
       end
+
+      // A gain shift of 31 rounds every loop error to zero
+      read_status();
+      handoff_word = cfg[0] + (first_bin - 1) * cfg[1];
+      $display("note: carrier word %08h, rate_i %08h, rate_q %08h after the hand-offs", carrier_word(), rate_i(),
+               rate_q());
+      check(carrier_word() == handoff_word && rate_i() == cfg[10] && rate_q() == cfg[18],
+            $sformatf("carrier word %08h, rate_i %08h, rate_q %08h with loop gains of a shift of 31, expected %08h, %08h, %08h",
+                      carrier_word(), rate_i(), rate_q(), handoff_word, cfg[10], cfg[18]));
     end
   endtask
 
@@ -1393,7 +1416,10 @@ module uqrx_tb;
   task automatic run_buffers();
     int earlier;
     longint stall_start;
+    int sent;
+    int first_checked;
     longint produced;
+    longint limit;
     base_settings(-4.0e3);
     set_field(CHIPS_PER_SYMBOL, 1, 2);
     set_field(SYMBOL_SHIFT, 1, 3);
@@ -1413,13 +1439,21 @@ module uqrx_tb;
     realign_allowed[1] = 1;
     ready_hold = 1;
     stall_start = source.cycle;
+    sent = source.symbol_count[1];
     wait_sys(78000);
-    produced = (source.cycle - stall_start) / 32;
+    produced = longint'($floor((source.cycle - stall_start) * symbols_per_sample(1) / 4.0));
+    sent = source.symbol_count[1] - sent;
     ready_hold = 0;
+
+    // The full buffer keeps its oldest words, so the gap reaches the host behind them
+    limit = source.cycle + 60000;
+    first_checked = checked[1];
+    while (checked[1] < first_checked + 4 * 2048 + 64 && source.cycle < limit)
+      @(posedge clk_sys);
     wait_checked(64, 60000);
     read_status();
-    $display("note: Q buffer overflow, %0d words made during the stall, %0d dropped, %0d symbols skipped",
-             produced, drops_q(), gap_symbols[1]);
+    $display("note: Q buffer overflow, %0d words made during the stall (%0d symbols sent), %0d dropped, %0d symbols skipped",
+             produced, sent, drops_q(), gap_symbols[1]);
     check(drops_i() == 0 && fifo_drops() == 0, $sformatf("drops_i %0d fifo_drops %0d", drops_i(), fifo_drops()));
 
     // A packet in flight at the stall keeps up to 16 words in the buffer
