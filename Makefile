@@ -1,7 +1,7 @@
 include tools/tools.mk
 
-PDK_ROOT ?= /opt/pdk
-FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 TOP := uqrx
 .DEFAULT_GOAL := place
