@@ -1,5 +1,6 @@
 """Writes the bench's expected values into tests/cases."""
 
+import math
 import pathlib
 import sys
 
@@ -17,6 +18,12 @@ NOISE_GAIN = 22
 NOISE_START = 4000
 NOISE_SPREAD = 256
 HANDOFF_AMPLITUDE = 128
+BIN_ONE_LEVELS = (384, 120)
+BIN_THREE_AMPLITUDE = 300
+BIN_THREE_STEP = 1 << 28
+SATURATION_DEGREES = 45
+SATURATION_KP_SHIFT = 12
+SATURATION_DISC_SHIFT = 4
 
 
 def write(name, rows):
@@ -43,6 +50,7 @@ CODES = [
     ("constant chip 0", {"taps_a": 0, "taps_b": 0, "gold": 0, "seed_a": 0, "seed_b": 0,
                          "code_length": 1}),
     ("63-chip m-sequence, x^6 + x^5 + 1", code_fields((0, 5), 6, 63)),
+    ("x^6 + x + 1 cut to 32 chips", dict(code_fields((0, 1), 6, 63), code_length=32)),
 ]
 
 
@@ -133,6 +141,102 @@ def write_handoff():
     write("handoff.hex", rows)
 
 
+def source_samples(level_i, level_q, word, count, start):
+    """Samples of the bench's signal source with constant chips and no noise."""
+    rows = []
+    for n in range(count):
+        angle = 6.283185307179586 * ((((start + n) * word) & m.MASK32) / 4294967296.0)
+        rows.append((m.round_half_away(level_i * math.cos(angle) - level_q * math.sin(angle)),
+                     m.round_half_away(level_i * math.sin(angle) + level_q * math.cos(angle))))
+    return np.array(rows, dtype=np.int64)
+
+
+def bin_energies(xi, xq, bin_step, count, lag):
+    """Energies of the four bins over one dwell at dwell code 5, with every bin NCO lag steps on."""
+    yi, yq = m.rotate_array(xi[:count], xq[:count], np.zeros(count, dtype=np.int64))
+    energies = []
+    for b in range(m.BINS):
+        upper, _ = m.nco_sequence((b - 1) * bin_step, count + lag)
+        ri, rq = m.rotate_array(yi, yq, upper[lag:] >> 8)
+        energies.append(m.energy(int(ri.sum()), int(rq.sum()), 5, 0))
+    return energies
+
+
+def write_bins():
+    """Peaks of bin 1 and bin 3 that no code alignment moves.
+
+    Bin 1 sees a constant I level and a Q channel whose 32-chip code repeats every
+    128 samples, so a dwell of 4096 samples holds whole periods at any alignment.
+    Bin 3 sees a tone that repeats every 8 samples, which leaves one energy for each
+    alignment of the tone against the bin NCO.
+    """
+    count = m.dwell_samples(5)
+    fields = CODES[7][1]
+    chips = np.array(generator(fields).chips(fields["code_length"]), dtype=np.int64)
+    pattern = np.repeat(1 - 2 * chips, 4)
+    level_i, level_q = BIN_ONE_LEVELS
+    single = set()
+    others = 0
+    for shift in range(len(pattern)):
+        xq = np.resize(np.roll(pattern, -shift), count) * level_q
+        energies = bin_energies(np.full(count, level_i), xq, BIN_STEP_WIDE, count, 0)
+        single.add(energies[1])
+        others = max([others] + energies[:1] + energies[2:])
+    bin_one = single.pop()
+    if single or others >= bin_one:
+        sys.exit("bins case: bin 1 does not hold one largest energy")
+    zeros = np.zeros(len(pattern), dtype=np.int64)
+    _, yq = m.rotate_array(zeros, pattern * level_q, zeros)
+    _, yq = m.rotate_array(zeros, yq, zeros)
+    low_byte = abs(int(yq.sum())) & 0xFF
+    if not level_q >> 3 & 1 or not low_byte ** 2 >> 9 & 1:
+        sys.exit("bins case: the Q level misses bit 3 of the sample or bit 9 of the low square")
+
+    tone = BIN_THREE_STEP * 2
+    peaks = set()
+    others = 0
+    for start in range(8):
+        x = source_samples(BIN_THREE_AMPLITUDE, 0, tone, count, start)
+        for lag in range(16):
+            energies = bin_energies(x[:, 0], x[:, 1], BIN_THREE_STEP, count, lag)
+            peaks.add(energies[3])
+            others = max([others] + energies[:3])
+    peaks = sorted(peaks)
+    if others >= peaks[0]:
+        sys.exit("bins case: bin 3 does not hold the largest energy")
+    peaks += [peaks[-1]] * (8 - len(peaks))
+    write("bins.hex", [(level_i, "bin 1: I level"), (level_q, "bin 1: Q level of the 32-chip code"),
+                       (bin_one, "bin 1: peak energy at dwell_code 5"),
+                       (BIN_THREE_AMPLITUDE, "bin 3: tone amplitude"), (tone, "bin 3: tone word"),
+                       (BIN_THREE_STEP, "bin 3: bin_step")]
+          + [(peak, "bin 3: peak energy at one alignment of the tone") for peak in peaks])
+
+
+def write_carrier():
+    """Carrier word after a hand-off whose I prompt saturates on both axes.
+
+    The signal sits at 45 degrees, so the I prompt is large on both axes, within a
+    quarter chip or not. With the integral gain at a shift of 31 the word is the
+    hand-off's word plus the proportional term of that one cross product.
+    """
+    angle = math.radians(SATURATION_DEGREES)
+    fields = CODES[0][1]
+    chips_per_symbol = 256
+    level = m.rotate(HANDOFF_AMPLITUDE, 0, 0)[0]
+    chips = np.array(generator(fields).chips(2 * chips_per_symbol), dtype=np.int64)
+    signal = np.repeat(1 - 2 * chips, 4)
+    local = signal[4:4 * chips_per_symbol + 4]
+    smallest = min(abs(int((signal[offset:offset + len(local)] * local).sum())) for offset in (3, 4, 5))
+    axis = level * smallest * min(abs(math.cos(angle)), abs(math.sin(angle))) / (1 << SATURATION_DISC_SHIFT)
+    if axis < 2 * 2048:
+        sys.exit("carrier case: the I prompt does not saturate with margin")
+    cross = (2047 if math.cos(angle) > 0 else -2048) * (2047 if math.sin(angle) > 0 else -2048)
+    write("carrier.hex", [(SATURATION_DEGREES, "signal phase in degrees"),
+                          (SATURATION_KP_SHIFT, "carrier_kp_shift"), (SATURATION_DISC_SHIFT, "disc_shift"),
+                          (m.shift_toward_zero(cross, SATURATION_KP_SHIFT),
+                           "carrier word step from the saturated cross product")])
+
+
 MALFORMED = [
     ([0x12345678], "word without sync code"),
     ([0x00000000], "word without sync code"),
@@ -166,4 +270,6 @@ if __name__ == "__main__":
     write_tone()
     write_handoff()
     write_packets()
+    write_bins()
+    write_carrier()
     write_noise()

@@ -6,6 +6,7 @@ module uqrx_tb;
   localparam int REGISTERS = 21;
   localparam int SEARCH_DELAY = 6;
   localparam int LOOP_LATENCY = 8;
+  localparam real CLEAN_TOLERANCE = 300.0;
 
   // The cycles from taking a start header to the first search's start are not seen
   // at the ports. We place codes for this estimate and allow for its error.
@@ -14,6 +15,8 @@ module uqrx_tb;
 
   localparam logic [31:0] START = 32'hA200_0000;
   localparam logic [31:0] STATUS_REQUEST = 32'hA300_0000;
+  localparam logic [31:0] STATUS_HEADER = 32'hA308_0000;
+  localparam logic [31:0] NO_SYNC = 32'h1234_5678;
 
   // Clocks and resets
   real  smp_period = 8.928;
@@ -117,13 +120,14 @@ module uqrx_tb;
   longint      rx_taken_cycle = 0;
   int          rx_taken = 0;
   bit          transfer_pending = 0;
+  bit          no_sync_valid = 0;
 
   // A configuration transfer holds host_rx_ready low, so one may be in flight
   // from a taken configuration write or start until ready is seen high again.
   always @(posedge clk_sys) begin
     if (host_rx_ready)
       transfer_pending = 0;
-    if (host_rx_valid && host_rx_ready && rst_sys_n) begin
+    if (host_rx_valid && host_rx_ready && rst_sys_n && !scan_mode) begin
       if (rx_packet_left > 0) begin
         rx_packet_left--;
         if (rx_packet_left == 0 && rx_header[27:24] == 1 && rx_header[7:0] + rx_header[23:16] <= REGISTERS)
@@ -141,8 +145,8 @@ module uqrx_tb;
   end
 
   always @(negedge clk_sys) begin
-    host_rx_valid <= rst_sys_n && rx_queue.size() > 0;
-    host_rx_data <= rx_queue.size() > 0 ? rx_queue[0] : 32'h0;
+    host_rx_valid <= rst_sys_n && (rx_queue.size() > 0 || no_sync_valid);
+    host_rx_data <= rx_queue.size() > 0 ? rx_queue[0] : (no_sync_valid ? NO_SYNC : 32'h0);
   end
 
   // The host's link logic shares rst_sys_n and drops the rest of a cut packet
@@ -188,7 +192,7 @@ module uqrx_tb;
   int          sys_reset_edges = 0;
 
   always @(negedge clk_sys)
-    host_tx_ready <= rst_sys_n && !ready_hold && (ready_percent >= 100 || chance(ready_percent));
+    host_tx_ready <= rst_sys_n && !scan_mode && !ready_hold && (ready_percent >= 100 || chance(ready_percent));
 
   always @(posedge clk_sys) begin
     if (!rst_sys_n) begin
@@ -210,6 +214,18 @@ module uqrx_tb;
     tx_held = host_tx_data;
     sys_was_reset = !rst_sys_n;
   end
+
+  // Link outputs move only just after a rising clk_sys edge. Both resets low
+  // clear them without a clock, and test mode is left out.
+  realtime sys_fall_time = 0;
+
+  always @(negedge clk_sys)
+    sys_fall_time = $realtime;
+
+  always @(host_rx_ready or host_tx_valid or host_tx_data)
+    if ((rst_smp_n || rst_sys_n) && !scan_mode)
+      check(clk_sys && $realtime - sys_fall_time > sys_period / 2.0 - 0.01,
+            "host link output changed away from a rising clk_sys edge");
 
   // clk_smp reset seen from the host link
 
@@ -598,7 +614,7 @@ module uqrx_tb;
   // Configuration
 
   logic [31:0] cfg [REGISTERS];
-  logic [31:0] code_words [35];
+  logic [31:0] code_words [40];
   int          handoff_values [11];
   int          hypotheses = 48;
 
@@ -652,6 +668,24 @@ module uqrx_tb;
     source.set_code(ch, words);
     source.seek(ch, 0);
   endfunction
+
+  // A code for the signal alone, where it differs from the configuration
+  function automatic void set_source_code(input int ch, input int code);
+    logic [31:0] words [5];
+    for (int k = 0; k < 5; k++)
+      words[k] = code_words[5 * code + k];
+    source.set_code(ch, words);
+    source.seek(ch, 0);
+  endfunction
+
+  task automatic reset_smp();
+    @(negedge clk_smp);
+    rst_smp_n = 0;
+    expect_smp_restart = '{1, 1};
+    wait_smp(10);
+    @(negedge clk_smp);
+    rst_smp_n = 1;
+  endtask
 
   task automatic write_registers(input int first, input int count);
     send(32'hA100_0000 | (count << 16) | first);
@@ -916,8 +950,45 @@ module uqrx_tb;
       sum += word_hertz(carrier_word() - word);
       wait_smp(500);
     end
+    $display("note: carrier word %.1f Hz from the signal", sum / 8);
     check(sum / 8 <= tolerance && sum / 8 >= -tolerance,
           $sformatf("carrier word %.0f Hz away from the signal", sum / 8));
+  endtask
+
+  // Capture mode
+
+  // scan_clk stays low, so the domains see only the gated pulses after each fall of scan_en
+  task automatic capture();
+    scan_en = 1;
+    wait_sys(4);
+    scan_en = 0;
+    wait_sys(8);
+  endtask
+
+  // Power-on in capture mode gives no clock edge to the domains, so only the reset
+  // pins clear them. Each capture must then clock clk_sys exactly twice, which the
+  // count of words taken without a sync code shows.
+  task automatic run_capture();
+    scan_mode = 1;
+    #100;
+    @(negedge clk_sys);
+    rst_smp_n = 1;
+    rst_sys_n = 1;
+    wait_sys(10);
+    check(!host_rx_ready && !host_tx_valid, "host link outputs moved in capture mode before a capture");
+    repeat (3)
+      capture();
+    check(host_rx_ready, "host_rx_ready low after three captures, so the clk_smp domain was not clocked");
+    no_sync_valid = 1;
+    repeat (3)
+      capture();
+    no_sync_valid = 0;
+    wait_sys(4);
+    scan_mode = 0;
+    read_status();
+    check(rx_errors() == 6, $sformatf("rx_errors %0d after three captures with a word waiting, expected 6", rx_errors()));
+    check(acq_state() == 0 && start_count() == 0, "status not idle after the captures");
+    check(symbol_packets[0] == 0 && symbol_packets[1] == 0, "symbol packet after a power-on in capture mode");
   endtask
 
   // Power-on and shared settings
@@ -1047,6 +1118,7 @@ module uqrx_tb;
 
   task automatic run_handoff();
     logic [31:0] handoff_word;
+    logic [31:0] saturation [4];
     foreach (cfg[i])
       cfg[i] = 0;
     set_field(BIN_STEP, 0, 64'h0400_0000);
@@ -1115,6 +1187,24 @@ module uqrx_tb;
             $sformatf("carrier word %08h, rate_i %08h, rate_q %08h with loop gains of a shift of 31, expected %08h, %08h, %08h",
                       carrier_word(), rate_i(), rate_q(), handoff_word, cfg[10], cfg[18]));
     end
+
+    // Saturated carrier discriminator
+    $readmemh("tests/cases/carrier.hex", saturation);
+    source.set_carrier(0, real'($signed(saturation[0])) * 3.141592653589793 / 180.0);
+    set_field(CARRIER_KP_SHIFT, 0, saturation[1]);
+    set_field(DISC_SHIFT, 0, saturation[2]);
+    write_registers(4, 1);
+    reset_smp();
+    acquire(1, passes * hypotheses / 2 + (seed % 7), 1, 37);
+    check(final_state == 3 && first_bin == 1, $sformatf("acquisition at %0d degrees ended in acq_state %0d, bin %0d",
+                                                        $signed(saturation[0]), final_state, first_bin));
+    read_status();
+    handoff_word = cfg[0] + (first_bin - 1) * cfg[1] + saturation[3];
+    $display("note: carrier word %08h with the I prompt saturated, hand-off word %08h", carrier_word(),
+             cfg[0] + (first_bin - 1) * cfg[1]);
+    check(carrier_word() == handoff_word,
+          $sformatf("carrier word %08h with the I prompt saturated on both axes, expected %08h", carrier_word(),
+                    handoff_word));
   endtask
 
   task automatic run_search();
@@ -1177,10 +1267,14 @@ module uqrx_tb;
   task automatic run_energy();
     logic [31:0] noise [85];
     logic [31:0] tone [5];
+    logic [31:0] peaks [14];
     longint low;
     longint high;
+    int earlier;
+    bit matched;
     $readmemh("tests/cases/noise.hex", noise);
     $readmemh("tests/cases/tone.hex", tone);
+    $readmemh("tests/cases/bins.hex", peaks);
     low = noise[3 + 2 * (hypotheses - 16)];
     high = noise[4 + 2 * (hypotheses - 16)];
 
@@ -1225,7 +1319,23 @@ module uqrx_tb;
     set_field(THRESHOLD, 0, tone[2]);
     write_registers(0, REGISTERS);
     plan_search();
+
+    // Snapshot held under a stalled status packet
+    earlier = status_count;
+    ready_hold = 1;
+    send(STATUS_REQUEST);
+    flush();
+    while (!host_tx_valid && source.cycle < 600000)
+      @(posedge clk_sys);
+    check(host_tx_valid && host_tx_data == STATUS_HEADER, "no status header offered for a stalled status request");
     send_start();
+    wait_smp(2000);
+    ready_hold = 0;
+    while (status_count == earlier && source.cycle < 600000)
+      @(posedge clk_sys);
+    check(start_count() == starts_sent - 1 && acq_state() == 4,
+          $sformatf("status with start_count %0d and acq_state %0d, taken before a start that counts to %0d",
+                    start_count(), acq_state(), starts_sent));
     wait_acquisition();
     check(first_state == 2 && first_energy == tone[2] && first_bin == 1 && first_phase == 0,
           $sformatf("tone peak: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, 1, 0", first_state,
@@ -1244,9 +1354,44 @@ module uqrx_tb;
     check(first_state == 2 && first_energy == tone[3] && first_bin == 1 && first_phase == 0,
           $sformatf("saturated peak: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, 1, 0", first_state,
                     first_energy, first_bin, first_phase, tone[3]));
+
+    // Constant I and a repeating Q code
+    reset_smp();
+    set_source_code(1, 7);
+    source.set_channel(0, cfg[10], 0, peaks[0]);
+    source.set_channel(1, 32'h8000_0000, 0, peaks[1]);
+    set_field(DWELL_CODE, 0, 5);
+    set_field(DWELLS_M1, 0, 0);
+    set_field(THRESHOLD, 0, peaks[2]);
+    write_registers(0, 4);
+    plan_search();
+    send_start();
+    wait_acquisition();
+    check(first_state == 2 && first_energy == peaks[2] && first_bin == 1 && first_phase == 0,
+          $sformatf("repeating Q code: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, 1, 0", first_state,
+                    first_energy, first_bin, first_phase, peaks[2]));
+
+    // Tone in bin 3
+    reset_smp();
+    source.set_channel(0, cfg[10], 0, peaks[3]);
+    source.set_channel(1, cfg[18], 0, 0);
+    source.set_carrier(peaks[4], 0.0);
+    set_field(BIN_STEP, 0, peaks[5]);
+    set_field(THRESHOLD, 0, peaks[6]);
+    write_registers(0, 4);
+    plan_search();
+    send_start();
+    wait_acquisition();
+    matched = 0;
+    for (int k = 6; k < 14; k++)
+      matched |= first_energy == peaks[k];
+    check(first_state == 2 && matched && first_bin == 3 && first_phase == 0,
+          $sformatf("tone in bin 3: acq_state %0d energy %0d bin %0d phase %0d, expected 2, one of the model's, 3, 0",
+                    first_state, first_energy, first_bin, first_phase));
   endtask
 
   task automatic run_outer_bin();
+    logic [31:0] clean_word;
     base_settings(27.0e3);
     set_field(BIN_STEP, 0, frequency_word(-25.0e3));
     acquire_and_lock(0);
@@ -1254,6 +1399,13 @@ module uqrx_tb;
     ready_percent = 80;
     wait_checked(64, 80000);
     check_polarity();
+
+    // A word whose lower half is 0x8000 needs the NCO's low carry for half of its upper steps
+    source.noise_gain = 0;
+    clean_word = {source.carrier_word[31:16], 16'h8000};
+    source.carrier_word = clean_word;
+    wait_smp(20000);
+    check_carrier(clean_word, CLEAN_TOLERANCE);
   endtask
 
   task automatic run_reacquire();
@@ -1559,6 +1711,8 @@ module uqrx_tb;
       end
     join_none
     $display("note: test %s, seed %0d", test_name, seed);
+    if (test_name == "resets")
+      run_capture();
     power_on();
     case (test_name)
       "workload":  run_workload();
