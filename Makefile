@@ -101,7 +101,7 @@ $(foreach section,$(1),grep -q '^# $(section)$$' flow/config.mk &&) true
 cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: floorplan place check_placed
+.PHONY: floorplan place check_placed cts route final
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.def
 
@@ -127,6 +127,12 @@ $(FLOW_SETTINGS)/placement.mk: $(call stamp,flow/config.mk)
 
 $(FLOW_SETTINGS)/routing.mk: $(call stamp,flow/config.mk)
 	$(call flow_settings,Routing)
+
+$(FLOW_SETTINGS)/clocks.mk: $(call stamp,flow/config.mk)
+	$(call flow_settings,Clocks Repair)
+
+$(FLOW_SETTINGS)/finish.mk: $(call stamp,flow/config.mk)
+	$(call flow_settings,Finish)
 
 # SRAM views
 $(FLOW_DIR)/macros/%.lef $(FLOW_DIR)/macros/%.lib: $(call stamp,flow/macro_views.sh)
@@ -209,6 +215,92 @@ $(FLOW_REPORTS)/place_congestion.png: $(FLOW_RESULTS)/3_place.def $(call stamp,f
 	    RUN_SCRIPT=$(CURDIR)/flow/place_images.tcl RUN_LOG_NAME_STEM=3_place_images
 	test -f $@
 
+# Clock trees
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_clock_tree.rpt
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/clocks.mk \
+                             $(call stamp,flow/clock_trunks.tcl) $(call stamp,flow/tree_repair.tcl) \
+                             $(call stamp,flow/clock_arrival.tcl) $(call stamp,flow/cell_padding.tcl)
+	rm -f $@
+	$(ORFS) do-4_1_cts
+	test -f $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	cp $< $@
+
+$(FLOW_REPORTS)/4_clock_tree.rpt: $(FLOW_RESULTS)/4_cts.odb $(call stamp,flow/clock_tree_report.tcl) $(call stamp,flow/clock_arrival.tcl) \
+                                  $(call stamp,flow/slack.tcl) $(call stamp,flow/scan_enable_tree.tcl)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=4_clock_tree_report
+	test -f $@
+
+# Routing
+# Global routing stops on overflow, so detailed routing starts only from a
+# clean global route.
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_global_route_slack.rpt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/routing.mk \
+                             $(call stamp,flow/global_route.tcl) $(call stamp,flow/after_global_route.tcl) \
+                             $(call stamp,flow/route_overflow.py)
+	rm -f $@ $(FLOW_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	python3 flow/route_overflow.py $(FLOW_DIR)/logs/5_1_grt.log || (rm -f $@; exit 1)
+
+$(FLOW_REPORTS)/5_global_route_slack.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,flow/route_report.tcl) $(call stamp,flow/slack.tcl)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_global_route_report
+	test -f $@
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $@
+	$(ORFS) do-5_2_route
+	test -f $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+# Finish
+# Fill, extraction, the DEF and the GDS of the flow, then the files that
+# sign-off reads. The GDS gets its pin shapes drawn on the metal datatype too,
+# since the flow writes them on the pin datatype alone.
+PYTHON_EXE ?= /opt/eda/bin/python
+
+final: $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.def $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/6_finish_summary.rpt \
+       $(FLOW_REPORTS)/4_clock_tree.rpt $(FLOW_REPORTS)/5_global_route_slack.rpt
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/finish.mk
+	rm -f $@
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	test -f $@
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb
+	rm -f $@
+	$(ORFS) do-6_final.sdc do-6_report
+	test -f $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	rm -f $@
+	$(ORFS) do-gds
+	test -f $@
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,flow/pin_shapes.py)
+	$(PYTHON_EXE) flow/pin_shapes.py $< $@
+
+$(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.def $(call stamp,flow/final_images.tcl)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=openroad \
+	    RUN_SCRIPT=$(CURDIR)/flow/final_images.tcl RUN_LOG_NAME_STEM=6_final_images
+	test -f $@
+
+$(FLOW_REPORTS)/6_finish_summary.rpt: $(FLOW_RESULTS)/6_final.def $(call stamp,flow/finish_report.tcl) $(call stamp,flow/slack.tcl)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/finish_report.tcl RUN_LOG_NAME_STEM=6_finish_summary
+	test -f $@
+
 # Sign-off checks
 # Each run of the sign-off command empties its own folder, so every target
 # gives it a folder of its own.
@@ -261,3 +353,80 @@ reset_sim:
 verif_bad_inputs: $(SCAN_NETLIST)
 	python3 -B tests/bad_inputs.py --simulate '$(RUN_SIMULATION)' --netlist $(SCAN_NETLIST) \
 	    --listing $(SCAN_LISTING) --out $(VERIF_DIR)/bad_inputs
+
+# Own layout checks
+# Targets that the sign-off command does not measure. Each reads CHECK_DB, the
+# routed layout once it exists and the clock-tree layout until then, and fails
+# on a missed target or on a figure that it cannot find.
+CHECK_DIR := build/ownchecks
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+CHECK_MODES := func shift capture
+CHECK_CORNERS := slow fast
+CHECK_THREADS := 2
+CHECK_SESSION = CHECK_SRAM_VIEWS=$(FLOW_DIR)/macros PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
+
+# The crossing table is a deliverable once the layout is routed.
+CROSSING_TABLE ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),runs/crossings.txt,$(CHECK_DIR)/crossings.txt)
+
+.PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs
+
+own_checks: clock_targets crossing_report sram_distance outline
+
+clock_targets:
+	rm -rf $(CHECK_DIR)/clock_targets
+	mkdir -p $(CHECK_DIR)/clock_targets
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	CHECK_FIGURES=$(CHECK_DIR)/clock_targets/$(mode)_$(corner).txt $(CHECK_SESSION) scripts/clock_targets.tcl \
+	    > $(CHECK_DIR)/clock_targets/$(mode)_$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/clock_targets/$(mode)_$(corner).log;))
+	python3 -B scripts/own_checks.py --target $@ --out $(CHECK_DIR)/clock_targets.txt clock_targets \
+	    --figures $(CHECK_DIR)/clock_targets --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
+
+crossing_report:
+	rm -rf $(CHECK_DIR)/crossings
+	mkdir -p $(CHECK_DIR)/crossings
+	$(foreach corner,$(CHECK_CORNERS),\
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
+	CHECK_FIGURES=$(CHECK_DIR)/crossings/$(corner).txt $(CHECK_SESSION) scripts/crossings.tcl \
+	    > $(CHECK_DIR)/crossings/$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/crossings/$(corner).log;)
+	python3 -B scripts/own_checks.py --target $@ --out $(CROSSING_TABLE) crossing_report \
+	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS)
+
+sram_distance:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/sram_distance.figures
+	CHECK_DB=$(CHECK_DB) CHECK_FIGURES=$(CHECK_DIR)/sram_distance.figures $(CHECK_SESSION) scripts/sram_distance.tcl \
+	    > $(CHECK_DIR)/sram_distance.log 2>&1 || tail -3 $(CHECK_DIR)/sram_distance.log
+	python3 -B scripts/own_checks.py --target $@ --out $(CHECK_DIR)/sram_distance.txt sram_distance \
+	    --figures $(CHECK_DIR)/sram_distance.figures
+
+outline:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/outline_layout.figures $(CHECK_DIR)/outline_floorplan.figures
+	CHECK_DB=$(CHECK_DB) CHECK_FIGURES=$(CHECK_DIR)/outline_layout.figures $(CHECK_SESSION) scripts/outline.tcl \
+	    > $(CHECK_DIR)/outline_layout.log 2>&1 || tail -3 $(CHECK_DIR)/outline_layout.log
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_FIGURES=$(CHECK_DIR)/outline_floorplan.figures $(CHECK_SESSION) scripts/outline.tcl \
+	    > $(CHECK_DIR)/outline_floorplan.log 2>&1 || tail -3 $(CHECK_DIR)/outline_floorplan.log
+	python3 -B scripts/own_checks.py --target $@ --out $(CHECK_DIR)/outline.txt outline \
+	    --layout $(CHECK_DIR)/outline_layout.figures --floorplan $(CHECK_DIR)/outline_floorplan.figures
+
+# Each own check must fail on its own bad input: a missing layout, one
+# without tree or chains, registers moved away and a die a fifth wider.
+CHECK_BAD_DIR := $(CHECK_DIR)/bad
+EXPECT_FAIL = ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1 && \
+    grep -q FAIL $(CHECK_BAD_DIR)/$(2).log && echo "$(2): failed as it should"
+
+own_checks_bad_inputs:
+	rm -rf $(CHECK_BAD_DIR)
+	mkdir -p $(CHECK_BAD_DIR)
+	CHECK_BAD=moved CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECK_BAD_DIR)/moved.odb $(CHECK_SESSION) scripts/bad_layouts.tcl \
+	    > $(CHECK_BAD_DIR)/moved_layout.log 2>&1
+	CHECK_BAD=outline CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_BAD_DB=$(CHECK_BAD_DIR)/outline.odb $(CHECK_SESSION) \
+	    scripts/bad_layouts.tcl > $(CHECK_BAD_DIR)/outline_layout.log 2>&1
+	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_BAD_DIR)/missing.odb,clock_targets_missing)
+	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_FLOORPLAN_DB),clock_targets_floorplan)
+	$(call EXPECT_FAIL,crossing_report CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,crossing_report_moved)
+	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
+	$(call EXPECT_FAIL,outline CHECK_DB=$(CHECK_BAD_DIR)/outline.odb CHECK_FLOORPLAN_DB=$(CHECK_BAD_DIR)/outline.odb,outline_wide)

@@ -57,7 +57,27 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 export GPL_KEEP_OVERFLOW      = 0
 
 # Clocks
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+# The trunks and taps are built by script, and the tree builder grows the local
+# trees under the taps. Repair waits for the port budgets on the built trees.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunks.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tree_repair.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+# Slew at the register pins at the slow corner, so that the typical one stays
+# under 0.15 ns, skew within a local tree, and registers under a leaf buffer
+export CTS_SINK_SLEW          = 0.3
+export CTS_SKEW               = 0.3
+export CTS_CLUSTER_SIZE       = 64
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# After global routing the cells at edges over capacity get room, and antenna
+# repair runs with a margin of its own, in place of the stock call.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Finish
+export USE_FILL = 1

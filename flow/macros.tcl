@@ -112,6 +112,39 @@ foreach inst $macros {
   }
 }
 
+# Row ends
+# An SRAM with no neighbour on a side still takes its port wires on that face
+# (port 0 address and control on the west, port 1 on the east). A soft strip
+# half a channel wide beyond the halo keeps global placement off that face as
+# well; without it global routing overflowed round the west face of the first
+# energy RAM, where the front end stood packed against the halo.
+foreach inst $macros {
+  set box [$inst getBBox]
+  set free [dict create west 1 east 1]
+  foreach other $macros {
+    set next [$other getBBox]
+    if {$other eq $inst || [$next yMax] <= [$box yMin] || [$next yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[$next xMax] <= [$box xMin] && [ord::dbu_to_microns [expr {[$box xMin] - [$next xMax]}]] <= 2 * $spacing} {
+      dict set free west 0
+    }
+    if {[$next xMin] >= [$box xMax] && [ord::dbu_to_microns [expr {[$next xMin] - [$box xMax]}]] <= 2 * $spacing} {
+      dict set free east 0
+    }
+  }
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {[dict get $free west]} {
+    set edge [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+    create_blockage -soft -region [list [expr {$edge - $spacing / 2}] $bottom $edge $top]
+  }
+  if {[dict get $free east]} {
+    set edge [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+    create_blockage -soft -region [list $edge $bottom [expr {$edge + $spacing / 2}] $top]
+  }
+}
+
 foreach inst $macros {
   set box [$inst getBBox]
   puts [format "%-44s %-4s %9.2f %8.2f %9.2f %8.2f" [$inst getName] [$inst getOrient] \

@@ -44,8 +44,13 @@ dict for {zone span} $fences {
 # that it hands off to, and its taps and controls run east into the bins.
 # The clk_smp controller's tree reaches the whole domain, so it stands in the
 # fence over the middle of the bins.
+# The configuration shadow stands beside the applied configuration too. Left
+# east of the crossings, its 688 outputs ran through the mouth of the band
+# between the symbol banks and along the bins, where global routing
+# overflowed; now only the packet unit's write bus makes that way.
 set front_cells {u_derotator.* u_carrier_nco.* u_carrier_loop.* u_track_i.* u_track_q.* u_searcher.*
-  u_rst_smp.* u_fifo_drops.* u_cfg_bundle.applied* u_cfg_bundle.start_count* u_cfg_bundle.config_loaded*}
+  u_rst_smp.* u_fifo_drops.* u_cfg_bundle.applied* u_cfg_bundle.start_count* u_cfg_bundle.config_loaded*
+  u_cfg_bundle.shadow*}
 set middle_cells {u_occ_smp.*}
 set bins_middle [expr {([lindex [dict get $fences bin0] 0] + [lindex [dict get $fences bin3] 1]) / 2}]
 set middle_zone bin0

@@ -1,0 +1,48 @@
+# After global routing: room at the edges over capacity, then antenna repair
+
+# Spreading
+# The routes of the step can leave single tracks over capacity where cells
+# stand packed. The cells within 7 um of each such gcell edge get two sites of
+# room on either side and are legalised again, and the design is routed anew,
+# until the router writes no congestion report or after six rounds. A full
+# route, not an incremental one: incremental routes after legalising left ten
+# times the overflow.
+set block [ord::get_db_block]
+set margin 7.0
+set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+for {set round 1} {$round <= 6 && [file exists $report]} {incr round} {
+  set stream [open $report]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $stream]] {
+    lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+      ord::microns_to_dbu $value
+    }]
+  }
+  close $stream
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
+  }
+  puts "Round $round: [llength $boxes] gcell edges over capacity, [llength $crowded] cells get room"
+  set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
+  detailed_placement
+  set report $::env(REPORTS_DIR)/congestion_spread_$round.rpt
+  log_cmd global_route -congestion_iterations 30 -congestion_report_file $report
+}
+
+# Antennas
+# A margin of 30% below the allowed ratios, so that the detailed routes, which
+# differ a little from the guides, still pass.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,423 @@
+# Clock controllers, trunks and taps ahead of the local trees
+
+# Each fast clock leaves its controller's mux midway between its outermost
+# taps, and a trunk of clock buffers with double width and spacing runs west
+# and east from there along the middle band. A tap serves each column of the
+# domain's SRAMs (the bins of clk_smp, the bank columns of clk_sys) and the
+# registers west and east of them, in slices of at most 600 um, and padding
+# puts every tap the same number of buffers behind the mux. The tree builder
+# grows a local tree under each tap, and the taps are evened out once the
+# trees stand.
+
+source [file join [file dirname [info script]] cell_padding.tcl]
+
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_step 1300.0
+set tap_span 600.0
+set smallest_tap 16
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [um $x] [um $y]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A chain of buffers at the given points in microns, each driving the next.
+# Returns the nets that the buffers drive, in order.
+proc buffer_chain {name cell input points} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set outputs {}
+  set index 0
+  foreach point $points {
+    incr index
+    set inst [odb::dbInst_create $block $master ${name}_buffer_$index]
+    $inst setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
+    $inst setPlacementStatus PLACED
+    set output [clock_net ${name}_$index]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    lappend outputs $output
+    set input $output
+  }
+  return $outputs
+}
+
+# Points every step or less along the straight line between two points, the
+# first point left out and the last kept
+proc line_points {from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / $step)))}]
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]]
+  }
+  return $points
+}
+
+# Controller cells: those named under the mux's module, and the unnamed logic
+# that serves only them
+proc controller_cells {prefix} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      dict set members $inst 1
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [dict keys $members] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+          continue
+        }
+        set driver [driver_iterm $net]
+        set cell [$driver getInst]
+        if {[dict exists $members $cell] || [[$cell getMaster] isSequential]
+            || [[$cell getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set private 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set private 0
+            }
+          }
+          if {[llength [[$output getNet] getBTerms]]} {
+            set private 0
+          }
+        }
+        if {$private} {
+          dict set members $cell 1
+          set grown 1
+        }
+      }
+    }
+  }
+  dict keys $members
+}
+
+# Middle of the band between the SRAM rows over an x span
+proc band_middle {left right halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set bottom [um [$core yMin]]
+  set top [um [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[um [$box xMax]] < $left || [um [$box xMin]] > $right} {
+      continue
+    }
+    if {[um [$box yMin]] < $middle} {
+      set bottom [expr {max($bottom, [um [$box yMax]] + $halo)}]
+    } else {
+      set top [expr {min($top, [um [$box yMin]] - $halo)}]
+    }
+  }
+  expr {($bottom + $top) / 2}
+}
+
+# Taps of a domain
+# The domain's SRAMs, found among the loads of its mux, stand in columns. A
+# column's tap takes the registers over it up to the middle of the channels on
+# either side, and two more take those west and east of all columns. A tap
+# with few registers joins its neighbour towards the middle.
+proc domain_taps {root_net tap_span smallest_tap} {
+  set sinks {}
+  set columns {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend sinks $iterm
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend columns [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 [lsort -unique $columns]] {
+    lassign $span left right
+    if {[llength $merged] && $left <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($right, [lindex $merged end 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set half_channel 30.0
+  for {set i 1} {$i < [llength $merged]} {incr i} {
+    set half_channel [expr {min($half_channel, ([lindex $merged $i 0] - [lindex $merged $i-1 1]) / 2)}]
+  }
+
+  # Tap names in order from west to east, with their western edges
+  set names west
+  set edges {-Inf}
+  set index 0
+  foreach span $merged {
+    lappend names column$index
+    lappend edges [expr {[lindex $span 0] - $half_channel}]
+    incr index
+  }
+  lappend names east
+  lappend edges [expr {[lindex $merged end 1] + $half_channel}]
+
+  set members [dict create]
+  foreach iterm $sinks {
+    set x [lindex [iterm_xy $iterm] 0]
+    set tap 0
+    while {$tap + 1 < [llength $edges] && $x >= [lindex $edges $tap+1]} {
+      incr tap
+    }
+    dict lappend members [lindex $names $tap] $iterm
+  }
+
+  # A group wider than a tap may span is cut into equal slices
+  set taps {}
+  foreach name $names {
+    if {![dict exists $members $name]} {
+      continue
+    }
+    set group [dict get $members $name]
+    set xs [lmap iterm $group {lindex [iterm_xy $iterm] 0}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+    set slices [expr {max(1, int(ceil($width / $tap_span)))}]
+    if {$slices == 1} {
+      lappend taps $name $group
+      continue
+    }
+    set parts [dict create]
+    foreach iterm $group x $xs {
+      dict lappend parts [expr {min($slices - 1, int(($x - $left) / ($width / $slices)))}] $iterm
+    }
+    foreach part [lsort -integer [dict keys $parts]] {
+      lappend taps $name$part [dict get $parts $part]
+    }
+  }
+
+  # Small taps join the neighbour towards the middle of the list
+  set joined 1
+  while {$joined && [llength $taps] > 4} {
+    set joined 0
+    set count [expr {[llength $taps] / 2}]
+    for {set i 0} {$i < $count} {incr i} {
+      set members [lindex $taps [expr {2 * $i + 1}]]
+      if {[llength $members] >= $smallest_tap} {
+        continue
+      }
+      set other [expr {$i < $count / 2 ? $i + 1 : $i - 1}]
+      set slot [expr {2 * $other + 1}]
+      lset taps $slot [concat [lindex $taps $slot] $members]
+      set taps [lreplace $taps [expr {2 * $i}] [expr {2 * $i + 1}]]
+      set joined 1
+      break
+    }
+  }
+  return $taps
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+}
+
+# Trunk rule, double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+
+# One domain: controller to the middle, trunk, padding and taps.
+# Returns the tap nets, the place of the mux, the mux and the trunk nets.
+proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
+  set block [ord::get_db_block]
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  lassign [split [get_full_name $source] /] mux_name pin_name
+  set mux [$block findInst $mux_name]
+  set root_net [[$mux findITerm $pin_name] getNet]
+  set prefix [lindex [split $mux_name .] 0].
+
+  set taps [domain_taps $root_net $tap_span $smallest_tap]
+  set places [dict create]
+  dict for {tap iterms} $taps {
+    dict set places $tap [centroid $iterms]
+  }
+  set xs [lmap place [dict values $places] {lindex $place 0}]
+  set west_x [tcl::mathfunc::min {*}$xs]
+  set east_x [tcl::mathfunc::max {*}$xs]
+  set root_x [expr {($west_x + $east_x) / 2}]
+  set trunk_y [band_middle $west_x $east_x 10.0]
+
+  # Controller beside the root of its trunk
+  set cells [controller_cells $prefix]
+  foreach inst $cells {
+    $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu [expr {$trunk_y + 5.0}]]
+    $inst setPlacementStatus PLACED
+  }
+
+  # Trunk nodes, k steps west or east of the root
+  set node_of [dict create]
+  set reach [dict create]
+  dict for {tap place} $places {
+    set offset [expr {[lindex $place 0] - $root_x}]
+    set side [expr {$offset < 0 ? "west" : "east"}]
+    set node [expr {int(round(abs($offset) / $trunk_step))}]
+    dict set node_of $tap [list $side $node]
+    dict set reach $side [expr {[dict exists $reach $side] ? max([dict get $reach $side], $node) : $node}]
+  }
+  set depth [tcl::mathfunc::max {*}[dict values $reach]]
+
+  # Each arm has a root buffer of its own beside the mux, which also drives the
+  # taps at the root.
+  set trunk_nets [list $root_net]
+  set arms [dict create]
+  foreach side [dict keys $reach] {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    set points [list [list $root_x $trunk_y]]
+    for {set k 1} {$k <= [dict get $reach $side]} {incr k} {
+      lappend points [list [expr {$root_x + $sign * $k * $trunk_step}] $trunk_y]
+    }
+    set nets [buffer_chain ${clock}_trunk_${side} $trunk_cell $root_net $points]
+    dict set arms $side $nets
+    lappend trunk_nets {*}$nets
+  }
+
+  # Padding and tap buffers
+  set tap_nets {}
+  dict for {tap iterms} $taps {
+    lassign [dict get $node_of $tap] side node
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    set start [list [expr {$root_x + $sign * $node * $trunk_step}] $trunk_y]
+    set pads [expr {$depth - $node}]
+    set points {}
+    lassign $start x0 y0
+    lassign [dict get $places $tap] x1 y1
+    for {set i 1} {$i <= $pads + 1} {incr i} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $i / ($pads + 1)}] [expr {$y0 + ($y1 - $y0) * $i / ($pads + 1)}]]
+    }
+    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node] $points]
+    lappend trunk_nets {*}[lrange $nets 0 end-1]
+    set tap_net [lindex $nets end]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts [format "%-8s tap %-8s %6d sinks at %7.1f %6.1f, trunk node %s %d, %d padding" \
+      $clock $tap [llength $iterms] $x1 $y1 $side $node $pads]
+  }
+
+  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 2}]]
+  list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
+}
+
+lassign [build_domain clk_smp $trunk_cell $trunk_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
+lassign [build_domain clk_sys $trunk_cell $trunk_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
+
+# Raw clocks
+# Each fast clock port drives its controller's own flops and clock gate
+# through a buffered line, whose first buffer is the port buffer. The last
+# buffer stands a step or less short of the loads.
+proc port_line {port target trunk_cell trunk_step} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set px [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set py [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set inward [expr {$px < [um [$core xMin]] + 1.0 ? 15.0 : -15.0}]
+  set start [list [expr {$px + $inward}] $py]
+  set loads [lmap iterm [$net getITerms] {set iterm}]
+  set points [list $start {*}[lrange [line_points $start $target $trunk_step] 0 end-1]]
+  set nets [buffer_chain ${port}_line $trunk_cell $net $points]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [lindex $nets end]
+  }
+  return $nets
+}
+
+set smp_line [port_line clk_smp $smp_root $trunk_cell $trunk_step]
+set sys_line [port_line clk_sys $sys_root $trunk_cell $trunk_step]
+
+# Scan clock
+# One line runs from the east pin to the clk_sys controller and on to the
+# clk_smp controller. The branch into the clk_sys mux gets its delay once the
+# trees stand (tree_repair.tcl).
+set to_sys [port_line scan_clk $sys_root $trunk_cell $trunk_step]
+set sys_branch [lindex $to_sys end]
+set to_smp [buffer_chain scan_clk_west $trunk_cell $sys_branch [lrange [line_points $sys_root $smp_root $trunk_step] 0 end-1]]
+if {![llength $to_smp]} {
+  set to_smp [list $sys_branch]
+}
+[$smp_mux findITerm A1] disconnect
+[$smp_mux findITerm A1] connect [lindex $to_smp end]
+[$sys_mux findITerm A1] disconnect
+[$sys_mux findITerm A1] connect $sys_branch
+global_connect
+
+# Trunk rule and hold
+# Repair and the tree builder leave the trunks, lines and their buffers as
+# built; the muxes stay free. Only the trunks take the wide rule. The lines
+# from the pins each carry their clock to one place, and the wide rule on
+# them took tracks that global routing lacked over the bins.
+foreach net [concat $smp_trunk $sys_trunk] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp] {
+  $net setDoNotTouch 1
+  set driver [[driver_iterm $net] getInst]
+  if {$driver ne $smp_mux && $driver ne $sys_mux} {
+    $driver setDoNotTouch 1
+  }
+}
+
+# Local trees
+# The tree builder takes the tap nets alone as roots, so that the trunk stays
+# as built. The local trees get no non-default rule: the bins are short of
+# tracks.
+set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_SKEW)]
+puts "Tree builder: $::env(CTS_ARGS)"

@@ -1,0 +1,101 @@
+# After the trees: taps evened out, scan_clk matched, port budgets, timing repair
+
+source [file join [file dirname [info script]] cell_padding.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
+estimate_parasitics -placement
+
+# A held cell in front of a pin, on a held net, and itself held
+proc delay_before {pin cell name offset} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set box [$inst getBBox]
+  [$iterm getNet] setDoNotTouch 0
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] + $offset}]] \
+    -buffer_name $name -net_name $name
+  set net [$iterm getNet]
+  $net setDoNotTouch 1
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      [$other getInst] setDoNotTouch 1
+      [[[$other getInst] findITerm A] getNet] setDoNotTouch 1
+    }
+  }
+}
+
+# Tap balance
+# The local trees differ in depth and span. Each tap that is early against
+# the latest of its domain, at the slow corner, gets buffers in front of it
+# until it is within half a buffer's delay.
+set pad_cell sky130_fd_sc_hd__clkbuf_8
+dict for {clock entries} [tap_buffers] {
+  set samples [dict create]
+  set means [dict create]
+  dict for {tap inst} $entries {
+    set pins [tree_sinks [[$inst findITerm X] getNet]]
+    set sample {}
+    for {set i 0} {$i < [llength $pins]} {incr i [expr {max(1, [llength $pins] / 64)}]} {
+      lappend sample [lindex $pins $i]
+    }
+    dict set samples $tap $sample
+    dict set means $tap [mean_arrival $clock slow $sample]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {tap inst} $entries {
+    set pads 0
+    set step 0.2
+    while {$pads < 8 && $latest - [dict get $means $tap] > $step / 2} {
+      incr pads
+      delay_before "[$inst getName]/A" $pad_cell ${clock}_balance_${tap} [expr {-3.0 * $pads}]
+      estimate_parasitics -placement
+      set mean [mean_arrival $clock slow [dict get $samples $tap]]
+      set step [expr {$mean - [dict get $means $tap]}]
+      dict set means $tap $mean
+    }
+    puts [format "%-8s tap %-9s %.3f ns at the slow corner, %d balance buffers" $clock $tap [dict get $means $tap] $pads]
+  }
+}
+
+# Port budgets follow the trees
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+
+# scan_clk into the clk_sys controller
+# In shift mode the registers on the scan port paths of both domains must see
+# scan_clk within 2% of its period of each other. Delay cells go in front of
+# the clk_sys mux until the chain ends of clk_sys see it no earlier than those
+# of clk_smp, less half a cell, at the slow corner.
+set end_pins [chain_end_pins $::env(RESULTS_DIR)/scan_chains.txt]
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set sys_mux [lindex [split [get_full_name [lindex [get_property [get_clocks clk_sys] sources] 0]] /] 0]
+set delays 0
+set step 0.5
+while {$delays < 12} {
+  set smp [mean_arrival smp_shift slow [dict get $end_pins clk_smp]]
+  set sys [mean_arrival sys_shift slow [dict get $end_pins clk_sys]]
+  puts [format "scan_clk at the chain ends, slow: clk_smp %.3f ns, clk_sys %.3f ns, %d delay cells" $smp $sys $delays]
+  if {$smp - $sys < $step / 2} {
+    break
+  }
+  incr delays
+  delay_before $sys_mux/A1 $delay_cell scan_clk_delay [expr {3.0 * $delays}]
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival sys_shift slow [dict get $end_pins clk_sys]] - $sys}]
+}
+global_connect
+
+# Budgets again, on the final trees
+source $::env(CLOCK_TREE_SDC)
+
+# Setup and hold at both corners
+repair_timing_helper
+
+# Legalisation with a site of room on both sides of every cell
+# Global routing overflowed by single tracks where cells stood packed at the
+# edges of the zones and above the SRAM faces; the room spreads such spots.
+set_placement_padding -global -left 1 -right 1
+source [file join [file dirname [info script]] cell_padding.tcl]
+detailed_placement
+estimate_parasitics -placement
