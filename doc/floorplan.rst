@@ -201,11 +201,20 @@ configuration shadow and applied configuration, about 200 each of status
 snapshot and status copy, and 2 x 16 x 33 FIFO bits. At 26.28 um2 each they
 take 0.074 mm2, which would fill the zone. The zone therefore holds only the
 synchronizers, the Gray pointers and the bundle toggles. The data registers
-stand beside it on the side of their clock, with the FIFO storage, the
-applied configuration and the status snapshot to the west and the shadow and
-the status copy to the east. A few hundred um of wire is far inside the
-one-period bound on each data bit (Specification, Configuration and status
-bundles).
+stand beside it on the side of their clock, with the FIFO storage and the
+status snapshot to the west and the status copy to the east.
+
+The configuration shadow is the exception. It is written by the packet
+unit in clk_sys, but its 688 outputs all run to the applied configuration
+in the front end. Placed east of the crossings, every one of them crossed
+the strip through the mouth of the band between the symbol banks, and they
+were most of the first global route's overflow. The shadow therefore stands
+in the front-end zone beside the applied configuration, and only the packet
+unit's 32-bit write bus and its few controls cross the strip. The clk_sys
+domain then reaches the front end, which moves ``u_occ_sys`` west of its
+planned place (see Clock trees). A few hundred um of wire between shadow and
+applied configuration is far inside the one-period bound on each data bit
+(Specification, Configuration and status bundles).
 
 Sample distribution
 ~~~~~~~~~~~~~~~~~~~
@@ -267,7 +276,10 @@ Clock trees
 ~~~~~~~~~~~
 
 Each tree starts at its controller, which sits near the middle of its
-domain, ``u_occ_smp`` near x = 1400 um and ``u_occ_sys`` near x = 3900 um.
+domain, ``u_occ_smp`` near x = 1400 um and ``u_occ_sys`` near x = 3900 um in
+the plan. Since the configuration shadow moved into the front end, the
+clk_sys domain spans the whole strip and ``u_occ_sys`` stands midway between
+its outermost taps, near x = 2200 um.
 Neither a fast clock nor scan_clk then has to cross the whole strip before
 its controller. From the controller a buffered trunk with non-default width
 and spacing runs both ways along the middle band. The clk_smp trunk has one

@@ -28,3 +28,11 @@ Runs
      - 13,096 tracks
      - not routed
      - 1.33 after scan, taps and repair (3.80 with SRAMs)
+   * - :doc:`r03-clock-trees-and-routing`
+     - detailed route, fill, GDS
+     - -0.67 (all on joint-reset recovery) / met
+     - -111.6 (581 ends)
+     - +0.10 (fast)
+     - 0
+     - 0
+     - 1.33 after the tree and repair (61% utilization)
