@@ -36,3 +36,11 @@ Runs
      - 0
      - 0
      - 1.33 after the tree and repair (61% utilization)
+   * - :doc:`r04-first-signoff`
+     - sign-off, whole
+     - -1.289 recovery; -11.394 on the scan_in bound
+     - see run 3
+     - -0.003 (shift, ff)
+     - 0
+     - 0 router; KLayout deck not finished
+     - as run 3
