@@ -1,10 +1,16 @@
 include = "signoff/uqrx.limits.toml"
 design = "design.json"
 
+patience = 3
+
+[vars]
+layout = "build/flow/results"
+netlist = "build/synth/uqrx.v"
+
 [files]
-synth = "build/synth/uqrx.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$netlist"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
