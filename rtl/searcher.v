@@ -127,7 +127,7 @@ module searcher #(
     reg  [8:0] entries;
     reg [31:0] threshold_used;
 
-    reg  [2:0] scan_valid;
+    reg  [3:0] scan_valid;
     reg        pair_valid;
     reg        candidate_valid;
     reg [31:0] best_energy;
@@ -141,7 +141,7 @@ module searcher #(
     wire strobe_last = (strobe_count == HYPOTHESES - 1);
     wire dwell_end = (sample_count == dwell_limit);
     wire found = (best_energy >= threshold_used);
-    wire scan_busy = scan_read || (scan_valid != 3'd0) || pair_valid || candidate_valid;
+    wire scan_busy = scan_read || (scan_valid != 4'd0) || pair_valid || candidate_valid;
 
     // Replica control
     wire replica_restart = (phase == START) && fresh;
@@ -462,7 +462,7 @@ module searcher #(
         if (!rst_n) begin
             scan_read <= 1'b0;
             scan_address <= 8'd0;
-            scan_valid <= 3'd0;
+            scan_valid <= 4'd0;
         end else begin
             if ((phase == DRAIN) && (drain_wait == 7'd0)) begin
                 scan_read <= 1'b1;
@@ -472,15 +472,23 @@ module searcher #(
                 scan_address <= scan_address + 8'd1;
             end
 
-            scan_valid <= {scan_valid[1:0], scan_read};
+            scan_valid <= {scan_valid[2:0], scan_read};
         end
     end
 
+    // Read data of the four bins, registered once more before the pair
+    // compare. The bins' capture registers stand at their SRAMs, up to 2.3 mm
+    // from the searcher, so the wire gets a cycle of its own.
+    reg [127:0] scan_energy_q;
+
+    always @(posedge clk)
+        scan_energy_q <= scan_energy;
+
     // Bin pairs, lower bin on equal energies
-    wire [31:0] energy_0 = scan_energy[31:0];
-    wire [31:0] energy_1 = scan_energy[63:32];
-    wire [31:0] energy_2 = scan_energy[95:64];
-    wire [31:0] energy_3 = scan_energy[127:96];
+    wire [31:0] energy_0 = scan_energy_q[31:0];
+    wire [31:0] energy_1 = scan_energy_q[63:32];
+    wire [31:0] energy_2 = scan_energy_q[95:64];
+    wire [31:0] energy_3 = scan_energy_q[127:96];
     wire        pair_upper_0 = (energy_1 > energy_0);
     wire        pair_upper_1 = (energy_3 > energy_2);
 
@@ -493,7 +501,7 @@ module searcher #(
         if (!rst_n)
             pair_valid <= 1'b0;
         else
-            pair_valid <= scan_valid[2];
+            pair_valid <= scan_valid[3];
     end
 
     always @(posedge clk) begin
