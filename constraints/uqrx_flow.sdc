@@ -38,6 +38,15 @@ set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
 set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
 set_output_delay {*}$scan_clock -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_out*]
+# Outside shift each scan output is timed against its chain's clock, as in the
+# functional and capture modes.
+source constraints/scan_chains.sdc
+set smp_chain_clock [at_mean_arrival clk_smp]
+set sys_chain_clock [at_mean_arrival clk_sys]
+set_output_delay {*}$smp_chain_clock -max 0.0 -add_delay [get_ports $smp_scan_out]
+set_output_delay {*}$smp_chain_clock -min 0.0 -add_delay [get_ports $smp_scan_out]
+set_output_delay {*}$sys_chain_clock -max 0.0 -add_delay [get_ports $sys_scan_out]
+set_output_delay {*}$sys_chain_clock -min 0.0 -add_delay [get_ports $sys_scan_out]
 
 # scan_en into the controllers
 # Each controller samples scan_en on its free-running fast clock through a

@@ -78,6 +78,10 @@ for {set sys_chains 1} {$sys_chains < $chain_count} {incr sys_chains} {
     set chains_of [dict create clk_smp $smp_chains clk_sys $sys_chains]
   }
 }
+# The constraints time scan pins 0 to 13 on clk_smp and 14 and 15 on clk_sys.
+if {[dict get $chains_of clk_smp] != 14} {
+  error "the flop counts ($smp_count clk_smp, $sys_count clk_sys) call for [dict get $chains_of clk_smp] clk_smp chains, and the constraints list 14"
+}
 
 # Order
 # A domain's flops are cut into strips of equal count from west to east, and
