@@ -188,7 +188,8 @@ $(FLOW_RESULTS)/3_1_scan_stitch.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_scan_stitch.odb $(call stamp,flow/pins.tcl)
 	$(call flow_step,pins)
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(call stamp,flow/after_global_place.tcl) \
+                                 $(call stamp,flow/capture_flops.tcl) $(call stamp,flow/reset_lines.tcl)
 	$(ORFS) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -251,10 +252,15 @@ $(FLOW_REPORTS)/5_global_route_slack.rpt: $(FLOW_RESULTS)/5_1_grt.odb $(call sta
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_global_route_report
 	test -f $@
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	rm -f $@
+$(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $@ $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_2_route
-	test -f $@
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+	mv $(FLOW_DIR)/logs/5_2_route.log $(FLOW_DIR)/logs/5_2_detail_route.log
+
+# Repair on the routed layout, as a stage of its own
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/cell_padding.tcl)
+	$(call flow_step,eco)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -12,7 +12,7 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1300.0
+set trunk_step 1000.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -356,7 +356,8 @@ lassign [build_domain clk_sys $trunk_cell $trunk_step $tap_span $smallest_tap] s
 # Raw clocks
 # Each fast clock port drives its controller's own flops and clock gate
 # through a buffered line, whose first buffer is the port buffer. The last
-# buffer stands a step or less short of the loads.
+# buffer stands at the controller: one a step short of it left 316 ps of
+# clock slew at tt on the controller's own flops.
 proc port_line {port target trunk_cell trunk_step} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -368,7 +369,7 @@ proc port_line {port target trunk_cell trunk_step} {
   set inward [expr {$px < [um [$core xMin]] + 1.0 ? 15.0 : -15.0}]
   set start [list [expr {$px + $inward}] $py]
   set loads [lmap iterm [$net getITerms] {set iterm}]
-  set points [list $start {*}[lrange [line_points $start $target $trunk_step] 0 end-1]]
+  set points [list $start {*}[line_points $start $target $trunk_step]]
   set nets [buffer_chain ${port}_line $trunk_cell $net $points]
   foreach iterm $loads {
     $iterm disconnect

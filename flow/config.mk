@@ -49,6 +49,7 @@ export IO_PLACER_V            = met2
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/release_zones.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
@@ -63,11 +64,12 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunks.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tree_repair.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Slew at the register pins at the slow corner, so that the typical one stays
-# under 0.15 ns, skew within a local tree, and registers under a leaf buffer
-export CTS_SINK_SLEW          = 0.3
+# Slew at the register pins at the slow corner, skew within a local tree, and
+# registers under a leaf buffer. Leaves of 64 registers at a slew of 0.3 ns
+# left 700 clock pins over 150 ps at the typical corner once routed.
+export CTS_SINK_SLEW          = 0.2
 export CTS_SKEW               = 0.3
-export CTS_CLUSTER_SIZE       = 64
+export CTS_CLUSTER_SIZE       = 40
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
