@@ -318,6 +318,17 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
 
+# Routed layout
+# Router violations and slack of the finished layout, against the pending list
+ROUTED_REPORTS ?= $(FLOW_REPORTS)
+ROUTED_LOGS ?= $(FLOW_DIR)/logs
+PENDING ?= signoff/pending
+
+.PHONY: check_routed
+
+check_routed:
+	python3 -B scripts/check_routed.py --reports $(ROUTED_REPORTS) --logs $(ROUTED_LOGS) --pending $(PENDING)
+
 # Continuous integration
 ci: bench mutants place early check_placed
 
@@ -413,7 +424,10 @@ outline:
 	    --layout $(CHECK_DIR)/outline_layout.figures --floorplan $(CHECK_DIR)/outline_floorplan.figures
 
 # Each own check must fail on its own bad input: a missing layout, one
-# without tree or chains, registers moved away and a die a fifth wider.
+# without tree or chains, registers moved away and a die a fifth wider. The
+# routed check gets copies of the flow's reports with one router violation,
+# with hold missed in every path group, without the finish report, and with
+# that report cut short.
 CHECK_BAD_DIR := $(CHECK_DIR)/bad
 EXPECT_FAIL = ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1 && \
     grep -q FAIL $(CHECK_BAD_DIR)/$(2).log && echo "$(2): failed as it should"
@@ -430,3 +444,21 @@ own_checks_bad_inputs:
 	$(call EXPECT_FAIL,crossing_report CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,crossing_report_moved)
 	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
 	$(call EXPECT_FAIL,outline CHECK_DB=$(CHECK_BAD_DIR)/outline.odb CHECK_FLOORPLAN_DB=$(CHECK_BAD_DIR)/outline.odb,outline_wide)
+	for case in marker hold missing cut; do \
+	    mkdir -p $(CHECK_BAD_DIR)/$$case && \
+	    cp $(ROUTED_LOGS)/5_2_route.log $(ROUTED_REPORTS)/5_route_drc.rpt $(ROUTED_REPORTS)/6_finish.rpt \
+	        $(ROUTED_REPORTS)/6_finish_summary.rpt $(CHECK_BAD_DIR)/$$case || exit 1; \
+	done
+	printf 'violation type: Metal Spacing\n\tbbox = (10.0, 10.0) - (10.1, 10.1) on Layer met2\n' >> $(CHECK_BAD_DIR)/marker/5_route_drc.rpt
+	markers=$$(grep -c '^violation type:' $(CHECK_BAD_DIR)/marker/5_route_drc.rpt); \
+	echo "[INFO DRT-0199]   Number of violations = $$markers." >> $(CHECK_BAD_DIR)/marker/5_2_route.log && \
+	sed -i "s/^router DRC violations: .*/router DRC violations: $$markers/" $(CHECK_BAD_DIR)/marker/6_finish_summary.rpt
+	awk '/report_checks -path_delay min$$/ { inside = 1 } /^=+$$/ { inside = 0 } \
+	    inside && / slack \((MET|VIOLATED)\)/ { $$0 = "                                 -0.05   slack (VIOLATED)" } { print }' \
+	    $(ROUTED_REPORTS)/6_finish.rpt > $(CHECK_BAD_DIR)/hold/6_finish.rpt
+	rm $(CHECK_BAD_DIR)/missing/6_finish.rpt
+	sed '/report_checks -path_delay max$$/q' $(ROUTED_REPORTS)/6_finish.rpt > $(CHECK_BAD_DIR)/cut/6_finish.rpt
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/marker ROUTED_LOGS=$(CHECK_BAD_DIR)/marker,check_routed_marker)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/hold ROUTED_LOGS=$(CHECK_BAD_DIR)/hold,check_routed_hold)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/missing ROUTED_LOGS=$(CHECK_BAD_DIR)/missing,check_routed_missing)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/cut ROUTED_LOGS=$(CHECK_BAD_DIR)/cut,check_routed_cut)
