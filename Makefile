@@ -366,9 +366,9 @@ verif_bad_inputs: $(SCAN_NETLIST)
 	    --listing $(SCAN_LISTING) --out $(VERIF_DIR)/bad_inputs
 
 # Own layout checks
-# Targets that the sign-off command does not measure. Each reads CHECK_DB, the
-# routed layout once it exists and the clock-tree layout until then, and fails
-# on a missed target or on a figure that it cannot find.
+# Targets that the sign-off command does not measure. Each fails on a missed
+# target or on a figure that it cannot find. CHECK_DB is the routed layout once
+# it exists and the clock-tree layout until then.
 CHECK_DIR := build/ownchecks
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -378,8 +378,12 @@ CHECK_THREADS := 2
 CHECK_SESSION = CHECK_SRAM_VIEWS=$(FLOW_DIR)/macros PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
     $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
 
-# The crossing table is a deliverable once the layout is routed.
-CROSSING_TABLE ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),runs/crossings.txt,$(CHECK_DIR)/crossings.txt)
+# The crossing table is a deliverable. It reads the routed layout alone and
+# names that layout and the commit of the checkout, whose other changes, if
+# any, it mentions.
+CROSSING_DB ?= $(FLOW_RESULTS)/6_final.odb
+CROSSING_TABLE ?= runs/crossings.txt
+LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!$(CROSSING_TABLE)' || echo ' with uncommitted changes')
 
 .PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs
 
@@ -399,11 +403,11 @@ crossing_report:
 	rm -rf $(CHECK_DIR)/crossings
 	mkdir -p $(CHECK_DIR)/crossings
 	$(foreach corner,$(CHECK_CORNERS),\
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
+	CHECK_DB=$(CROSSING_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
 	CHECK_FIGURES=$(CHECK_DIR)/crossings/$(corner).txt $(CHECK_SESSION) scripts/crossings.tcl \
 	    > $(CHECK_DIR)/crossings/$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/crossings/$(corner).log;)
 	python3 -B scripts/own_checks.py --target $@ --out $(CROSSING_TABLE) crossing_report \
-	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS)
+	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS) --source "$(LAYOUT_SOURCE)"
 
 sram_distance:
 	mkdir -p $(CHECK_DIR)
@@ -424,10 +428,13 @@ outline:
 	    --layout $(CHECK_DIR)/outline_layout.figures --floorplan $(CHECK_DIR)/outline_floorplan.figures
 
 # Each own check must fail on its own bad input: a missing layout, one
-# without tree or chains, registers moved away and a die a fifth wider. The
-# routed check gets copies of the flow's reports with one router violation,
-# with hold missed in every path group, without the finish report, and with
-# that report cut short.
+# without tree or chains, registers moved away, a die a fifth wider and a
+# routed layout whose wires have a hundred times their resistance. Moving
+# cells of a routed layout leaves its wires, and so its timing, as they were,
+# which is why the crossing report gets the resistive one. The routed check
+# gets copies of the flow's reports with one router violation, with hold
+# missed in every path group, without the finish report, and with that report
+# cut short.
 CHECK_BAD_DIR := $(CHECK_DIR)/bad
 EXPECT_FAIL = ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1 && \
     grep -q FAIL $(CHECK_BAD_DIR)/$(2).log && echo "$(2): failed as it should"
@@ -441,7 +448,10 @@ own_checks_bad_inputs:
 	    scripts/bad_layouts.tcl > $(CHECK_BAD_DIR)/outline_layout.log 2>&1
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_BAD_DIR)/missing.odb,clock_targets_missing)
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_FLOORPLAN_DB),clock_targets_floorplan)
-	$(call EXPECT_FAIL,crossing_report CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,crossing_report_moved)
+	ln -s $(abspath $(CROSSING_DB)) $(CHECK_BAD_DIR)/resistive.odb
+	awk '/^\*RES/ { inside = 1 } /^\*END/ { inside = 0 } inside && NF == 4 { $$4 *= 100 } { print }' \
+	    $(basename $(CROSSING_DB)).spef > $(CHECK_BAD_DIR)/resistive.spef
+	$(call EXPECT_FAIL,crossing_report CROSSING_DB=$(CHECK_BAD_DIR)/resistive.odb CROSSING_TABLE=$(CHECK_BAD_DIR)/crossings.txt,crossing_report_resistive)
 	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
 	$(call EXPECT_FAIL,outline CHECK_DB=$(CHECK_BAD_DIR)/outline.odb CHECK_FLOORPLAN_DB=$(CHECK_BAD_DIR)/outline.odb,outline_wide)
 	for case in marker hold missing cut; do \

@@ -2,6 +2,8 @@
 """Judges the figures that the layout scripts write, and prints them as tables."""
 
 import argparse
+import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -140,6 +142,19 @@ def clock_targets(args, misses):
     return lines
 
 
+def layout_line(databases, source):
+    if len(databases) != 1:
+        raise Missing(f"figures from {len(databases)} layouts")
+    database = Path(next(iter(databases)))
+    if not database.is_file():
+        raise Missing(f"layout {database} is gone")
+    digest = hashlib.sha256()
+    with database.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return f"Layout: {os.path.relpath(database)} (sha256 {digest.hexdigest()[:16]}), {source}"
+
+
 def crossing_report(args, misses):
     lines = []
     rows, worst_rows = [], []
@@ -175,7 +190,7 @@ def crossing_report(args, misses):
             rows.append([name, corner, f"{bound:.3f}", bits, f"{data:.3f}", f"{data_slack:.3f}", f"{held:.3f}",
                          f"{held_slack:.3f}", verdict])
             worst_rows.append([name, corner, show(entry["from"]), show(entry["to"])])
-    lines.append(f"Database: {', '.join(sorted(databases))}")
+    lines.append(layout_line(databases, args.source))
     lines.append(f"Parasitics: {', '.join(sorted(parasitics))}")
     lines.append("Mode: func. Capture mode reads the same crossing bounds.")
     lines.append("")
@@ -291,6 +306,7 @@ def main():
     command = commands.add_parser("crossing_report")
     command.add_argument("--figures", required=True)
     command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--source", required=True, help="where the layout comes from, such as its commit")
     command = commands.add_parser("sram_distance")
     command.add_argument("--figures", required=True)
     command = commands.add_parser("outline")
