@@ -306,17 +306,22 @@ $(FLOW_REPORTS)/6_finish_summary.rpt: $(FLOW_RESULTS)/6_final.def $(call stamp,f
 # gives it a folder of its own.
 SIGNOFF_CONFIG := signoff/uqrx.toml
 SIGNOFF_DIR := build/signoff
+SIGNOFF_CORES := 8
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: bench mutants early ci
+.PHONY: bench coverage mutants early ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/coverage
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/mutants
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
 
 # Routed layout
 # Router violations and slack of the finished layout, against the pending list
@@ -324,13 +329,31 @@ ROUTED_REPORTS ?= $(FLOW_REPORTS)
 ROUTED_LOGS ?= $(FLOW_DIR)/logs
 PENDING ?= signoff/pending
 
-.PHONY: check_routed
+.PHONY: check_routed equiv_routed
 
 check_routed:
 	python3 -B scripts/check_routed.py --reports $(ROUTED_REPORTS) --logs $(ROUTED_LOGS) --pending $(PENDING)
 
+equiv_routed:
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/6_final.v SCAN=1 EQUIV_DIR=build/equiv/routed
+
+# Tools and kit
+.PHONY: tools_present
+
+tools_present:
+	@for command in $(SYNTHESIS) $(OPENROAD_EXE) $(SIMULATOR) $(EQUIVALENCE) openroad signoff verilator; do \
+	    command -v $$command > /dev/null || { echo "FAIL: $$command is not installed"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) -c 'import klayout.db' || { echo "FAIL: $(PYTHON_EXE) has no klayout module"; exit 1; }
+	@test -f $(FLOW_HOME)/Makefile || { echo "FAIL: no OpenROAD-flow-scripts in $(FLOW_HOME)"; exit 1; }
+	@test -d $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros || { echo "FAIL: no sky130A SRAM macros in $(PDK_ROOT)"; exit 1; }
+	@echo "tools and kit present"
+
 # Continuous integration
-ci: bench mutants place early check_placed
+# The bench, coverage and mutants on the RTL, then the full flow through
+# detailed routing, fill and extraction, with the early sign-off check on the
+# placed design and equivalence of the routed netlist with the RTL.
+ci: tools_present bench coverage mutants place early check_placed final check_routed equiv_routed
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
