@@ -309,7 +309,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_CORES := 8
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: bench coverage mutants early ci
+.PHONY: bench coverage mutants early signoff_run ci
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
@@ -322,6 +322,9 @@ mutants:
 
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
+
+signoff_run:
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/full
 
 # Routed layout
 # Router violations and slack of the finished layout, against the pending list
@@ -354,6 +357,26 @@ tools_present:
 # detailed routing, fill and extraction, with the early sign-off check on the
 # placed design and equivalence of the routed netlist with the RTL.
 ci: tools_present bench coverage mutants place early check_placed final check_routed equiv_routed
+
+# Whole sign-off
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any of them did. The gate-level scan checks take the routed netlist.
+SIGNOFF_STEPS := final signoff_run early check_placed check_routed equiv equiv_routed \
+    clock_targets crossing_report sram_distance outline own_checks_bad_inputs \
+    scan_sim occ_sim reset_sim verif_bad_inputs
+
+.PHONY: signoff
+
+signoff: tools_present
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== make $$step"; \
+	    $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "pass  $$step";; esac; \
+	done; \
+	test -z "$$failed"
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
