@@ -312,20 +312,77 @@ $(FLOW_REPORTS)/6_finish_summary.rpt: $(FLOW_RESULTS)/6_final.def $(call stamp,f
 # gives it a folder of its own.
 SIGNOFF_CONFIG := signoff/uqrx.toml
 SIGNOFF_DIR := build/signoff
+SIGNOFF_CORES := 8
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: bench mutants early ci
+.PHONY: bench coverage mutants early signoff_run ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/coverage
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/mutants
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
+
+signoff_run:
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/full
+
+# Routed layout
+# Router violations and slack of the finished layout, against the pending list
+ROUTED_REPORTS ?= $(FLOW_REPORTS)
+ROUTED_LOGS ?= $(FLOW_DIR)/logs
+PENDING ?= signoff/pending
+
+.PHONY: check_routed equiv_routed
+
+check_routed:
+	python3 -B scripts/check_routed.py --reports $(ROUTED_REPORTS) --logs $(ROUTED_LOGS) --pending $(PENDING)
+
+equiv_routed:
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/6_final.v SCAN=1 EQUIV_DIR=build/equiv/routed
+
+# Tools and kit
+.PHONY: tools_present
+
+tools_present:
+	@for command in $(SYNTHESIS) $(OPENROAD_EXE) $(SIMULATOR) $(EQUIVALENCE) openroad signoff verilator; do \
+	    command -v $$command > /dev/null || { echo "FAIL: $$command is not installed"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) -c 'import klayout.db' || { echo "FAIL: $(PYTHON_EXE) has no klayout module"; exit 1; }
+	@test -f $(FLOW_HOME)/Makefile || { echo "FAIL: no OpenROAD-flow-scripts in $(FLOW_HOME)"; exit 1; }
+	@test -d $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros || { echo "FAIL: no sky130A SRAM macros in $(PDK_ROOT)"; exit 1; }
+	@echo "tools and kit present"
 
 # Continuous integration
-ci: bench mutants place early check_placed
+# The bench, coverage and mutants on the RTL, then the full flow through
+# detailed routing, fill and extraction, with the early sign-off check on the
+# placed design and equivalence of the routed netlist with the RTL.
+ci: tools_present bench coverage mutants place early check_placed final check_routed equiv_routed
+
+# Whole sign-off
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any of them did. The gate-level scan checks take the routed netlist.
+SIGNOFF_STEPS := final signoff_run early check_placed check_routed equiv equiv_routed \
+    clock_targets crossing_report sram_distance outline own_checks_bad_inputs \
+    scan_sim occ_sim reset_sim verif_bad_inputs
+
+.PHONY: signoff
+
+signoff: tools_present
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== make $$step"; \
+	    $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || failed="$$failed $$step"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "pass  $$step";; esac; \
+	done; \
+	test -z "$$failed"
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
@@ -361,9 +418,9 @@ verif_bad_inputs: $(SCAN_NETLIST)
 	    --listing $(SCAN_LISTING) --out $(VERIF_DIR)/bad_inputs
 
 # Own layout checks
-# Targets that the sign-off command does not measure. Each reads CHECK_DB, the
-# routed layout once it exists and the clock-tree layout until then, and fails
-# on a missed target or on a figure that it cannot find.
+# Targets that the sign-off command does not measure. Each fails on a missed
+# target or on a figure that it cannot find. CHECK_DB is the routed layout once
+# it exists and the clock-tree layout until then.
 CHECK_DIR := build/ownchecks
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -373,8 +430,12 @@ CHECK_THREADS := 2
 CHECK_SESSION = CHECK_SRAM_VIEWS=$(FLOW_DIR)/macros PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
     $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
 
-# The crossing table is a deliverable once the layout is routed.
-CROSSING_TABLE ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),runs/crossings.txt,$(CHECK_DIR)/crossings.txt)
+# The crossing table is a deliverable. It reads the routed layout alone and
+# names that layout and the commit of the checkout, whose other changes, if
+# any, it mentions.
+CROSSING_DB ?= $(FLOW_RESULTS)/6_final.odb
+CROSSING_TABLE ?= runs/crossings.txt
+LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!$(CROSSING_TABLE)' || echo ' with uncommitted changes')
 
 .PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs
 
@@ -394,11 +455,11 @@ crossing_report:
 	rm -rf $(CHECK_DIR)/crossings
 	mkdir -p $(CHECK_DIR)/crossings
 	$(foreach corner,$(CHECK_CORNERS),\
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
+	CHECK_DB=$(CROSSING_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
 	CHECK_FIGURES=$(CHECK_DIR)/crossings/$(corner).txt $(CHECK_SESSION) scripts/crossings.tcl \
 	    > $(CHECK_DIR)/crossings/$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/crossings/$(corner).log;)
 	python3 -B scripts/own_checks.py --target $@ --out $(CROSSING_TABLE) crossing_report \
-	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS)
+	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS) --source "$(LAYOUT_SOURCE)"
 
 sram_distance:
 	mkdir -p $(CHECK_DIR)
@@ -419,7 +480,13 @@ outline:
 	    --layout $(CHECK_DIR)/outline_layout.figures --floorplan $(CHECK_DIR)/outline_floorplan.figures
 
 # Each own check must fail on its own bad input: a missing layout, one
-# without tree or chains, registers moved away and a die a fifth wider.
+# without tree or chains, registers moved away, a die a fifth wider and a
+# routed layout whose wires have a hundred times their resistance. Moving
+# cells of a routed layout leaves its wires, and so its timing, as they were,
+# which is why the crossing report gets the resistive one. The routed check
+# gets copies of the flow's reports with one router violation, with hold
+# missed in every path group, without the finish report, and with that report
+# cut short.
 CHECK_BAD_DIR := $(CHECK_DIR)/bad
 EXPECT_FAIL = ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1 && \
     grep -q FAIL $(CHECK_BAD_DIR)/$(2).log && echo "$(2): failed as it should"
@@ -433,6 +500,27 @@ own_checks_bad_inputs:
 	    scripts/bad_layouts.tcl > $(CHECK_BAD_DIR)/outline_layout.log 2>&1
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_BAD_DIR)/missing.odb,clock_targets_missing)
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_FLOORPLAN_DB),clock_targets_floorplan)
-	$(call EXPECT_FAIL,crossing_report CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,crossing_report_moved)
+	ln -s $(abspath $(CROSSING_DB)) $(CHECK_BAD_DIR)/resistive.odb
+	awk '/^\*RES/ { inside = 1 } /^\*END/ { inside = 0 } inside && NF == 4 { $$4 *= 100 } { print }' \
+	    $(basename $(CROSSING_DB)).spef > $(CHECK_BAD_DIR)/resistive.spef
+	$(call EXPECT_FAIL,crossing_report CROSSING_DB=$(CHECK_BAD_DIR)/resistive.odb CROSSING_TABLE=$(CHECK_BAD_DIR)/crossings.txt,crossing_report_resistive)
 	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
 	$(call EXPECT_FAIL,outline CHECK_DB=$(CHECK_BAD_DIR)/outline.odb CHECK_FLOORPLAN_DB=$(CHECK_BAD_DIR)/outline.odb,outline_wide)
+	for case in marker hold missing cut; do \
+	    mkdir -p $(CHECK_BAD_DIR)/$$case && \
+	    cp $(ROUTED_LOGS)/5_2_route.log $(ROUTED_REPORTS)/5_route_drc.rpt $(ROUTED_REPORTS)/6_finish.rpt \
+	        $(ROUTED_REPORTS)/6_finish_summary.rpt $(CHECK_BAD_DIR)/$$case || exit 1; \
+	done
+	printf 'violation type: Metal Spacing\n\tbbox = (10.0, 10.0) - (10.1, 10.1) on Layer met2\n' >> $(CHECK_BAD_DIR)/marker/5_route_drc.rpt
+	markers=$$(grep -c '^violation type:' $(CHECK_BAD_DIR)/marker/5_route_drc.rpt); \
+	echo "[INFO DRT-0199]   Number of violations = $$markers." >> $(CHECK_BAD_DIR)/marker/5_2_route.log && \
+	sed -i "s/^router DRC violations: .*/router DRC violations: $$markers/" $(CHECK_BAD_DIR)/marker/6_finish_summary.rpt
+	awk '/report_checks -path_delay min$$/ { inside = 1 } /^=+$$/ { inside = 0 } \
+	    inside && / slack \((MET|VIOLATED)\)/ { $$0 = "                                 -0.05   slack (VIOLATED)" } { print }' \
+	    $(ROUTED_REPORTS)/6_finish.rpt > $(CHECK_BAD_DIR)/hold/6_finish.rpt
+	rm $(CHECK_BAD_DIR)/missing/6_finish.rpt
+	sed '/report_checks -path_delay max$$/q' $(ROUTED_REPORTS)/6_finish.rpt > $(CHECK_BAD_DIR)/cut/6_finish.rpt
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/marker ROUTED_LOGS=$(CHECK_BAD_DIR)/marker,check_routed_marker)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/hold ROUTED_LOGS=$(CHECK_BAD_DIR)/hold,check_routed_hold)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/missing ROUTED_LOGS=$(CHECK_BAD_DIR)/missing,check_routed_missing)
+	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/cut ROUTED_LOGS=$(CHECK_BAD_DIR)/cut,check_routed_cut)
