@@ -24,6 +24,8 @@ BIN_THREE_STEP = 1 << 28
 SATURATION_DEGREES = 45
 SATURATION_KP_SHIFT = 12
 SATURATION_DISC_SHIFT = 4
+WEIGHTED_DISC_SHIFT = 1
+WEIGHTED_POWER_RATIO = 128
 
 
 def write(name, rows):
@@ -212,6 +214,11 @@ def write_bins():
           + [(peak, "bin 3: peak energy at one alignment of the tone") for peak in peaks])
 
 
+def big_prompt(angle, axis):
+    """A prompt component far beyond saturation, with the sign of the signal's axis at this angle."""
+    return (1 << 22) if (math.cos(angle) if axis == 0 else math.sin(angle)) > 0 else -(1 << 22)
+
+
 def write_carrier():
     """Carrier word after a hand-off whose I prompt saturates on both axes.
 
@@ -231,10 +238,32 @@ def write_carrier():
     if axis < 2 * 2048:
         sys.exit("carrier case: the I prompt does not saturate with margin")
     cross = (2047 if math.cos(angle) > 0 else -2048) * (2047 if math.sin(angle) > 0 else -2048)
+
+    # Q prompt saturated too, weighted in by power_ratio
+    q_fields = CODES[2][1]
+    q_length = q_fields["code_length"]
+    q_chips = np.array(generator(q_fields).chips(2 * q_length), dtype=np.int64)
+    q_signal = np.repeat(1 - 2 * q_chips, 4)
+    q_local = q_signal[4:4 * q_length + 4]
+    q_smallest = min(abs(int((q_signal[offset:offset + len(q_local)] * q_local).sum())) for offset in (3, 4, 5))
+    q_axis = level * q_smallest * min(abs(math.cos(angle)), abs(math.sin(angle))) / (1 << WEIGHTED_DISC_SHIFT)
+    if q_axis < 2 * 2048:
+        sys.exit("carrier case: the Q prompt does not saturate with margin")
+    loop = m.CarrierLoop()
+    loop.handoff(0, 0, 1)
+    loop.dump(0, big_prompt(angle, 0), big_prompt(angle, 1), WEIGHTED_DISC_SHIFT)
+    loop.dump(1, -big_prompt(angle, 1), big_prompt(angle, 0), WEIGHTED_DISC_SHIFT)
+    weighted = loop.lead_update(0, True, WEIGHTED_POWER_RATIO, SATURATION_KP_SHIFT, 31)
+    alone = loop.lead_update(0, False, WEIGHTED_POWER_RATIO, SATURATION_KP_SHIFT, 31)
+    if alone != m.shift_toward_zero(cross, SATURATION_KP_SHIFT) or weighted == alone:
+        sys.exit("carrier case: the weighted step is not told from the lead's alone")
     write("carrier.hex", [(SATURATION_DEGREES, "signal phase in degrees"),
                           (SATURATION_KP_SHIFT, "carrier_kp_shift"), (SATURATION_DISC_SHIFT, "disc_shift"),
                           (m.shift_toward_zero(cross, SATURATION_KP_SHIFT),
-                           "carrier word step from the saturated cross product")])
+                           "carrier word step from the saturated cross product"),
+                          (WEIGHTED_POWER_RATIO, "power_ratio with both prompts saturated"),
+                          (WEIGHTED_DISC_SHIFT, "disc_shift with both prompts saturated"),
+                          (weighted, "carrier word step with the Q prompt weighted in")])
 
 
 MALFORMED = [

@@ -1118,7 +1118,7 @@ module uqrx_tb;
 
   task automatic run_handoff();
     logic [31:0] handoff_word;
-    logic [31:0] saturation [4];
+    logic [31:0] saturation [7];
     foreach (cfg[i])
       cfg[i] = 0;
     set_field(BIN_STEP, 0, 64'h0400_0000);
@@ -1205,6 +1205,34 @@ module uqrx_tb;
     check(carrier_word() == handoff_word,
           $sformatf("carrier word %08h with the I prompt saturated on both axes, expected %08h", carrier_word(),
                     handoff_word));
+    // Q prompt saturated too and weighted in
+    set_field(POWER_RATIO, 0, saturation[4]);
+    set_field(DISC_SHIFT, 0, saturation[5]);
+    write_registers(4, 1);
+    wait_smp(4000);
+    read_status();
+    handoff_word = cfg[0] + (first_bin - 1) * cfg[1] + saturation[6];
+    check(carrier_word() == handoff_word,
+          $sformatf("carrier word %08h with both prompts saturated and power_ratio %0d, expected %08h", carrier_word(),
+                    saturation[4], handoff_word));
+
+    // Code loop errors of one LSB
+    // A dll_shift of 31 leaves each sum its sign, -1 or 0, so every code error is -1, 0 or 1 and a gain
+    // shift of 1 rounds it to zero. Noise alone gives every sign pattern, and the rate words must hold.
+    for (int ch = 0; ch < 2; ch++) begin
+      set_field(CODE_KP_SHIFT, ch, 1);
+      set_field(CODE_KI_SHIFT, ch, 1);
+      set_field(DLL_SHIFT, ch, 31);
+      source.set_amplitude(ch, 0);
+    end
+    source.noise_gain = 9;
+    write_registers(12, 9);
+    wait_smp(30000);
+    read_status();
+    check(tracking_i() && tracking_q(), "tracking stopped without a start");
+    check(rate_i() == cfg[10] && rate_q() == cfg[18],
+          $sformatf("rate_i %08h, rate_q %08h with code errors of one LSB and gain shifts of 1, expected %08h, %08h",
+                    rate_i(), rate_q(), cfg[10], cfg[18]));
   endtask
 
   task automatic run_search();
