@@ -353,6 +353,7 @@ module uqrx_tb;
   int     run_length [2] = '{0, 0};
   int     runs_started [2] = '{0, 0};
   int     recent_magnitude [2][16];
+  longint magnitude_total [2] = '{0, 0};
   longint window_start = -1;
   longint window_end = -1;
   longint covered [2] = '{0, 0};
@@ -372,6 +373,7 @@ module uqrx_tb;
     int n;
     int wanted;
     recent_magnitude[ch][received[ch] % 16] = value < 0 ? -value : value;
+    magnitude_total[ch] += value < 0 ? -value : value;
     received[ch]++;
     if (run_length[ch] < 8)
       run_first[ch][run_length[ch]] = value;
@@ -925,6 +927,25 @@ module uqrx_tb;
     check(checked[1] >= first[1] + count, $sformatf("only %0d Q symbols checked", checked[1] - first[1]));
   endtask
 
+  // The code loop centres the prompt on the signal's chips, so the mean soft symbol must come close to
+  // a whole symbol's correlation, the derotated amplitude times the samples of a symbol.
+  task automatic check_symbol_size(input int count, input real least);
+    longint total [2] = '{magnitude_total[0], magnitude_total[1]};
+    int     first [2] = '{received[0], received[1]};
+    wait_checked(count, 150000);
+    for (int ch = 0; ch < 2; ch++) begin
+      real samples = cfg[11 + 8 * ch][15:0] * 2.0 / half_chips_per_sample(ch);
+      real full = source.amplitude[ch] * 127.0 / 128.0 * samples / real'(64'h1 << cfg[11 + 8 * ch][20:16]);
+      real mean = real'(magnitude_total[ch] - total[ch]) / real'(received[ch] - first[ch]);
+      if (full > 127.0)
+        full = 127.0;
+      $display("note: mean %s soft symbol %.1f, %.0f%% of a centred prompt's %.1f", ch ? "Q" : "I", mean,
+               100.0 * mean / full, full);
+      check(mean >= least * full, $sformatf("mean %s soft symbol %.1f, below %.0f%% of a centred prompt's %.1f",
+                                            ch ? "Q" : "I", mean, 100.0 * least, full));
+    end
+  endtask
+
   task automatic check_loop_latency(input bit figure);
     read_status();
     if (figure)
@@ -1113,6 +1134,7 @@ module uqrx_tb;
     ready_percent = 70;
     wait_checked(80, 150000);
     check_polarity();
+    check_symbol_size(64, 0.9);
     check_counters_clear();
   endtask
 
