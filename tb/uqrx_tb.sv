@@ -72,10 +72,17 @@ module uqrx_tb;
     forever #(smp_period / 2.0) clk_smp = ~clk_smp;
   end
 
-  // clk_sys starts at an offset so that its edges drift across those of clk_smp
+  // clk_sys starts at an offset so that its edges drift across those of clk_smp. It stays low while
+  // sys_clock_held is set.
+  bit sys_clock_held = 0;
+
   initial begin
     #3.71;
-    forever #(sys_period / 2.0) clk_sys = ~clk_sys;
+    forever begin
+      #(sys_period / 2.0);
+      if (clk_sys || !sys_clock_held)
+        clk_sys = ~clk_sys;
+    end
   end
 
   // Run state and failures
@@ -1012,6 +1019,48 @@ module uqrx_tb;
     check(symbol_packets[0] == 0 && symbol_packets[1] == 0, "symbol packet after a power-on in capture mode");
   endtask
 
+  // Both resets while clk_sys stands still must clear the clk_sys synchronizer without a clock. The
+  // domain then leaves reset at the second clk_sys edge, and the clk_smp flag, long set, needs two more
+  // through its own synchronizer, so host_rx_ready stays low through the third edge.
+  task automatic joint_reset_sys_held();
+    int packets_before [2] = '{symbol_packets[0], symbol_packets[1]};
+    wait_link_idle();
+    @(negedge clk_sys);
+    sys_clock_held = 1;
+    wait_smp(4);
+    @(negedge clk_smp);
+    rst_smp_n = 0;
+    rst_sys_n = 0;
+
+    // The host's link logic shares the resets, and no clk_sys edge shows them to it
+    packet_left = 0;
+    packet_words.delete();
+    tx_waiting = 0;
+    sys_was_reset = 1;
+    expect_link_restart = '{1, 1};
+    expect_smp_restart = '{1, 1};
+    armed = '{0, 0};
+    wait_smp(10);
+    @(negedge clk_smp);
+    rst_smp_n = 1;
+    rst_sys_n = 1;
+    wait_smp(20);
+    sys_clock_held = 0;
+    for (int edges = 1; edges <= 12; edges++) begin
+      @(negedge clk_sys);
+      if (edges <= 3)
+        check(!host_rx_ready, $sformatf("host_rx_ready high %0d clk_sys edges after both resets with clk_sys held",
+                                        edges));
+    end
+    check(host_rx_ready, "host_rx_ready low 12 clk_sys edges after both resets with clk_sys held");
+    read_status();
+    check(acq_state() == 0 && start_count() == 0 && rx_errors() == 0 && status_words[0][19:16] == 0,
+          "status not idle after both resets with clk_sys held");
+    wait_sys(2000);
+    check(symbol_packets[0] == packets_before[0] && symbol_packets[1] == packets_before[1] && !host_tx_valid,
+          "symbol packet after both resets with clk_sys held");
+  endtask
+
   // Power-on and shared settings
 
   task automatic power_on();
@@ -1227,6 +1276,7 @@ module uqrx_tb;
     check(carrier_word() == handoff_word,
           $sformatf("carrier word %08h with the I prompt saturated on both axes, expected %08h", carrier_word(),
                     handoff_word));
+
     // Q prompt saturated too and weighted in
     set_field(POWER_RATIO, 0, saturation[4]);
     set_field(DISC_SHIFT, 0, saturation[5]);
@@ -1613,6 +1663,7 @@ module uqrx_tb;
     wait_checked(48, 80000);
     check(!expect_smp_restart[0] && !expect_smp_restart[1], "no smp_restart packet after the second rst_smp_n");
     check_counters_clear();
+    joint_reset_sys_held();
   endtask
 
   task automatic run_buffers();
