@@ -72,10 +72,17 @@ module uqrx_tb;
     forever #(smp_period / 2.0) clk_smp = ~clk_smp;
   end
 
-  // clk_sys starts at an offset so that its edges drift across those of clk_smp
+  // clk_sys starts at an offset so that its edges drift across those of clk_smp. It stays low while
+  // sys_clock_held is set.
+  bit sys_clock_held = 0;
+
   initial begin
     #3.71;
-    forever #(sys_period / 2.0) clk_sys = ~clk_sys;
+    forever begin
+      #(sys_period / 2.0);
+      if (clk_sys || !sys_clock_held)
+        clk_sys = ~clk_sys;
+    end
   end
 
   // Run state and failures
@@ -353,6 +360,7 @@ module uqrx_tb;
   int     run_length [2] = '{0, 0};
   int     runs_started [2] = '{0, 0};
   int     recent_magnitude [2][16];
+  longint magnitude_total [2] = '{0, 0};
   longint window_start = -1;
   longint window_end = -1;
   longint covered [2] = '{0, 0};
@@ -372,6 +380,7 @@ module uqrx_tb;
     int n;
     int wanted;
     recent_magnitude[ch][received[ch] % 16] = value < 0 ? -value : value;
+    magnitude_total[ch] += value < 0 ? -value : value;
     received[ch]++;
     if (run_length[ch] < 8)
       run_first[ch][run_length[ch]] = value;
@@ -925,6 +934,25 @@ module uqrx_tb;
     check(checked[1] >= first[1] + count, $sformatf("only %0d Q symbols checked", checked[1] - first[1]));
   endtask
 
+  // The code loop centres the prompt on the signal's chips, so the mean soft symbol must come close to
+  // a whole symbol's correlation, the derotated amplitude times the samples of a symbol.
+  task automatic check_symbol_size(input int count, input real least);
+    longint total [2] = '{magnitude_total[0], magnitude_total[1]};
+    int     first [2] = '{received[0], received[1]};
+    wait_checked(count, 150000);
+    for (int ch = 0; ch < 2; ch++) begin
+      real samples = cfg[11 + 8 * ch][15:0] * 2.0 / half_chips_per_sample(ch);
+      real full = source.amplitude[ch] * 127.0 / 128.0 * samples / real'(64'h1 << cfg[11 + 8 * ch][20:16]);
+      real mean = real'(magnitude_total[ch] - total[ch]) / real'(received[ch] - first[ch]);
+      if (full > 127.0)
+        full = 127.0;
+      $display("note: mean %s soft symbol %.1f, %.0f%% of a centred prompt's %.1f", ch ? "Q" : "I", mean,
+               100.0 * mean / full, full);
+      check(mean >= least * full, $sformatf("mean %s soft symbol %.1f, below %.0f%% of a centred prompt's %.1f",
+                                            ch ? "Q" : "I", mean, 100.0 * least, full));
+    end
+  endtask
+
   task automatic check_loop_latency(input bit figure);
     read_status();
     if (figure)
@@ -989,6 +1017,48 @@ module uqrx_tb;
     check(rx_errors() == 6, $sformatf("rx_errors %0d after three captures with a word waiting, expected 6", rx_errors()));
     check(acq_state() == 0 && start_count() == 0, "status not idle after the captures");
     check(symbol_packets[0] == 0 && symbol_packets[1] == 0, "symbol packet after a power-on in capture mode");
+  endtask
+
+  // Both resets while clk_sys stands still must clear the clk_sys synchronizer without a clock. The
+  // domain then leaves reset at the second clk_sys edge, and the clk_smp flag, long set, needs two more
+  // through its own synchronizer, so host_rx_ready stays low through the third edge.
+  task automatic joint_reset_sys_held();
+    int packets_before [2] = '{symbol_packets[0], symbol_packets[1]};
+    wait_link_idle();
+    @(negedge clk_sys);
+    sys_clock_held = 1;
+    wait_smp(4);
+    @(negedge clk_smp);
+    rst_smp_n = 0;
+    rst_sys_n = 0;
+
+    // The host's link logic shares the resets, and no clk_sys edge shows them to it
+    packet_left = 0;
+    packet_words.delete();
+    tx_waiting = 0;
+    sys_was_reset = 1;
+    expect_link_restart = '{1, 1};
+    expect_smp_restart = '{1, 1};
+    armed = '{0, 0};
+    wait_smp(10);
+    @(negedge clk_smp);
+    rst_smp_n = 1;
+    rst_sys_n = 1;
+    wait_smp(20);
+    sys_clock_held = 0;
+    for (int edges = 1; edges <= 12; edges++) begin
+      @(negedge clk_sys);
+      if (edges <= 3)
+        check(!host_rx_ready, $sformatf("host_rx_ready high %0d clk_sys edges after both resets with clk_sys held",
+                                        edges));
+    end
+    check(host_rx_ready, "host_rx_ready low 12 clk_sys edges after both resets with clk_sys held");
+    read_status();
+    check(acq_state() == 0 && start_count() == 0 && rx_errors() == 0 && status_words[0][19:16] == 0,
+          "status not idle after both resets with clk_sys held");
+    wait_sys(2000);
+    check(symbol_packets[0] == packets_before[0] && symbol_packets[1] == packets_before[1] && !host_tx_valid,
+          "symbol packet after both resets with clk_sys held");
   endtask
 
   // Power-on and shared settings
@@ -1113,12 +1183,13 @@ module uqrx_tb;
     ready_percent = 70;
     wait_checked(80, 150000);
     check_polarity();
+    check_symbol_size(64, 0.9);
     check_counters_clear();
   endtask
 
   task automatic run_handoff();
     logic [31:0] handoff_word;
-    logic [31:0] saturation [4];
+    logic [31:0] saturation [7];
     foreach (cfg[i])
       cfg[i] = 0;
     set_field(BIN_STEP, 0, 64'h0400_0000);
@@ -1205,6 +1276,35 @@ module uqrx_tb;
     check(carrier_word() == handoff_word,
           $sformatf("carrier word %08h with the I prompt saturated on both axes, expected %08h", carrier_word(),
                     handoff_word));
+
+    // Q prompt saturated too and weighted in
+    set_field(POWER_RATIO, 0, saturation[4]);
+    set_field(DISC_SHIFT, 0, saturation[5]);
+    write_registers(4, 1);
+    wait_smp(4000);
+    read_status();
+    handoff_word = cfg[0] + (first_bin - 1) * cfg[1] + saturation[6];
+    check(carrier_word() == handoff_word,
+          $sformatf("carrier word %08h with both prompts saturated and power_ratio %0d, expected %08h", carrier_word(),
+                    saturation[4], handoff_word));
+
+    // Code loop errors of one LSB
+    // A dll_shift of 31 leaves each sum its sign, -1 or 0, so every code error is -1, 0 or 1 and a gain
+    // shift of 1 rounds it to zero. Noise alone gives every sign pattern, and the rate words must hold.
+    for (int ch = 0; ch < 2; ch++) begin
+      set_field(CODE_KP_SHIFT, ch, 1);
+      set_field(CODE_KI_SHIFT, ch, 1);
+      set_field(DLL_SHIFT, ch, 31);
+      source.set_amplitude(ch, 0);
+    end
+    source.noise_gain = 9;
+    write_registers(12, 9);
+    wait_smp(30000);
+    read_status();
+    check(tracking_i() && tracking_q(), "tracking stopped without a start");
+    check(rate_i() == cfg[10] && rate_q() == cfg[18],
+          $sformatf("rate_i %08h, rate_q %08h with code errors of one LSB and gain shifts of 1, expected %08h, %08h",
+                    rate_i(), rate_q(), cfg[10], cfg[18]));
   endtask
 
   task automatic run_search();
@@ -1563,6 +1663,7 @@ module uqrx_tb;
     wait_checked(48, 80000);
     check(!expect_smp_restart[0] && !expect_smp_restart[1], "no smp_restart packet after the second rst_smp_n");
     check_counters_clear();
+    joint_reset_sys_held();
   endtask
 
   task automatic run_buffers();
