@@ -279,9 +279,19 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
 	test -f $@
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+# The platform's KLayout technology maps no fill layer, so the stream would
+# put each metal's fill on a layer numbered by its place in the technology LEF.
+# The stream reads a copy that maps the fill, passed on the command line since
+# the platform's settings overwrite the design's.
+FLOW_TECHNOLOGY := $(FLOW_DIR)/platform/sky130hd.lyt
+
+$(FLOW_TECHNOLOGY): $(call stamp,flow/fill_layers.py)
+	mkdir -p $(dir $@)
+	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_HOME)/platforms/sky130hd/fill.json $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(FLOW_TECHNOLOGY)
 	rm -f $@
-	$(ORFS) do-gds
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(FLOW_TECHNOLOGY)
 	test -f $@
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,flow/pin_shapes.py)
