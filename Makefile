@@ -266,8 +266,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # since the flow writes them on the pin datatype alone.
 PYTHON_EXE ?= /opt/eda/bin/python
 
+.PHONY: feed_points
+
 final: $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.def $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/6_finish_summary.rpt \
-       $(FLOW_REPORTS)/4_clock_tree.rpt $(FLOW_REPORTS)/5_global_route_slack.rpt
+       $(FLOW_REPORTS)/4_clock_tree.rpt $(FLOW_REPORTS)/5_global_route_slack.rpt feed_points
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/finish.mk
 	rm -f $@
@@ -299,6 +301,11 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,flow/pin_sha
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
+
+# Sign-off feeds each supply at the points that its configuration lists, and
+# these must stay the ends of the top straps on the die edge.
+feed_points: $(FLOW_RESULTS)/final.def $(call stamp,flow/feed_points.py)
+	python3 flow/feed_points.py $< --check $(SIGNOFF_CONFIG)
 
 $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.def $(call stamp,flow/final_images.tcl)
 	rm -f $@
