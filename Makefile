@@ -272,8 +272,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 # since the flow writes them on the pin datatype alone.
 PYTHON_EXE ?= /opt/eda/bin/python
 
+.PHONY: feed_points
+
 final: $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.def $(FLOW_REPORTS)/final.png $(FLOW_REPORTS)/6_finish_summary.rpt \
-       $(FLOW_REPORTS)/4_clock_tree.rpt $(FLOW_REPORTS)/5_global_route_slack.rpt
+       $(FLOW_REPORTS)/4_clock_tree.rpt $(FLOW_REPORTS)/5_global_route_slack.rpt feed_points
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/finish.mk
 	rm -f $@
@@ -285,9 +287,19 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
 	test -f $@
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+# The platform's KLayout technology maps no fill layer, so the stream would
+# put each metal's fill on a layer numbered by its place in the technology LEF.
+# The stream reads a copy that maps the fill, passed on the command line since
+# the platform's settings overwrite the design's.
+FLOW_TECHNOLOGY := $(FLOW_DIR)/platform/sky130hd.lyt
+
+$(FLOW_TECHNOLOGY): $(call stamp,flow/fill_layers.py)
+	mkdir -p $(dir $@)
+	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_HOME)/platforms/sky130hd/fill.json $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(FLOW_TECHNOLOGY)
 	rm -f $@
-	$(ORFS) do-gds
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(FLOW_TECHNOLOGY)
 	test -f $@
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,flow/pin_shapes.py)
@@ -295,6 +307,11 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,flow/pin_sha
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
+
+# Sign-off feeds each supply at the points that its configuration lists, and
+# these must stay the ends of the top straps on the die edge.
+feed_points: $(FLOW_RESULTS)/final.def $(call stamp,flow/feed_points.py)
+	python3 flow/feed_points.py $< --check $(SIGNOFF_CONFIG)
 
 $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.def $(call stamp,flow/final_images.tcl)
 	rm -f $@
