@@ -38,7 +38,10 @@ synth: $(SYNTH_DIR)/uqrx.v
 $(SYNTH_VIEWS)/%.lib: $(call stamp,flow/macro_views.sh)
 	sh flow/macro_views.sh $(SYNTH_VIEWS) $*
 
-$(SYNTH_DIR)/uqrx.v: $(call stamp,design.json) $(call stamp,$(RTL_FILES)) $(call stamp,$(wildcard constraints/*.sdc)) $(call stamp,$(SYNTHESIS_SCRIPT)) \
+# Synthesis reads the functional SDC and the files that it sources.
+SYNTH_SDC_FILES := $(filter-out constraints/uqrx_flow.sdc constraints/uqrx_shift.sdc constraints/uqrx_capture.sdc,$(wildcard constraints/*.sdc))
+
+$(SYNTH_DIR)/uqrx.v: $(call stamp,design.json) $(call stamp,$(RTL_FILES)) $(call stamp,$(SYNTH_SDC_FILES)) $(call stamp,$(SYNTHESIS_SCRIPT)) \
                      $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) \
@@ -258,9 +261,15 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 	mv $(FLOW_DIR)/logs/5_2_route.log $(FLOW_DIR)/logs/5_2_detail_route.log
 
-# Repair on the routed layout, as a stage of its own
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/cell_padding.tcl)
+# Repair on the routed layout, as stages of their own: the flow's
+# constraints, then hold in shift mode with those of sign-off
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_detail_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/routed_repair.tcl) \
+                             $(call stamp,flow/cell_padding.tcl)
 	$(call flow_step,eco)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call stamp,flow/eco_shift.tcl) $(call stamp,constraints/uqrx_shift.sdc)
+	cp constraints/uqrx_shift.sdc $(FLOW_RESULTS)/5_2_shift.sdc
+	$(call flow_step,eco_shift)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -51,13 +51,17 @@ set_output_delay {*}$sys_chain_clock -min 0.0 -add_delay [get_ports $sys_scan_ou
 # scan_en into the controllers
 # Each controller samples scan_en on its free-running fast clock through a
 # synchronizer. The bound counts from the tester's edge, as the input delay
-# does, so it is that delay plus one fast period.
+# does, so it is that delay plus one fast period. Once the trees stand, the
+# input delay counts from the mean arrival of the shift clock, and the bound
+# takes that arrival in too.
+set corner_names [lmap corner [sta::corners] {$corner name}]
+set shift_arrival [mean_clock_arrival smp_shift [expr {"slow" in $corner_names ? "slow" : ""}]]
 set scan_en_sync [get_cells u_occ_smp.u_scan_en_sync.first_stage*]
-set_max_delay 24.928 -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
+set_max_delay [expr {24.928 + $shift_arrival}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
 # Asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports scan_en] -to $scan_en_sync
 set scan_en_sync [get_cells u_occ_sys.u_scan_en_sync.first_stage*]
-set_max_delay 26.0 -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
+set_max_delay [expr {26.0 + $shift_arrival}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
 # Asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports scan_en] -to $scan_en_sync
 

@@ -189,3 +189,23 @@ column names the bench run or flow run that covers each case.
        shifts round towards zero, so the smallest gains leave the word as it
        is.
      - Bench runs handoff and buffers
+   * - T2
+     - Found in the routed layout of run 3. The peak scan took bin 3's read
+       data, registered beside its SRAM, through the pair compare into the
+       searcher in the front end, 2.3 mm away, in one cycle, and missed
+       clk_smp setup by 0.73 ns.
+     - Serious
+     - The four bins' read data is registered once more in the searcher
+       before the pair compare, and the scan's valid pipeline grows by one
+       stage. The hand-off takes its phase from the replica, so the extra
+       cycle changes no result.
+     - Bench runs search and sequence; timing sign-off
+   * - T3
+     - Found in the routed layout of run 3. Both reset pins meet in one gate
+       whose release reaches the front end and the crossings, and from the
+       rst_sys_n pin that way ran 4.7 mm through about 40 small repair
+       buffers. Recovery missed by 1.3 ns.
+     - Serious
+     - The gate has a copy at each group of its loads, and each reset pin a
+       line of strong buffers past both copies (Floorplan, Reset lines).
+     - Recovery and removal slack in timing sign-off

@@ -124,6 +124,12 @@ band. The north row is therefore mirrored about the x axis. Read data then goes
 straight to its capture registers in the middle band. The port 0 write side
 is reached through the outer band and the channels.
 
+Global placement pulls each read data register towards its many loads, up
+to 770 um from its pin in run 3, where the pin allows only 27.6 fF. After
+global placement the flow therefore moves each of them to just outside the
+halo in front of its pin, in four bands 15 um apart by bit, and legalization
+gives it a site there.
+
 Zones
 ~~~~~
 
@@ -215,6 +221,19 @@ domain then reaches the front end, which moves ``u_occ_sys`` west of its
 planned place (see Clock trees). A few hundred um of wire between shadow and
 applied configuration is far inside the one-period bound on each data bit
 (Specification, Configuration and status bundles).
+
+Reset lines
+~~~~~~~~~~~
+
+Both reset pins meet in the gate that makes the joint reset (Specification,
+Resets), and its release has one clk_smp period from either pin to each of
+the 1,211 registers that it clears. About 1,000 of them stand in the front
+end and about 200 among the crossings, 3 mm further east, while the pins
+enter at the two ends of the strip. After global placement the flow gives
+the gate a copy at the centre of each group and runs a line of buf_16 cells,
+one every 650 um along the middle band, from each pin past both copies. Each
+copy drives a root buffer, and repair builds the fan-out below it. The
+longest way, from rst_sys_n to the front end, is then 4.7 mm.
 
 Sample distribution
 ~~~~~~~~~~~~~~~~~~~

@@ -77,11 +77,14 @@ Ports
    * - ``scan_in[15:0]``
      - in
      - scan_clk
-     - Chain inputs
+     - Chain inputs. Outside shift no register takes them.
    * - ``scan_out[15:0]``
      - out
      - scan_clk
-     - Chain outputs, driven low until the chains are stitched
+     - Chain outputs, driven low until the chains are stitched. Outside
+       shift each carries its chain's last register and settles within one
+       period of that chain's clock: clk_smp for chains 0 to 13, clk_sys
+       for chains 14 and 15.
 
 A word moves on either host link in a cycle in which valid and ready are both
 high at the rising edge of clk_sys. uqrx holds ``host_tx_data`` stable and

@@ -4,13 +4,13 @@
 # The routes of the step can leave single tracks over capacity where cells
 # stand packed. The cells within 7 um of each such gcell edge get two sites of
 # room on either side and are legalised again, and the design is routed anew,
-# until the router writes no congestion report or after six rounds. A full
+# until the router writes no congestion report or after twelve rounds. A full
 # route, not an incremental one: incremental routes after legalising left ten
 # times the overflow.
 set block [ord::get_db_block]
 set margin 7.0
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-for {set round 1} {$round <= 6 && [file exists $report]} {incr round} {
+for {set round 1} {$round <= 12 && [file exists $report]} {incr round} {
   set stream [open $report]
   set boxes {}
   foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $stream]] {

@@ -4,10 +4,12 @@
 # stand within about 100 um of its pin. Global placement pulls them towards
 # their many loads instead, up to 770 um away, so each one moves to just
 # outside the halo in front of its pin, and legalization finds it a site
-# there.
+# there. Neighbouring bits stand in four bands 15 um apart: all in one row,
+# they left global routing a track short along the SRAM faces.
 
 set halo 10.0
 set clearance 3.0
+set band_pitch 15.0
 
 set block [ord::get_db_block]
 set moved 0
@@ -18,7 +20,7 @@ foreach macro [$block getInsts] {
   }
   set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
-    if {![regexp {^dout1\[\d+\]$} [[$iterm getMTerm] getName]]} {
+    if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
       continue
     }
     set net [$iterm getNet]
@@ -31,7 +33,7 @@ foreach macro [$block getInsts] {
     }
 
     # The pin's face: read data leaves the top or bottom edge
-    set gap [ord::microns_to_dbu [expr {$halo + $clearance}]]
+    set gap [ord::microns_to_dbu [expr {$halo + $clearance + ($bit % 4) * $band_pitch}]]
     foreach load [$net getITerms] {
       set flop [$load getInst]
       if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {

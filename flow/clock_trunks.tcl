@@ -39,15 +39,9 @@ proc driver_iterm {net} {
   error "net [$net getName] has no driver"
 }
 
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 # A chain of buffers at the given points in microns, each driving the next.
 # Returns the nets that the buffers drive, in order.
-proc buffer_chain {name cell input points} {
+proc buffer_chain {name cell input points {type CLOCK}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set outputs {}
@@ -57,7 +51,8 @@ proc buffer_chain {name cell input points} {
     set inst [odb::dbInst_create $block $master ${name}_buffer_$index]
     $inst setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
     $inst setPlacementStatus PLACED
-    set output [clock_net ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType $type
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     lappend outputs $output
@@ -358,7 +353,7 @@ lassign [build_domain clk_sys $trunk_cell $trunk_step $tap_span $smallest_tap] s
 # through a buffered line, whose first buffer is the port buffer. The last
 # buffer stands at the controller: one a step short of it left 316 ps of
 # clock slew at tt on the controller's own flops.
-proc port_line {port target trunk_cell trunk_step} {
+proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -369,8 +364,11 @@ proc port_line {port target trunk_cell trunk_step} {
   set inward [expr {$px < [um [$core xMin]] + 1.0 ? 15.0 : -15.0}]
   set start [list [expr {$px + $inward}] $py]
   set loads [lmap iterm [$net getITerms] {set iterm}]
+  if {$type ne "CLOCK"} {
+    set loads {}
+  }
   set points [list $start {*}[line_points $start $target $trunk_step]]
-  set nets [buffer_chain ${port}_line $trunk_cell $net $points]
+  set nets [buffer_chain ${port}_line $trunk_cell $net $points $type]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect [lindex $nets end]
@@ -395,6 +393,87 @@ if {![llength $to_smp]} {
 [$smp_mux findITerm A1] connect [lindex $to_smp end]
 [$sys_mux findITerm A1] disconnect
 [$sys_mux findITerm A1] connect $sys_branch
+
+# scan_en into the controllers
+# Its bound into each controller's synchronizer counts from the pin, and the
+# scan enable tree reached them only after twenty levels (0.4 ns over the
+# bound at global route). The controllers' scan_en pins leave the tree for a
+# line of their own from the pin, past the clk_sys controller to the clk_smp
+# one. Repair built the tree with inverters, so each pin comes with its
+# polarity.
+proc controller_loads {net members {parity 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $members $inst]} {
+      lappend loads [list $iterm $parity]
+    } elseif {[regexp {__(clk)?buf_\d+$} $master]} {
+      lappend loads {*}[controller_loads [[$inst findITerm X] getNet] $members $parity]
+    } elseif {[regexp {__(clk)?inv_\d+$} $master]} {
+      lappend loads {*}[controller_loads [[$inst findITerm Y] getNet] $members [expr {1 - $parity}]]
+    }
+  }
+  return $loads
+}
+
+# A tree buffer or inverter left without loads goes, up the tree
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set inst [[driver_iterm $net] getInst]
+  if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+    error "net [$net getName] lost its loads, and its driver [$inst getName] is no buffer"
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $inst
+  remove_unloaded $input
+}
+
+set members [dict create]
+foreach inst [controller_cells u_occ_smp.] {
+  dict set members $inst smp
+}
+foreach inst [controller_cells u_occ_sys.] {
+  dict set members $inst sys
+}
+set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_en_loads [controller_loads $scan_en_net $members]
+set scan_en_line [port_line scan_en $sys_root $trunk_cell $trunk_step SIGNAL]
+set scan_en_sys [lindex $scan_en_line end]
+set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $trunk_step] SIGNAL]
+set scan_en_ends [dict create smp [lindex $scan_en_west end] sys $scan_en_sys]
+foreach entry $scan_en_loads {
+  lassign $entry iterm parity
+  set domain [dict get $members [$iterm getInst]]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  if {$old_net ne $scan_en_net} {
+    remove_unloaded $old_net
+  }
+  if {$parity && ![dict exists $scan_en_ends ${domain}_inverted]} {
+    set place [expr {$domain eq "smp" ? $smp_root : $sys_root}]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__inv_4] scan_en_${domain}_inverter]
+    $inst setLocation [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [expr {[lindex $place 1] - 10.0}]]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] scan_en_${domain}_inverted]
+    [$inst findITerm A] connect [dict get $scan_en_ends $domain]
+    [$inst findITerm Y] connect $output
+    dict set scan_en_ends ${domain}_inverted $output
+  }
+  $iterm connect [dict get $scan_en_ends [expr {$parity ? "${domain}_inverted" : $domain}]]
+}
+puts "scan_en: [llength $scan_en_loads] controller pins on a line of [expr {[llength $scan_en_line] + [llength $scan_en_west]}] buffers"
 global_connect
 
 # Trunk rule and hold
@@ -405,7 +484,7 @@ global_connect
 foreach net [concat $smp_trunk $sys_trunk] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp] {
+foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp $scan_en_line $scan_en_west] {
   $net setDoNotTouch 1
   set driver [[driver_iterm $net] getInst]
   if {$driver ne $smp_mux && $driver ne $sys_mux} {
@@ -419,6 +498,6 @@ foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp] {
 # tracks.
 set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_SKEW)]
 puts "Tree builder: $::env(CTS_ARGS)"

@@ -65,11 +65,14 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tree_repair.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 # Slew at the register pins at the slow corner, skew within a local tree, and
-# registers under a leaf buffer. Leaves of 64 registers at a slew of 0.3 ns
-# left 700 clock pins over 150 ps at the typical corner once routed.
-export CTS_SINK_SLEW          = 0.2
+# registers under a leaf buffer. Leaves of 64 registers on clkbuf_8 left 700
+# clock pins over 150 ps at the typical corner once routed, and a slew aim of
+# 0.2 ns doubled the depth of the local trees, so the leaves are smaller and
+# driven by clkbuf_16 instead.
+export CTS_SINK_SLEW          = 0.3
 export CTS_SKEW               = 0.3
-export CTS_CLUSTER_SIZE       = 40
+export CTS_CLUSTER_SIZE       = 32
+export CTS_LEAF_BUFFER        = sky130_fd_sc_hd__clkbuf_16
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,16 +1,19 @@
-# Reset lines from the pins to the joint reset gate and the crossings
+# Reset lines from the pins to the joint reset gates
 
 # Both reset pins meet in the gate that makes the joint reset, whose release
 # has one clk_smp period from either pin to every register that it clears.
 # Most of those registers stand in the front end at the west end of the
-# strip, the rest among the crossings in the east, and rst_sys_n enters at the
-# east edge. Left to repair, the 4.7 mm from that pin to the front end took
-# about 40 small buffers and missed recovery by 1.3 ns. So the gate stands
-# among its front-end loads, and each pin and the gate's eastern loads get a
-# line of strong buffers along the middle band, which repair leaves as built.
+# strip, the rest among the crossings in the east, and the pins enter at the
+# two ends. Left to repair, the 4.7 mm from rst_sys_n to the front end took
+# about 40 small buffers and missed recovery by 1.3 ns, and one gate in the
+# front end made the way from rst_sys_n to the eastern loads 7.7 mm long. So
+# the gate gets a copy, one among the front-end loads and one among the
+# eastern ones, each pin gets a line of strong buffers along the middle band
+# past both gates, and repair leaves the lines as built.
 
 set line_cell sky130_fd_sc_hd__buf_16
-set line_step 800.0
+set line_step 650.0
+set tap_cell sky130_fd_sc_hd__buf_4
 set band_offset -20.0
 
 set block [ord::get_db_block]
@@ -196,12 +199,26 @@ if {![llength $west_loads] || ![llength $east_loads]} {
 }
 set west_x [expr {$west_x / [llength $west_loads]}]
 set east_x [expr {$east_x / [llength $east_loads]}]
-set gate_point [list $west_x $band_y]
+set west_point [list $west_x $band_y]
+set east_point [list $east_x $band_y]
 $gate setLocation [ord::microns_to_dbu $west_x] [ord::microns_to_dbu $band_y]
+set east_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_east]
+$east_gate setLocation [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $band_y]
+$east_gate setPlacementStatus PLACED
+set east_out [odb::dbNet_create $block [$gate_out getName]_east]
+foreach iterm [$gate getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$east_gate findITerm [[$iterm getMTerm] getName]] connect $east_out
+  }
+}
 
 # Pin lines
-# Each pin's own loads move to the line buffer nearest to them. The first
-# buffer of a line stands at the pin, as its port buffer.
+# Each line runs to the far gate. The near gate, and each of the pin's own
+# loads, take the line net nearest to them. The first buffer of a line stands
+# at the pin, as its port buffer. The pin's own loads hang on a tap buffer,
+# whose net repair may buffer: the clock controllers' flops among them move
+# to their trees' roots later, and straight on a held line net they ended
+# with 1.6 ns of slew.
 set held {}
 foreach bterm [list $smp_pin $sys_pin] {
   set name [$bterm getName]
@@ -210,44 +227,67 @@ foreach bterm [list $smp_pin $sys_pin] {
   set inward [expr {$px < [um [$core xMin]] + 1.0 ? 15.0 : -15.0}]
   set start [list [expr {$px + $inward}] $py]
   set turn [list [expr {$px + 20 * $inward}] $band_y]
-  set line [buffer_chain ${name}_line $line_cell $net [list $start {*}[lrange [path_points [list $start $turn $gate_point] $line_step] 0 end-1]]]
+  set far [expr {$inward > 0 ? $east_point : $west_point}]
+  set line [buffer_chain ${name}_line $line_cell $net [list $start {*}[lrange [path_points [list $start $turn $far] $line_step] 0 end-1]]]
   set groups [dict create]
+  set gate_input ""
   foreach entry [dict get $pin_loads $bterm] {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    if {$inst eq $gate} {
+      set gate_input [[$iterm getMTerm] getName]
+    }
+  }
+  foreach entry [list {*}[dict get $pin_loads $bterm] [list [$east_gate findITerm $gate_input] 0]] {
     set inst [[lindex $entry 0] getInst]
     lassign [center $inst] x y
     set nearest [expr {[llength $line] - 1}]
-    if {$inst ne $gate} {
-      set best Inf
-      for {set index 0} {$index < [llength $line]} {incr index} {
-        set point [lindex $line $index 1]
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
-        }
+    set best Inf
+    for {set index 0} {$index < [llength $line]} {incr index} {
+      set point [lindex $line $index 1]
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
       }
+    }
+    if {$inst eq [expr {$inward > 0 ? $east_gate : $gate}]} {
+      set nearest [expr {[llength $line] - 1}]
     }
     dict lappend groups $nearest $entry
   }
   dict for {index loads} $groups {
     lassign [lindex $line $index] line_net point
-    attach $loads $line_net $point ${name}_line_$index
+    set gates {}
+    set others {}
+    foreach entry $loads {
+      if {[[lindex $entry 0] getInst] in [list $gate $east_gate]} {
+        lappend gates $entry
+      } else {
+        lappend others $entry
+      }
+    }
+    attach $gates $line_net $point ${name}_line_$index
+    if {[llength $others]} {
+      set tap [buffer_chain ${name}_tap_$index $tap_cell $line_net [list [list [lindex $point 0] [expr {[lindex $point 1] + 10.0}]]]]
+      attach $others [lindex $tap end 0] [lindex $tap end 1] ${name}_tap_$index
+    }
   }
   lappend held $net {*}[lmap entry $line {lindex $entry 0}]
-  puts [format "%-10s %2d line buffers from %7.1f %6.1f to the gate at %7.1f %6.1f, %d loads" \
-    $name [llength $line] {*}$start {*}$gate_point [llength [dict get $pin_loads $bterm]]]
+  puts [format "%-10s %2d line buffers from %7.1f %6.1f to the far gate at %7.1f %6.1f, %d loads" \
+    $name [llength $line] {*}$start {*}$far [llength [dict get $pin_loads $bterm]]]
 }
 
 # Joint reset
-# The gate drives a root buffer for its front-end loads and a line to the
-# loads in the east. The nets at the loads stay free for repair.
-set west_line [buffer_chain joint_reset_west $line_cell $gate_out [list [list $west_x [expr {$band_y - 10.0}]]]]
-set east_line [buffer_chain joint_reset_east $line_cell $gate_out [path_points [list $gate_point [list $east_x $band_y]] $line_step]]
-set west_inverted [attach $west_loads [lindex $west_line end 0] [lindex $west_line end 1] joint_reset_west]
-set east_inverted [attach $east_loads [lindex $east_line end 0] [lindex $east_line end 1] joint_reset_east]
-lappend held $gate_out {*}[lmap entry [lrange $east_line 0 end-1] {lindex $entry 0}]
-puts [format "joint reset: %d loads west at %7.1f (%d inverted), %d east at %7.1f (%d inverted) through %d line buffers" \
-  [llength $west_loads] $west_x $west_inverted [llength $east_loads] $east_x $east_inverted [llength $east_line]]
+# Each gate drives a root buffer for its own loads. The nets at the loads
+# stay free for repair.
+set west_root [buffer_chain joint_reset_west $line_cell $gate_out [list [list $west_x [expr {$band_y - 10.0}]]]]
+set east_root [buffer_chain joint_reset_east $line_cell $east_out [list [list $east_x [expr {$band_y - 10.0}]]]]
+set west_inverted [attach $west_loads [lindex $west_root end 0] [lindex $west_root end 1] joint_reset_west]
+set east_inverted [attach $east_loads [lindex $east_root end 0] [lindex $east_root end 1] joint_reset_east]
+lappend held $gate_out $east_out
+puts [format "joint reset: %d loads west at %7.1f (%d inverted), %d east at %7.1f (%d inverted)" \
+  [llength $west_loads] $west_x $west_inverted [llength $east_loads] $east_x $east_inverted]
 
 # Hold
 foreach net $held {
@@ -258,3 +298,4 @@ foreach net $held {
     }
   }
 }
+global_connect

@@ -27,99 +27,99 @@ lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # supply strap on the die edge, where the chip's grid meets the block.
 [power]
 sources.VDD = [
-    ["met5", 0.0, 38.08], ["met5", 4998.545, 38.08],
-    ["met5", 0.0, 65.28], ["met5", 4998.545, 65.28],
-    ["met5", 0.0, 92.48], ["met5", 4998.545, 92.48],
-    ["met5", 0.0, 119.68], ["met5", 4998.545, 119.68],
-    ["met5", 0.0, 146.88], ["met5", 4998.545, 146.88],
-    ["met5", 0.0, 174.08], ["met5", 4998.545, 174.08],
-    ["met5", 0.0, 201.28], ["met5", 4998.545, 201.28],
-    ["met5", 0.0, 228.48], ["met5", 4998.545, 228.48],
-    ["met5", 0.0, 255.68], ["met5", 4998.545, 255.68],
-    ["met5", 0.0, 282.88], ["met5", 4998.545, 282.88],
-    ["met5", 0.0, 310.08], ["met5", 4998.545, 310.08],
-    ["met5", 0.0, 337.28], ["met5", 4998.545, 337.28],
-    ["met5", 0.0, 364.48], ["met5", 4998.545, 364.48],
-    ["met5", 0.0, 391.68], ["met5", 4998.545, 391.68],
-    ["met5", 0.0, 418.88], ["met5", 4998.545, 418.88],
-    ["met5", 0.0, 446.08], ["met5", 4998.545, 446.08],
-    ["met5", 0.0, 473.28], ["met5", 4998.545, 473.28],
-    ["met5", 0.0, 500.48], ["met5", 4998.545, 500.48],
-    ["met5", 0.0, 527.68], ["met5", 4998.545, 527.68],
-    ["met5", 0.0, 554.88], ["met5", 4998.545, 554.88],
-    ["met5", 0.0, 582.08], ["met5", 4998.545, 582.08],
-    ["met5", 0.0, 609.28], ["met5", 4998.545, 609.28],
-    ["met5", 0.0, 636.48], ["met5", 4998.545, 636.48],
-    ["met5", 0.0, 663.68], ["met5", 4998.545, 663.68],
-    ["met5", 0.0, 690.88], ["met5", 4998.545, 690.88],
-    ["met5", 0.0, 718.08], ["met5", 4998.545, 718.08],
-    ["met5", 0.0, 745.28], ["met5", 4998.545, 745.28],
-    ["met5", 0.0, 772.48], ["met5", 4998.545, 772.48],
-    ["met5", 0.0, 799.68], ["met5", 4998.545, 799.68],
-    ["met5", 0.0, 826.88], ["met5", 4998.545, 826.88],
-    ["met5", 0.0, 854.08], ["met5", 4998.545, 854.08],
-    ["met5", 0.0, 881.28], ["met5", 4998.545, 881.28],
-    ["met5", 0.0, 908.48], ["met5", 4998.545, 908.48],
-    ["met5", 0.0, 935.68], ["met5", 4998.545, 935.68],
-    ["met5", 0.0, 962.88], ["met5", 4998.545, 962.88],
-    ["met5", 0.0, 990.08], ["met5", 4998.545, 990.08],
-    ["met5", 0.0, 1017.28], ["met5", 4998.545, 1017.28],
-    ["met5", 0.0, 1044.48], ["met5", 4998.545, 1044.48],
-    ["met5", 0.0, 1071.68], ["met5", 4998.545, 1071.68],
-    ["met5", 0.0, 1098.88], ["met5", 4998.545, 1098.88],
-    ["met5", 0.0, 1126.08], ["met5", 4998.545, 1126.08],
-    ["met5", 0.0, 1153.28], ["met5", 4998.545, 1153.28],
-    ["met5", 0.0, 1180.48], ["met5", 4998.545, 1180.48],
-    ["met5", 0.0, 1207.68], ["met5", 4998.545, 1207.68],
-    ["met5", 0.0, 1234.88], ["met5", 4998.545, 1234.88],
+    ["met5", 0.0, 38.08], ["met5", 4997.21, 38.08],
+    ["met5", 0.0, 65.28], ["met5", 4997.21, 65.28],
+    ["met5", 0.0, 92.48], ["met5", 4997.21, 92.48],
+    ["met5", 0.0, 119.68], ["met5", 4997.21, 119.68],
+    ["met5", 0.0, 146.88], ["met5", 4997.21, 146.88],
+    ["met5", 0.0, 174.08], ["met5", 4997.21, 174.08],
+    ["met5", 0.0, 201.28], ["met5", 4997.21, 201.28],
+    ["met5", 0.0, 228.48], ["met5", 4997.21, 228.48],
+    ["met5", 0.0, 255.68], ["met5", 4997.21, 255.68],
+    ["met5", 0.0, 282.88], ["met5", 4997.21, 282.88],
+    ["met5", 0.0, 310.08], ["met5", 4997.21, 310.08],
+    ["met5", 0.0, 337.28], ["met5", 4997.21, 337.28],
+    ["met5", 0.0, 364.48], ["met5", 4997.21, 364.48],
+    ["met5", 0.0, 391.68], ["met5", 4997.21, 391.68],
+    ["met5", 0.0, 418.88], ["met5", 4997.21, 418.88],
+    ["met5", 0.0, 446.08], ["met5", 4997.21, 446.08],
+    ["met5", 0.0, 473.28], ["met5", 4997.21, 473.28],
+    ["met5", 0.0, 500.48], ["met5", 4997.21, 500.48],
+    ["met5", 0.0, 527.68], ["met5", 4997.21, 527.68],
+    ["met5", 0.0, 554.88], ["met5", 4997.21, 554.88],
+    ["met5", 0.0, 582.08], ["met5", 4997.21, 582.08],
+    ["met5", 0.0, 609.28], ["met5", 4997.21, 609.28],
+    ["met5", 0.0, 636.48], ["met5", 4997.21, 636.48],
+    ["met5", 0.0, 663.68], ["met5", 4997.21, 663.68],
+    ["met5", 0.0, 690.88], ["met5", 4997.21, 690.88],
+    ["met5", 0.0, 718.08], ["met5", 4997.21, 718.08],
+    ["met5", 0.0, 745.28], ["met5", 4997.21, 745.28],
+    ["met5", 0.0, 772.48], ["met5", 4997.21, 772.48],
+    ["met5", 0.0, 799.68], ["met5", 4997.21, 799.68],
+    ["met5", 0.0, 826.88], ["met5", 4997.21, 826.88],
+    ["met5", 0.0, 854.08], ["met5", 4997.21, 854.08],
+    ["met5", 0.0, 881.28], ["met5", 4997.21, 881.28],
+    ["met5", 0.0, 908.48], ["met5", 4997.21, 908.48],
+    ["met5", 0.0, 935.68], ["met5", 4997.21, 935.68],
+    ["met5", 0.0, 962.88], ["met5", 4997.21, 962.88],
+    ["met5", 0.0, 990.08], ["met5", 4997.21, 990.08],
+    ["met5", 0.0, 1017.28], ["met5", 4997.21, 1017.28],
+    ["met5", 0.0, 1044.48], ["met5", 4997.21, 1044.48],
+    ["met5", 0.0, 1071.68], ["met5", 4997.21, 1071.68],
+    ["met5", 0.0, 1098.88], ["met5", 4997.21, 1098.88],
+    ["met5", 0.0, 1126.08], ["met5", 4997.21, 1126.08],
+    ["met5", 0.0, 1153.28], ["met5", 4997.21, 1153.28],
+    ["met5", 0.0, 1180.48], ["met5", 4997.21, 1180.48],
+    ["met5", 0.0, 1207.68], ["met5", 4997.21, 1207.68],
+    ["met5", 0.0, 1234.88], ["met5", 4997.21, 1234.88],
 ]
 sources.VSS = [
-    ["met5", 0.0, 24.48], ["met5", 4998.545, 24.48],
-    ["met5", 0.0, 51.68], ["met5", 4998.545, 51.68],
-    ["met5", 0.0, 78.88], ["met5", 4998.545, 78.88],
-    ["met5", 0.0, 106.08], ["met5", 4998.545, 106.08],
-    ["met5", 0.0, 133.28], ["met5", 4998.545, 133.28],
-    ["met5", 0.0, 160.48], ["met5", 4998.545, 160.48],
-    ["met5", 0.0, 187.68], ["met5", 4998.545, 187.68],
-    ["met5", 0.0, 214.88], ["met5", 4998.545, 214.88],
-    ["met5", 0.0, 242.08], ["met5", 4998.545, 242.08],
-    ["met5", 0.0, 269.28], ["met5", 4998.545, 269.28],
-    ["met5", 0.0, 296.48], ["met5", 4998.545, 296.48],
-    ["met5", 0.0, 323.68], ["met5", 4998.545, 323.68],
-    ["met5", 0.0, 350.88], ["met5", 4998.545, 350.88],
-    ["met5", 0.0, 378.08], ["met5", 4998.545, 378.08],
-    ["met5", 0.0, 405.28], ["met5", 4998.545, 405.28],
-    ["met5", 0.0, 432.48], ["met5", 4998.545, 432.48],
-    ["met5", 0.0, 459.68], ["met5", 4998.545, 459.68],
-    ["met5", 0.0, 486.88], ["met5", 4998.545, 486.88],
-    ["met5", 0.0, 514.08], ["met5", 4998.545, 514.08],
-    ["met5", 0.0, 541.28], ["met5", 4998.545, 541.28],
-    ["met5", 0.0, 568.48], ["met5", 4998.545, 568.48],
-    ["met5", 0.0, 595.68], ["met5", 4998.545, 595.68],
-    ["met5", 0.0, 622.88], ["met5", 4998.545, 622.88],
-    ["met5", 0.0, 650.08], ["met5", 4998.545, 650.08],
-    ["met5", 0.0, 677.28], ["met5", 4998.545, 677.28],
-    ["met5", 0.0, 704.48], ["met5", 4998.545, 704.48],
-    ["met5", 0.0, 731.68], ["met5", 4998.545, 731.68],
-    ["met5", 0.0, 758.88], ["met5", 4998.545, 758.88],
-    ["met5", 0.0, 786.08], ["met5", 4998.545, 786.08],
-    ["met5", 0.0, 813.28], ["met5", 4998.545, 813.28],
-    ["met5", 0.0, 840.48], ["met5", 4998.545, 840.48],
-    ["met5", 0.0, 867.68], ["met5", 4998.545, 867.68],
-    ["met5", 0.0, 894.88], ["met5", 4998.545, 894.88],
-    ["met5", 0.0, 922.08], ["met5", 4998.545, 922.08],
-    ["met5", 0.0, 949.28], ["met5", 4998.545, 949.28],
-    ["met5", 0.0, 976.48], ["met5", 4998.545, 976.48],
-    ["met5", 0.0, 1003.68], ["met5", 4998.545, 1003.68],
-    ["met5", 0.0, 1030.88], ["met5", 4998.545, 1030.88],
-    ["met5", 0.0, 1058.08], ["met5", 4998.545, 1058.08],
-    ["met5", 0.0, 1085.28], ["met5", 4998.545, 1085.28],
-    ["met5", 0.0, 1112.48], ["met5", 4998.545, 1112.48],
-    ["met5", 0.0, 1139.68], ["met5", 4998.545, 1139.68],
-    ["met5", 0.0, 1166.88], ["met5", 4998.545, 1166.88],
-    ["met5", 0.0, 1194.08], ["met5", 4998.545, 1194.08],
-    ["met5", 0.0, 1221.28], ["met5", 4998.545, 1221.28],
-    ["met5", 0.0, 1248.48], ["met5", 4998.545, 1248.48],
+    ["met5", 0.0, 24.48], ["met5", 4997.21, 24.48],
+    ["met5", 0.0, 51.68], ["met5", 4997.21, 51.68],
+    ["met5", 0.0, 78.88], ["met5", 4997.21, 78.88],
+    ["met5", 0.0, 106.08], ["met5", 4997.21, 106.08],
+    ["met5", 0.0, 133.28], ["met5", 4997.21, 133.28],
+    ["met5", 0.0, 160.48], ["met5", 4997.21, 160.48],
+    ["met5", 0.0, 187.68], ["met5", 4997.21, 187.68],
+    ["met5", 0.0, 214.88], ["met5", 4997.21, 214.88],
+    ["met5", 0.0, 242.08], ["met5", 4997.21, 242.08],
+    ["met5", 0.0, 269.28], ["met5", 4997.21, 269.28],
+    ["met5", 0.0, 296.48], ["met5", 4997.21, 296.48],
+    ["met5", 0.0, 323.68], ["met5", 4997.21, 323.68],
+    ["met5", 0.0, 350.88], ["met5", 4997.21, 350.88],
+    ["met5", 0.0, 378.08], ["met5", 4997.21, 378.08],
+    ["met5", 0.0, 405.28], ["met5", 4997.21, 405.28],
+    ["met5", 0.0, 432.48], ["met5", 4997.21, 432.48],
+    ["met5", 0.0, 459.68], ["met5", 4997.21, 459.68],
+    ["met5", 0.0, 486.88], ["met5", 4997.21, 486.88],
+    ["met5", 0.0, 514.08], ["met5", 4997.21, 514.08],
+    ["met5", 0.0, 541.28], ["met5", 4997.21, 541.28],
+    ["met5", 0.0, 568.48], ["met5", 4997.21, 568.48],
+    ["met5", 0.0, 595.68], ["met5", 4997.21, 595.68],
+    ["met5", 0.0, 622.88], ["met5", 4997.21, 622.88],
+    ["met5", 0.0, 650.08], ["met5", 4997.21, 650.08],
+    ["met5", 0.0, 677.28], ["met5", 4997.21, 677.28],
+    ["met5", 0.0, 704.48], ["met5", 4997.21, 704.48],
+    ["met5", 0.0, 731.68], ["met5", 4997.21, 731.68],
+    ["met5", 0.0, 758.88], ["met5", 4997.21, 758.88],
+    ["met5", 0.0, 786.08], ["met5", 4997.21, 786.08],
+    ["met5", 0.0, 813.28], ["met5", 4997.21, 813.28],
+    ["met5", 0.0, 840.48], ["met5", 4997.21, 840.48],
+    ["met5", 0.0, 867.68], ["met5", 4997.21, 867.68],
+    ["met5", 0.0, 894.88], ["met5", 4997.21, 894.88],
+    ["met5", 0.0, 922.08], ["met5", 4997.21, 922.08],
+    ["met5", 0.0, 949.28], ["met5", 4997.21, 949.28],
+    ["met5", 0.0, 976.48], ["met5", 4997.21, 976.48],
+    ["met5", 0.0, 1003.68], ["met5", 4997.21, 1003.68],
+    ["met5", 0.0, 1030.88], ["met5", 4997.21, 1030.88],
+    ["met5", 0.0, 1058.08], ["met5", 4997.21, 1058.08],
+    ["met5", 0.0, 1085.28], ["met5", 4997.21, 1085.28],
+    ["met5", 0.0, 1112.48], ["met5", 4997.21, 1112.48],
+    ["met5", 0.0, 1139.68], ["met5", 4997.21, 1139.68],
+    ["met5", 0.0, 1166.88], ["met5", 4997.21, 1166.88],
+    ["met5", 0.0, 1194.08], ["met5", 4997.21, 1194.08],
+    ["met5", 0.0, 1221.28], ["met5", 4997.21, 1221.28],
+    ["met5", 0.0, 1248.48], ["met5", 4997.21, 1248.48],
 ]
 
 [[mode]]
@@ -151,6 +151,13 @@ name = "host_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Outside shift each scan output is timed against its chain's clock, and
+# settles within one period of it (Interface, Ports).
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
