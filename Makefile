@@ -38,8 +38,11 @@ synth: $(SYNTH_DIR)/uqrx.v
 $(SYNTH_VIEWS)/%.lib: $(call stamp,flow/macro_views.sh)
 	sh flow/macro_views.sh $(SYNTH_VIEWS) $*
 
-# Synthesis reads the functional SDC and the files that it sources.
-SYNTH_SDC_FILES := $(filter-out constraints/uqrx_flow.sdc constraints/uqrx_shift.sdc constraints/uqrx_capture.sdc,$(wildcard constraints/*.sdc))
+# Synthesis reads the functional SDC and the files that it sources. The scan
+# pins' constraints apply only to a netlist with scan flops, which synthesis
+# never sees.
+SYNTH_SDC_FILES := $(filter-out constraints/uqrx_flow.sdc constraints/uqrx_shift.sdc constraints/uqrx_capture.sdc \
+                       constraints/scan_pins.sdc constraints/scan_chains.sdc,$(wildcard constraints/*.sdc))
 
 $(SYNTH_DIR)/uqrx.v: $(call stamp,design.json) $(call stamp,$(RTL_FILES)) $(call stamp,$(SYNTH_SDC_FILES)) $(call stamp,$(SYNTHESIS_SCRIPT)) \
                      $(SRAMS:%=$(SYNTH_VIEWS)/%.lib)

@@ -25,9 +25,9 @@ if {[llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} 
     # No register takes scan_in while scan_en is low, so there is no hold to keep.
     set_false_path -hold -from [get_ports scan_in*]
 
-    # Each scan output settles within one period of its chain's clock.
-    set_output_delay {*}$smp_chain_clock -max 0.0 [get_ports $smp_scan_out]
+    # Each scan output settles 2 ns before the end of its chain's clock period.
+    set_output_delay {*}$smp_chain_clock -max 2.0 [get_ports $smp_scan_out]
     set_output_delay {*}$smp_chain_clock -min 0.0 [get_ports $smp_scan_out]
-    set_output_delay {*}$sys_chain_clock -max 0.0 [get_ports $sys_scan_out]
+    set_output_delay {*}$sys_chain_clock -max 2.0 [get_ports $sys_scan_out]
     set_output_delay {*}$sys_chain_clock -min 0.0 [get_ports $sys_scan_out]
 }

@@ -43,9 +43,9 @@ set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_out*]
 source constraints/scan_chains.sdc
 set smp_chain_clock [at_mean_arrival clk_smp]
 set sys_chain_clock [at_mean_arrival clk_sys]
-set_output_delay {*}$smp_chain_clock -max 0.0 -add_delay [get_ports $smp_scan_out]
+set_output_delay {*}$smp_chain_clock -max 2.0 -add_delay [get_ports $smp_scan_out]
 set_output_delay {*}$smp_chain_clock -min 0.0 -add_delay [get_ports $smp_scan_out]
-set_output_delay {*}$sys_chain_clock -max 0.0 -add_delay [get_ports $sys_scan_out]
+set_output_delay {*}$sys_chain_clock -max 2.0 -add_delay [get_ports $sys_scan_out]
 set_output_delay {*}$sys_chain_clock -min 0.0 -add_delay [get_ports $sys_scan_out]
 
 # scan_en into the controllers

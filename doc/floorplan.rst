@@ -337,6 +337,14 @@ This leaves 1.0 ns and 1.2 ns to the budget. The controller can take up to
 1.0 ns at ss, which would give 3.7 ns and 3.5 ns. The clock tree run will
 measure skew and insertion for each domain and mode.
 
+As built, the plan's stage delays hold only at the fast corner. At ss each
+clkbuf_16 stage of the lines and trunks takes 0.4 to 0.7 ns, the line from a
+pin to its controller 1.6 to 1.9 ns, the gate and mux 0.7 ns, and the local
+trees, with leaves small enough for the 150 ps clock-pin slew limit at tt,
+2.0 to 2.5 ns. Insertion at ss was 5.0 to 5.6 ns in run 3 and 5.8 to 6.9 ns
+in run 5, where the leaves were made smaller for slew, against the 4.5 ns
+budget; skew stays within 0.5 ns. The budget is missed and stays listed.
+
 scan_clk in shift
 ~~~~~~~~~~~~~~~~~
 

@@ -82,9 +82,9 @@ Ports
      - out
      - scan_clk
      - Chain outputs, driven low until the chains are stitched. Outside
-       shift each carries its chain's last register and settles within one
-       period of that chain's clock: clk_smp for chains 0 to 13, clk_sys
-       for chains 14 and 15.
+       shift each carries its chain's last register and settles 2 ns
+       before the end of a period of that chain's clock: clk_smp for
+       chains 0 to 13, clk_sys for chains 14 and 15.
 
 A word moves on either host link in a cycle in which valid and ready are both
 high at the rising edge of clk_sys. uqrx holds ``host_tx_data`` stable and

@@ -153,11 +153,11 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # Outside shift each scan output is timed against its chain's clock, and
-# settles within one period of it (Interface, Ports).
+# settles 2 ns before the end of its period (Interface, Ports).
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "capture"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
