@@ -33,4 +33,4 @@ foreach round {1 2 3} {
   eco_summary "After repair round $round (extracted)"
 }
 
-write_db $::env(RESULTS_DIR)/5_2_eco.odb
+log_cmd write_db $::env(RESULTS_DIR)/5_2_eco.odb

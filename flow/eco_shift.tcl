@@ -25,5 +25,5 @@ eco_route $before
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_summary "Shift mode after repair (extracted)"
 
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-write_sdc $::env(RESULTS_DIR)/5_2_route.sdc
+log_cmd write_db $::env(RESULTS_DIR)/5_2_route.odb
+log_cmd write_sdc $::env(RESULTS_DIR)/5_2_route.sdc
