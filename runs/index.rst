@@ -44,3 +44,19 @@ Runs
      - 0
      - 0 router; KLayout deck not finished
      - as run 3
+   * - :doc:`r05-second-layout`
+     - detailed route, routed repair, fill, GDS; sign-off, whole
+     - +0.070 setup (flow, slow); sign-off slack passes in all modes
+     - 0
+     - +0.120 (flow, fast); sign-off hold passes
+     - 0
+     - 0 router; KLayout deck see the record
+     - 61% utilization
+   * - :doc:`r06-clean-checkout`
+     - the flow of the final commit from a clean checkout (CI)
+     - +0.240 setup (flow, slow)
+     - 0
+     - +0.140 (flow, fast)
+     - 0
+     - 0 router
+     - see the record
