@@ -95,3 +95,45 @@ The clk_sys taps come out within half a clkbuf_8 of the latest only while
 eight balance cells suffice. Here six of seven taps used all eight, and the
 skew of clk_sys is 0.05 ns over its target; in run 5 it was 0.49 ns and the
 scan port spread failed instead. Both figures sit close to their limits.
+
+Sign-off, partial
+-----------------
+
+The sign-off command ran on this layout at commit 071a32e with every check
+but drc, bench, coverage, mutants, lock and design (CI ran the bench,
+coverage and mutant checks of this commit; the KLayout DRC deck, about two
+hours, did not run). All 22 checks that ran pass::
+
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    6 of 6 items passed, 130 s
+    PASS  antenna      1 of 1 items passed, 546 s
+    PASS  equiv        6 of 6 items passed, 633 s
+    PASS  crossings    11 of 11 items passed, 723 s
+    PASS  grid         7 of 7 items passed, 1016 s
+    PASS  placement    4 of 4 items passed, 1472 s
+    PASS  parasitics   3 of 3 items passed, 1780 s
+    PASS  electrical   28 of 28 items passed, 1782 s
+    PASS  slack        66 of 66 items passed, 1810 s
+    PASS  corners      15 of 15 items passed, 1836 s
+    PASS  macros       11 of 11 items passed, 1954 s
+    PASS  power        4 of 4 items passed, 1976 s
+    PASS  gatesim      22 of 22 items passed, 2133 s
+    PASS  rtl          7 of 7 items passed, 2428 s
+    PASS  ir           2 of 2 items passed, 2471 s
+    PASS  exceptions   3 of 3 items passed, 2496 s
+    PASS  constrained  26 of 26 items passed, 2500 s
+    PASS  clocks       21 of 21 items passed, 2501 s
+    PASS  sdc          34 of 34 items passed, 2502 s
+    PASS  routing      6 of 6 items passed, 3412 s
+    PASS  lvs          11 of 11 items passed, 3942 s
+    SIGNOFF PARTIAL uqrx (not signed off): 22 passed
+
+Figures: setup slack +0.187 ns and hold slack +0.005 ns, worst over modes
+and corners; the hold figure is in shift mode at ff, from host_rx_data[20]
+to its first register, and leaves almost nothing in hand. IR drop 1.71% on
+each rail, fed at the strap ends. The rtl check rests on random cycles for
+660 of 61,650 compare points.
+
+Own simulations on this layout's routed netlist: the scan shift through all
+16 chains passes; the clock controller simulation (on the synthesized
+netlist) and the four-state reset simulation (on the RTL) pass as well.
