@@ -137,3 +137,11 @@ each rail, fed at the strap ends. The rtl check rests on random cycles for
 Own simulations on this layout's routed netlist: the scan shift through all
 16 chains passes; the clock controller simulation (on the synthesized
 netlist) and the four-state reset simulation (on the RTL) pass as well.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` is written by the sign-off command itself, from a run
+on this layout with ``--record`` and the checks size, bench, placement,
+power, slack, routing, exceptions and constrained, which all passed. Later
+whole runs compare their main figures with it (the record check).
