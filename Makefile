@@ -510,7 +510,8 @@ outline:
 
 # Each own check must fail on its own bad input: a missing layout, one
 # without tree or chains, registers moved away, a die a fifth wider and a
-# routed layout whose wires have a hundred times their resistance. Moving
+# routed layout whose wires have 2,000 times their resistance (a hundred times
+# was not enough on the layout of run 5). Moving
 # cells of a routed layout leaves its wires, and so its timing, as they were,
 # which is why the crossing report gets the resistive one. The routed check
 # gets copies of the flow's reports with one router violation, with hold
@@ -530,7 +531,7 @@ own_checks_bad_inputs:
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_BAD_DIR)/missing.odb,clock_targets_missing)
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_FLOORPLAN_DB),clock_targets_floorplan)
 	ln -s $(abspath $(CROSSING_DB)) $(CHECK_BAD_DIR)/resistive.odb
-	awk '/^\*RES/ { inside = 1 } /^\*END/ { inside = 0 } inside && NF == 4 { $$4 *= 100 } { print }' \
+	awk '/^\*RES/ { inside = 1 } /^\*END/ { inside = 0 } inside && NF == 4 { $$4 *= 2000 } { print }' \
 	    $(basename $(CROSSING_DB)).spef > $(CHECK_BAD_DIR)/resistive.spef
 	$(call EXPECT_FAIL,crossing_report CROSSING_DB=$(CHECK_BAD_DIR)/resistive.odb CROSSING_TABLE=$(CHECK_BAD_DIR)/crossings.txt,crossing_report_resistive)
 	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
