@@ -66,3 +66,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: die 4997.2 x 1264.3 um at 55% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6320000
