@@ -470,6 +470,18 @@ LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --qu
 
 own_checks: clock_targets crossing_report sram_distance outline
 
+# The latest clock path of each domain at ss, stage by stage, in func and
+# shift. A report, not a check: the targets are judged by clock_targets.
+.PHONY: clock_paths
+
+clock_paths:
+	rm -rf $(CHECK_DIR)/clock_paths
+	mkdir -p $(CHECK_DIR)/clock_paths
+	$(foreach mode,func shift,\
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode) CHECK_CORNER=slow \
+	CHECK_FIGURES=$(CHECK_DIR)/clock_paths/$(mode)_slow.txt $(CHECK_SESSION) scripts/clock_paths.tcl \
+	    > $(CHECK_DIR)/clock_paths/$(mode)_slow.log 2>&1 || { tail -3 $(CHECK_DIR)/clock_paths/$(mode)_slow.log; exit 1; };)
+
 clock_targets:
 	rm -rf $(CHECK_DIR)/clock_targets
 	mkdir -p $(CHECK_DIR)/clock_targets
