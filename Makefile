@@ -413,6 +413,57 @@ signoff: tools_present
 	done; \
 	test -z "$$failed"
 
+# Hand-off views
+# Every view is made from the routed and filled layout that sign-off judges,
+# into build/handoff, and none is committed. The flow's files are named by
+# their path in the checkout, which no rule of the flow matches, so a view
+# never reruns a flow stage and a missing file stops it.
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_RESULTS := build/flow/results
+HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_THREADS := 4
+HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIEWS=build/flow/macros \
+    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
+
+.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check
+
+handoff_views: handoff_gds handoff_lef
+
+# GDS
+handoff_gds: $(HANDOFF_DIR)/uqrx.gds
+
+$(HANDOFF_DIR)/uqrx.gds: $(HANDOFF_RESULTS)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF abstract
+# The check reads the abstract back into the layout tool and holds it to the
+# GDS's labels, the edges and the supply straps. HANDOFF_LEF names another
+# abstract to check.
+HANDOFF_LEF ?= $(HANDOFF_DIR)/uqrx.lef
+HANDOFF_LEF_CHECK ?= $(HANDOFF_DIR)/lef_check.txt
+HANDOFF_LEF_READBACK ?= $(HANDOFF_WORK)/lef_readback
+
+handoff_lef: handoff_lef_check
+
+$(HANDOFF_DIR)/uqrx.lef: $(HANDOFF_DB) $(call stamp,handoff/abstract.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_LEF=$@ $(HANDOFF_SESSION) handoff/abstract.tcl \
+	    > $(HANDOFF_WORK)/abstract.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	test -f $@
+
+handoff_lef_check: $(HANDOFF_LEF) $(HANDOFF_RESULTS)/final.gds $(HANDOFF_RESULTS)/final.def
+	mkdir -p $(dir $(HANDOFF_LEF_CHECK)) $(dir $(HANDOFF_LEF_READBACK))
+	rm -f $(HANDOFF_LEF_CHECK) $(HANDOFF_LEF_READBACK).txt
+	HANDOFF_TECH_LEF=$(firstword $(CELL_LEF)) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LEF_FIGURES=$(HANDOFF_LEF_READBACK).txt \
+	    $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_lef.tcl > $(HANDOFF_LEF_READBACK).log 2>&1 || \
+	    tail -5 $(HANDOFF_LEF_READBACK).log
+	$(PYTHON_EXE) -B handoff/check_lef.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_RESULTS)/final.gds \
+	    --def $(HANDOFF_RESULTS)/final.def --readback $(HANDOFF_LEF_READBACK).txt --out $(HANDOFF_LEF_CHECK)
+
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
 # written here from its database. SCAN_NETLIST names another netlist with
