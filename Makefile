@@ -427,9 +427,9 @@ HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIE
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check
+.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef
 
-handoff_views: handoff_gds handoff_lef
+handoff_views: handoff_gds handoff_lef handoff_spef
 
 # GDS
 handoff_gds: $(HANDOFF_DIR)/uqrx.gds
@@ -463,6 +463,27 @@ handoff_lef_check: $(HANDOFF_LEF) $(HANDOFF_RESULTS)/final.gds $(HANDOFF_RESULTS
 	    tail -5 $(HANDOFF_LEF_READBACK).log
 	$(PYTHON_EXE) -B handoff/check_lef.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_RESULTS)/final.gds \
 	    --def $(HANDOFF_RESULTS)/final.def --readback $(HANDOFF_LEF_READBACK).txt --out $(HANDOFF_LEF_CHECK)
+
+# Parasitics
+# Sign-off extracts each corner afresh with the kit's rules: maximum RC at ss,
+# nominal at tt and minimum at ff. One extraction reads one rules file. Vias
+# take the kit's resistance at every corner, as in sign-off's drop analysis.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RC_ss_100C_1v60 := max
+HANDOFF_RC_tt_025C_1v80 := nom
+HANDOFF_RC_ff_n40C_1v95 := min
+HANDOFF_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(HANDOFF_RC_$(1)).calibre
+HANDOFF_VIA_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+handoff_spef: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/uqrx_%.spef)
+
+$(HANDOFF_DIR)/uqrx_%.spef: $(HANDOFF_DB) $(call stamp,handoff/extract.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_RC_RULES=$(call HANDOFF_RC_RULES,$*) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) HANDOFF_SPEF=$@ \
+	    $(HANDOFF_SESSION) handoff/extract.tcl \
+	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1)
+	test -f $@
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
