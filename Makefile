@@ -427,9 +427,9 @@ HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIE
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef
+.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty
 
-handoff_views: handoff_gds handoff_lef handoff_spef
+handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty
 
 # GDS
 handoff_gds: $(HANDOFF_DIR)/uqrx.gds
@@ -483,6 +483,46 @@ $(HANDOFF_DIR)/uqrx_%.spef: $(HANDOFF_DB) $(call stamp,handoff/extract.tcl)
 	HANDOFF_RC_RULES=$(call HANDOFF_RC_RULES,$*) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) HANDOFF_SPEF=$@ \
 	    $(HANDOFF_SESSION) handoff/extract.tcl \
 	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1)
+	test -f $@
+
+# Liberty
+# One view for each corner, in functional mode, each written in a session of
+# its own from the slow or fast SPEF above. The SDC is a run-time copy without
+# set_driving_cell, whose cell the view would count into every arc. The
+# session then times a few port arcs of the block itself, and a second one
+# reads the view back and times the same arcs through it. They may differ by
+# the tolerance, well under the 50 ps of hold uncertainty.
+HANDOFF_MODE := func
+HANDOFF_MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_SDC := $(HANDOFF_WORK)/uqrx_$(HANDOFF_MODE)_views.sdc
+HANDOFF_ARC_TOLERANCE_PS := 20
+
+HANDOFF_LIBERTY := $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib)
+
+handoff_liberty: $(HANDOFF_LIBERTY) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/block_arcs_%.txt) \
+                 $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt) $(call stamp,handoff/compare_arcs.py)
+	python3 -B handoff/compare_arcs.py $(foreach corner,$(HANDOFF_MODEL_CORNERS),\
+	    --corner $(corner) $(HANDOFF_WORK)/block_arcs_$(corner).txt $(HANDOFF_WORK)/view_arcs_$(corner).txt) \
+	    --tolerance-ps $(HANDOFF_ARC_TOLERANCE_PS) --source "$(HANDOFF_SOURCE)" --out $(HANDOFF_DIR)/arcs.txt
+
+$(HANDOFF_SDC): $(call stamp,$(wildcard constraints/*.sdc) handoff/model_sdc.py)
+	python3 -B handoff/model_sdc.py constraints/uqrx_$(HANDOFF_MODE).sdc $@
+
+$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HANDOFF_WORK)/block_arcs_%.txt: $(HANDOFF_DIR)/uqrx_%.spef $(HANDOFF_SDC) \
+        $(call stamp,handoff/load_block.tcl handoff/timing_model.tcl handoff/arc_probes.tcl)
+	rm -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib $(HANDOFF_WORK)/block_arcs_$*.txt
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$< HANDOFF_LIBRARY=uqrx_$(HANDOFF_MODE)_$* \
+	HANDOFF_LIBERTY=$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib HANDOFF_ARC_FIGURES=$(HANDOFF_WORK)/block_arcs_$*.txt \
+	    $(HANDOFF_SESSION) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || \
+	    (rm -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib; tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
+	test -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib
+
+$(HANDOFF_WORK)/view_arcs_%.txt: $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HANDOFF_SDC) \
+        $(call stamp,handoff/read_view.tcl handoff/arc_probes.tcl)
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIBERTY=$< HANDOFF_LIBRARY=uqrx_$(HANDOFF_MODE)_$* \
+	HANDOFF_ARC_FIGURES=$@ PDK_ROOT=$(PDK_ROOT) $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_view.tcl \
+	    > $(HANDOFF_WORK)/read_view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/read_view_$*.log; exit 1)
 	test -f $@
 
 # Gate-level and reset simulations
