@@ -427,9 +427,9 @@ HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIE
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty
+.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty handoff_netlist
 
-handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty
+handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty handoff_netlist
 
 # GDS
 handoff_gds: $(HANDOFF_DIR)/uqrx.gds
@@ -524,6 +524,16 @@ $(HANDOFF_WORK)/view_arcs_%.txt: $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HAN
 	HANDOFF_ARC_FIGURES=$@ PDK_ROOT=$(PDK_ROOT) $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_view.tcl \
 	    > $(HANDOFF_WORK)/read_view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/read_view_$*.log; exit 1)
 	test -f $@
+
+# Netlist and scan chains
+handoff_netlist: $(HANDOFF_DIR)/uqrx.v $(HANDOFF_DIR)/scan_chains.csv
+
+$(HANDOFF_DIR)/uqrx.v: $(HANDOFF_RESULTS)/6_final.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_RESULTS)/6_final.v $(call stamp,handoff/scan_chains.py)
+	python3 -B handoff/scan_chains.py $< --netlist $(HANDOFF_RESULTS)/6_final.v --source "$(HANDOFF_SOURCE)" $@
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
