@@ -427,7 +427,13 @@ HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIE
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-.PHONY: handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty handoff_netlist
+.PHONY: handoff handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty handoff_netlist \
+        handoff_readme handoff_bad_inputs
+
+# The constraints of the three modes and the clock controller simulation have
+# targets of their own.
+handoff: handoff_views handoff_sdc handoff_occ_sim
+	$(HANDOFF_README)
 
 handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty handoff_netlist
 
@@ -534,6 +540,36 @@ $(HANDOFF_DIR)/uqrx.v: $(HANDOFF_RESULTS)/6_final.v
 
 $(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_RESULTS)/6_final.v $(call stamp,handoff/scan_chains.py)
 	python3 -B handoff/scan_chains.py $< --netlist $(HANDOFF_RESULTS)/6_final.v --source "$(HANDOFF_SOURCE)" $@
+
+# Notes
+HANDOFF_README = python3 -B handoff/readme.py --dir $(HANDOFF_DIR) --source "$(HANDOFF_SOURCE)" \
+    --layout $(HANDOFF_DB) $(HANDOFF_RESULTS)/final.gds $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/6_final.v \
+    --mode $(HANDOFF_MODE) --model-corners $(HANDOFF_MODEL_CORNERS) \
+    $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner) $(notdir $(call HANDOFF_RC_RULES,$(corner)))) \
+    --via-lef $(notdir $(HANDOFF_VIA_LEF))
+
+handoff_readme:
+	$(HANDOFF_README)
+
+# The LEF check must fail on an abstract with a signal pin moved 10 um along
+# its edge, with a pin left out and with one supply pin shape left out, and
+# the arc comparison on the slow block's arcs against the fast view.
+HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
+HANDOFF_EXPECT_FAIL = ! $(MAKE) --no-print-directory handoff_lef_check HANDOFF_LEF=$(HANDOFF_BAD_DIR)/$(1).lef \
+    HANDOFF_LEF_CHECK=$(HANDOFF_BAD_DIR)/$(1).txt HANDOFF_LEF_READBACK=$(HANDOFF_BAD_DIR)/$(1)_readback \
+    > $(HANDOFF_BAD_DIR)/$(1).log 2>&1 && \
+    grep -q '^FAIL $(2)' $(HANDOFF_BAD_DIR)/$(1).txt && echo "LEF check, $(1): failed as it should"
+
+handoff_bad_inputs: $(HANDOFF_DIR)/uqrx.lef $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt)
+	rm -rf $(HANDOFF_BAD_DIR)
+	python3 -B handoff/bad_lefs.py $< $(HANDOFF_BAD_DIR)
+	$(call HANDOFF_EXPECT_FAIL,shifted,GDS labels)
+	$(call HANDOFF_EXPECT_FAIL,dropped,GDS labels)
+	$(call HANDOFF_EXPECT_FAIL,supply,supply VDD)
+	! python3 -B handoff/compare_arcs.py --corner mixed $(HANDOFF_WORK)/block_arcs_$(firstword $(HANDOFF_MODEL_CORNERS)).txt \
+	    $(HANDOFF_WORK)/view_arcs_$(lastword $(HANDOFF_MODEL_CORNERS)).txt --tolerance-ps $(HANDOFF_ARC_TOLERANCE_PS) \
+	    --source "bad input" --out $(HANDOFF_BAD_DIR)/arcs.txt > $(HANDOFF_BAD_DIR)/arcs.log 2>&1 && \
+	    grep -q '^FAIL mixed' $(HANDOFF_BAD_DIR)/arcs.txt && echo "arc comparison, slow block against fast view: failed as it should"
 
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
