@@ -12,3 +12,4 @@ as one flat block on the sky130hd cells with ten SRAM macros.
    floorplan
    design_review
    integration
+   handoff

@@ -1,0 +1,400 @@
+Hand-off views
+==============
+
+uqrx goes to chip integration as a hard block. ``make handoff`` writes its
+views into ``build/handoff`` from the routed and filled layout that sign-off
+judges: the flow's final database ``6_final.odb``, its GDS ``final.gds``, its
+DEF ``final.def`` and its netlist ``6_final.v``. None of the views is
+committed. The target names these files by their path in the checkout, which
+no rule of the flow matches, so it never reruns a flow stage, and a missing
+file stops it. It also writes ``build/handoff/README`` with the checksums of
+the four files, the commit of the checkout, the results of the checks below
+and the caveats at the end of this page.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - View
+     - File in ``build/handoff``
+     - Made from
+     - Checked by
+   * - GDS
+     - ``uqrx.gds``
+     - ``final.gds``, copied
+     - sign-off's DRC and LVS, which read the same file
+   * - LEF
+     - ``uqrx.lef``
+     - ``write_abstract_lef`` on ``6_final.odb``
+     - the LEF check, ``lef_check.txt``
+   * - Liberty
+     - ``uqrx_func_ss_100C_1v60.lib``, ``uqrx_func_ff_n40C_1v95.lib``
+     - ``write_timing_model``, one session for each corner
+     - port arcs against the block's own timing, ``arcs.txt``
+   * - Netlist
+     - ``uqrx.v``
+     - ``6_final.v``, copied
+     - equivalence with the RTL (``make equiv_routed``) and the scan shift
+       simulation, which read the same netlist
+   * - Scan chains
+     - ``scan_chains.csv``
+     - the flow's chain listing ``scan_chains.txt``
+     - against the scan flops of the netlist
+   * - SPEF
+     - ``uqrx_ss_100C_1v60.spef``, ``uqrx_tt_025C_1v80.spef``,
+       ``uqrx_ff_n40C_1v95.spef``
+     - ``extract_parasitics`` on ``6_final.odb``
+     - no check of its own
+   * - SDC
+     - see Integration notes
+     - ``make handoff_sdc``
+     - see Integration notes
+
+``make handoff`` also runs ``handoff_sdc`` and ``handoff_occ_sim``, which
+write the constraints of the three modes and simulate the clock controllers.
+Integration notes describes both. The views have targets of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Target
+     - What it does
+     - Time, run 6
+   * - ``handoff_gds``
+     - copies the GDS
+     - 0.4 s
+   * - ``handoff_lef``
+     - writes the abstract and runs the LEF check
+     - 14 s
+   * - ``handoff_spef``
+     - extracts the three corners
+     - 63 s
+   * - ``handoff_liberty``
+     - writes the two Liberty views and compares their arcs
+     - 35 s
+   * - ``handoff_netlist``
+     - copies the netlist and writes the scan chain list
+     - 1 s
+   * - ``handoff_readme``
+     - writes the README (``handoff`` does this last)
+     - 6 s
+   * - ``handoff_bad_inputs``
+     - sees the LEF check and the arc comparison fail on bad inputs
+     - 47 s
+
+The times are those of the layout of run 6 (commit 071a32e's flow) at four
+threads, about two minutes for all views.
+
+LEF abstract
+------------
+
+The abstract gives the block's outline, a pin for each signal port, and VDD
+and VSS. The signal pins are the layout's met3 pin shapes, on the west edge
+(``smp_i``, ``smp_q``, ``clk_smp``, ``rst_smp_n``) and on the east edge (the
+host link, ``clk_sys``, ``rst_sys_n`` and the scan ports). Every layer that
+the block uses is closed over the whole outline, li1 to met5
+(``-bloat_occupied_layers``). met5 is closed as well because it carries the
+block's straps and the metal fill between them. The chip's grid meets the
+block only at the ends of the met5 straps on the west and east edges, where
+each end is a supply pin shape 2 um long. These are the points at which
+sign-off feeds the supplies for its IR-drop analysis. The pins also carry
+the antenna figures that the layout tool computed for them.
+
+``make handoff_lef`` checks the abstract in six ways, each of which must
+pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - What passes
+   * - Read back
+     - The layout tool reads the abstract after the technology LEF and finds
+       macro uqrx with the size, pins, pin shapes and obstruction layers of
+       the file.
+   * - Outline
+     - The size is the die of the routed DEF, which is wider than tall.
+   * - Edges
+     - Every signal pin shape touches the west or the east edge, and both
+       edges have pins.
+   * - GDS labels
+     - Each LEF pin shape is a pin shape of the GDS's top cell on the same
+       layer, with a label of the pin's name inside it, and each label of
+       the top cell lies on a LEF pin shape of its name.
+   * - Supply
+     - VDD and VSS are the only supply pins, and each of their shapes holds
+       exactly one end of a met5 strap on the die edge, as
+       ``flow/feed_points.py`` finds them in the routed DEF.
+   * - Obstructions
+     - met1 to met4 are closed over the whole outline.
+
+On the layout of run 6 every check passed: a 4997.21 x 1264.3 um outline,
+22 signal pin shapes on the west edge and 105 on the east edge, 309 labels
+of 129 pins, and 90 VDD and 92 VSS pin shapes at the strap ends.
+``make handoff_bad_inputs`` spoils three copies of the abstract, and the
+check failed on each of them for its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad abstract
+     - Failure, run 6
+   * - ``host_tx_valid`` moved 10 um along the east edge
+     - GDS labels: its shape is no pin shape of the GDS and holds no label,
+       and its label lies on no pin shape
+   * - ``scan_out[3]`` left out
+     - GDS labels: one label on no LEF pin shape
+   * - the first pin shape of VDD left out
+     - supply: one strap end in no pin shape (and GDS labels)
+
+Liberty views
+-------------
+
+There is one view for each sign-off corner of setup and hold, in functional
+mode. The ss view is timed on the ss SPEF below and the ff view on the ff
+SPEF, with the kit's cell Liberty of that corner and the SRAMs' typical
+view. Each view is written in a session that loads its corner alone. With
+both corners loaded, the fast view would take clock-to-output delays of the
+slow corner and hide hold misses at the top. The session reads a run-time
+copy of ``constraints/uqrx_func.sdc`` (``build/handoff/work``) with every
+file that it sources written in and the ``set_driving_cell`` line taken
+out, because the layout tool would count that driver into every arc of the
+view.
+
+The setup and hold arcs of a view already contain the block's derates (5% on
+cells and wires, 10% on the SRAMs). Its clock-to-output arcs contain none.
+We saw this on the ss view of run 6 by writing it once more without the
+SDC's derates: the check arcs changed and the output arcs stayed as they
+were. The top must therefore derate the block's instance as it derates its
+own cells, and must not derate the block's checks again.
+
+Port arcs
+~~~~~~~~~
+
+After writing the view, the same session times seven ports of the block
+itself. A second session reads the view back into the timer, in a top that
+holds only the block, with the block's clocks and design-wide derates, and
+times the same ports through it. In both, each port is timed alone against
+the clock of its registers, with an input or output delay of 0, no clock
+uncertainty, no input slew and 20 fF on outputs. The figures are then the
+arcs themselves, counted from the clock pin: setup and hold at an input, the
+late and early clock-to-output delay at an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Clock
+     - Why
+   * - ``host_tx_ready``
+     - clk_sys
+     - input of the host transmit side
+   * - ``host_rx_valid``
+     - clk_sys
+     - input of the host receive side
+   * - ``smp_i[0]``
+     - clk_smp
+     - sample input on the west edge
+   * - ``host_tx_valid``
+     - clk_sys
+     - output of the host transmit side
+   * - ``host_rx_ready``
+     - clk_sys
+     - output of the host receive side
+   * - ``scan_out[0]``
+     - clk_smp
+     - scan output, which functional mode times against its chain's clock
+   * - ``scan_out[15]``
+     - clk_sys
+     - as above, on a chain of clk_sys
+
+A view passes when every arc is within 20 ps of the block's own, well under
+the 50 ps of hold uncertainty. On the layout of run 6 the worst difference
+was 8.8 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 16 18
+
+   * - Port
+     - Arc
+     - Block, ss (ns)
+     - View, ss (ns)
+     - Block, ff (ns)
+     - View, ff (ns)
+   * - ``host_tx_ready``
+     - setup
+     - -2.749
+     - -2.749
+     - -1.070
+     - -1.070
+   * - ``host_tx_ready``
+     - hold
+     - 5.692
+     - 5.692
+     - 2.046
+     - 2.046
+   * - ``host_rx_valid``
+     - setup
+     - -2.734
+     - -2.734
+     - -1.023
+     - -1.023
+   * - ``host_rx_valid``
+     - hold
+     - 5.356
+     - 5.356
+     - 1.940
+     - 1.940
+   * - ``smp_i[0]``
+     - setup
+     - -3.725
+     - -3.725
+     - -1.450
+     - -1.450
+   * - ``smp_i[0]``
+     - hold
+     - 5.003
+     - 5.003
+     - 1.850
+     - 1.850
+   * - ``host_tx_valid``
+     - late
+     - 9.813
+     - 9.813
+     - 3.454
+     - 3.455
+   * - ``host_tx_valid``
+     - early
+     - 8.840
+     - 8.838
+     - 3.114
+     - 3.113
+   * - ``host_rx_ready``
+     - late
+     - 11.259
+     - 11.260
+     - 3.919
+     - 3.919
+   * - ``host_rx_ready``
+     - early
+     - 9.602
+     - 9.593
+     - 3.348
+     - 3.348
+   * - ``scan_out[0]``
+     - late
+     - 11.073
+     - 11.079
+     - 3.894
+     - 3.895
+   * - ``scan_out[0]``
+     - early
+     - 10.016
+     - 10.013
+     - 3.517
+     - 3.517
+   * - ``scan_out[15]``
+     - late
+     - 10.161
+     - 10.168
+     - 3.577
+     - 3.579
+   * - ``scan_out[15]``
+     - early
+     - 9.097
+     - 9.096
+     - 3.167
+     - 3.167
+
+The input arcs agree exactly because a view's check arcs are the block's own
+figures at zero slew, so for inputs the comparison shows that the view reads
+back as it was written. The output arcs pass through the view's load tables
+and the top's derate, and differ by up to 8.8 ps. The large hold arcs and
+clock-to-output delays at ss follow from the clock insertion of run 6, 6.6
+ns on clk_smp and 7.1 ns on clk_sys at ss, which the pending list keeps
+open. ``make handoff_bad_inputs`` also
+compares the ss block's arcs with the ff view, and that comparison failed by
+up to 7.3 ns.
+
+Parasitics
+----------
+
+Sign-off extracts every corner afresh from the routed layout with the kit's
+rules, maximum RC at ss, nominal at tt and minimum at ff, so the views do
+the same. The flow's own ``6_final.spef`` is extracted with the platform's
+rules and is not handed off. The layout tool's extraction reads one rules
+file at a time, so each corner is a run of its own.
+
+The rules hold no via resistance, and the database keeps the figures that
+the flow set, which are far lower than the kit's on via3 and via4. Each
+extraction therefore first gives every cut layer the kit's resistance from
+its nominal technology LEF, as sign-off takes the kit's via resistance for
+its timing and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - File
+     - Corner
+     - Rules
+     - Vias
+   * - ``uqrx_ss_100C_1v60.spef``
+     - ss, 100 C, 1.60 V
+     - ``rules.openrcx.sky130A.max.calibre``
+     - ``sky130_fd_sc_hd__nom.tlef``
+   * - ``uqrx_tt_025C_1v80.spef``
+     - tt, 25 C, 1.80 V
+     - ``rules.openrcx.sky130A.nom.calibre``
+     - ``sky130_fd_sc_hd__nom.tlef``
+   * - ``uqrx_ff_n40C_1v95.spef``
+     - ff, -40 C, 1.95 V
+     - ``rules.openrcx.sky130A.min.calibre``
+     - ``sky130_fd_sc_hd__nom.tlef``
+
+On run 6 the kit's via resistance added about 1% to the total resistance of
+the ss SPEF.
+
+Scan chains
+-----------
+
+``scan_chains.csv`` has a row for each scan register in shift order, with
+the columns chain, clock, scan_in port, scan_out port, chain length,
+position and register. Position 0 takes the chain's ``scan_in`` and the last
+position feeds its ``scan_out``. Register names are the netlist's instance
+names without Verilog's escape. The list is written only when every listed
+register is a scan flop of ``6_final.v`` and every scan flop of it is listed
+once. Run 6 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
+with 1,317 or 1,318 registers, and chains 14 and 15 on clk_sys with 930 and
+931.
+
+Estimates and limits
+--------------------
+
+- The SRAMs have a typical Liberty view only, which serves at ss and ff alike
+  with a 10% derate. Every figure that rests on it is an estimate: timing
+  through an SRAM, which also enters the views' minimum period and pulse
+  width of clk_smp and clk_sys, and any power or IR-drop figure with the
+  SRAMs in it.
+- The Liberty views cover functional mode only. Shift and capture mode have
+  no view.
+- The layout tool writes a view without the exceptions that have -through or
+  -to, so a path that such an exception relaxes in the block is timed
+  tighter by the view.
+- The arcs were compared at zero input slew and 20 fF only. Other slews and
+  loads come from the views' tables and were not compared, nor were the
+  views' pin capacitances and limits.
+- The SPEF files were not compared with sign-off's own extraction, because
+  no sign-off run was made on these views. That sign-off takes the nominal
+  via resistance at every corner is our reading of its description.
+- The abstract was read back by the layout tool, but no top was floorplanned
+  or routed against it.
+- No power or noise view is written.
