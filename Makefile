@@ -461,13 +461,13 @@ $(HANDOFF_DIR)/uqrx.lef: $(HANDOFF_DB) $(call stamp,handoff/abstract.tcl)
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
 	test -f $@
 
-handoff_lef_check: $(HANDOFF_LEF) $(HANDOFF_RESULTS)/final.gds $(HANDOFF_RESULTS)/final.def
+handoff_lef_check: $(HANDOFF_LEF) $(HANDOFF_DIR)/uqrx.gds $(HANDOFF_RESULTS)/final.def
 	mkdir -p $(dir $(HANDOFF_LEF_CHECK)) $(dir $(HANDOFF_LEF_READBACK))
 	rm -f $(HANDOFF_LEF_CHECK) $(HANDOFF_LEF_READBACK).txt
 	HANDOFF_TECH_LEF=$(firstword $(CELL_LEF)) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LEF_FIGURES=$(HANDOFF_LEF_READBACK).txt \
 	    $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_lef.tcl > $(HANDOFF_LEF_READBACK).log 2>&1 || \
 	    tail -5 $(HANDOFF_LEF_READBACK).log
-	$(PYTHON_EXE) -B handoff/check_lef.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_RESULTS)/final.gds \
+	$(PYTHON_EXE) -B handoff/check_lef.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/uqrx.gds \
 	    --def $(HANDOFF_RESULTS)/final.def --readback $(HANDOFF_LEF_READBACK).txt --out $(HANDOFF_LEF_CHECK)
 
 # Parasitics

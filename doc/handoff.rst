@@ -29,7 +29,7 @@ Views
    * - LEF
      - ``uqrx.lef``
      - ``write_abstract_lef`` on ``6_final.odb``
-     - the LEF check, ``lef_check.txt``
+     - the LEF check, ``lef_check.txt``, against ``uqrx.gds``
    * - Liberty
      - ``uqrx_func_ss_100C_1v60.lib``, ``uqrx_func_ff_n40C_1v95.lib``
      - ``write_timing_model``, one session for each corner
