@@ -413,6 +413,164 @@ signoff: tools_present
 	done; \
 	test -z "$$failed"
 
+# Hand-off views
+# Every view is made from the routed and filled layout that sign-off judges,
+# into build/handoff, and none is committed. The flow's files are named by
+# their path in the checkout, which no rule of the flow matches, so a view
+# never reruns a flow stage and a missing file stops it.
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_RESULTS := build/flow/results
+HANDOFF_DB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_THREADS := 4
+HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIEWS=build/flow/macros \
+    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
+
+.PHONY: handoff handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty handoff_netlist \
+        handoff_readme handoff_bad_inputs
+
+# The constraints of the three modes and the clock controller simulation have
+# targets of their own.
+handoff: handoff_views handoff_sdc handoff_occ_sim
+	$(HANDOFF_README)
+
+handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty handoff_netlist
+
+# GDS
+handoff_gds: $(HANDOFF_DIR)/uqrx.gds
+
+$(HANDOFF_DIR)/uqrx.gds: $(HANDOFF_RESULTS)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF abstract
+# The check reads the abstract back into the layout tool and holds it to the
+# GDS's labels, the edges and the supply straps. HANDOFF_LEF names another
+# abstract to check.
+HANDOFF_LEF ?= $(HANDOFF_DIR)/uqrx.lef
+HANDOFF_LEF_CHECK ?= $(HANDOFF_DIR)/lef_check.txt
+HANDOFF_LEF_READBACK ?= $(HANDOFF_WORK)/lef_readback
+
+handoff_lef: handoff_lef_check
+
+$(HANDOFF_DIR)/uqrx.lef: $(HANDOFF_DB) $(call stamp,handoff/abstract.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_LEF=$@ $(HANDOFF_SESSION) handoff/abstract.tcl \
+	    > $(HANDOFF_WORK)/abstract.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	test -f $@
+
+handoff_lef_check: $(HANDOFF_LEF) $(HANDOFF_DIR)/uqrx.gds $(HANDOFF_RESULTS)/final.def
+	mkdir -p $(dir $(HANDOFF_LEF_CHECK)) $(dir $(HANDOFF_LEF_READBACK))
+	rm -f $(HANDOFF_LEF_CHECK) $(HANDOFF_LEF_READBACK).txt
+	HANDOFF_TECH_LEF=$(firstword $(CELL_LEF)) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LEF_FIGURES=$(HANDOFF_LEF_READBACK).txt \
+	    $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_lef.tcl > $(HANDOFF_LEF_READBACK).log 2>&1 || \
+	    tail -5 $(HANDOFF_LEF_READBACK).log
+	$(PYTHON_EXE) -B handoff/check_lef.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/uqrx.gds \
+	    --def $(HANDOFF_RESULTS)/final.def --readback $(HANDOFF_LEF_READBACK).txt --out $(HANDOFF_LEF_CHECK)
+
+# Parasitics
+# Sign-off extracts each corner afresh with the kit's rules: maximum RC at ss,
+# nominal at tt and minimum at ff. One extraction reads one rules file. Vias
+# take the kit's resistance at every corner, as in sign-off's drop analysis.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RC_ss_100C_1v60 := max
+HANDOFF_RC_tt_025C_1v80 := nom
+HANDOFF_RC_ff_n40C_1v95 := min
+HANDOFF_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(HANDOFF_RC_$(1)).calibre
+HANDOFF_VIA_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+handoff_spef: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/uqrx_%.spef)
+
+$(HANDOFF_DIR)/uqrx_%.spef: $(HANDOFF_DB) $(call stamp,handoff/extract.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_RC_RULES=$(call HANDOFF_RC_RULES,$*) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) HANDOFF_SPEF=$@ \
+	    $(HANDOFF_SESSION) handoff/extract.tcl \
+	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1)
+	test -f $@
+
+# Liberty
+# One view for each corner, in functional mode, each written in a session of
+# its own from the slow or fast SPEF above. The SDC is a run-time copy without
+# set_driving_cell, whose cell the view would count into every arc. The
+# session then times a few port arcs of the block itself, and a second one
+# reads the view back and times the same arcs through it. They may differ by
+# the tolerance, well under the 50 ps of hold uncertainty.
+HANDOFF_MODE := func
+HANDOFF_MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_SDC := $(HANDOFF_WORK)/uqrx_$(HANDOFF_MODE)_views.sdc
+HANDOFF_ARC_TOLERANCE_PS := 20
+
+HANDOFF_LIBERTY := $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib)
+
+handoff_liberty: $(HANDOFF_LIBERTY) $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/block_arcs_%.txt) \
+                 $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt) $(call stamp,handoff/compare_arcs.py)
+	python3 -B handoff/compare_arcs.py $(foreach corner,$(HANDOFF_MODEL_CORNERS),\
+	    --corner $(corner) $(HANDOFF_WORK)/block_arcs_$(corner).txt $(HANDOFF_WORK)/view_arcs_$(corner).txt) \
+	    --tolerance-ps $(HANDOFF_ARC_TOLERANCE_PS) --source "$(HANDOFF_SOURCE)" --out $(HANDOFF_DIR)/arcs.txt
+
+$(HANDOFF_SDC): $(call stamp,$(wildcard constraints/*.sdc) handoff/model_sdc.py)
+	python3 -B handoff/model_sdc.py constraints/uqrx_$(HANDOFF_MODE).sdc $@
+
+$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HANDOFF_WORK)/block_arcs_%.txt: $(HANDOFF_DIR)/uqrx_%.spef $(HANDOFF_SDC) \
+        $(call stamp,handoff/load_block.tcl handoff/timing_model.tcl handoff/arc_probes.tcl)
+	rm -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib $(HANDOFF_WORK)/block_arcs_$*.txt
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SPEF=$< HANDOFF_LIBRARY=uqrx_$(HANDOFF_MODE)_$* \
+	HANDOFF_LIBERTY=$(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib HANDOFF_ARC_FIGURES=$(HANDOFF_WORK)/block_arcs_$*.txt \
+	    $(HANDOFF_SESSION) handoff/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 || \
+	    (rm -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib; tail -20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1)
+	test -f $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_$*.lib
+
+$(HANDOFF_WORK)/view_arcs_%.txt: $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HANDOFF_SDC) \
+        $(call stamp,handoff/read_view.tcl handoff/arc_probes.tcl)
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIBERTY=$< HANDOFF_LIBRARY=uqrx_$(HANDOFF_MODE)_$* \
+	HANDOFF_ARC_FIGURES=$@ PDK_ROOT=$(PDK_ROOT) $(OPENROAD_EXE) -exit -no_init -threads 1 handoff/read_view.tcl \
+	    > $(HANDOFF_WORK)/read_view_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/read_view_$*.log; exit 1)
+	test -f $@
+
+# Netlist and scan chains
+handoff_netlist: $(HANDOFF_DIR)/uqrx.v $(HANDOFF_DIR)/scan_chains.csv
+
+$(HANDOFF_DIR)/uqrx.v: $(HANDOFF_RESULTS)/6_final.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_RESULTS)/6_final.v $(call stamp,handoff/scan_chains.py)
+	python3 -B handoff/scan_chains.py $< --netlist $(HANDOFF_RESULTS)/6_final.v --source "$(HANDOFF_SOURCE)" $@
+
+# Notes
+HANDOFF_README = python3 -B handoff/readme.py --dir $(HANDOFF_DIR) --source "$(HANDOFF_SOURCE)" \
+    --layout $(HANDOFF_DB) $(HANDOFF_RESULTS)/final.gds $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/6_final.v \
+    --mode $(HANDOFF_MODE) --model-corners $(HANDOFF_MODEL_CORNERS) \
+    $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner) $(notdir $(call HANDOFF_RC_RULES,$(corner)))) \
+    --via-lef $(notdir $(HANDOFF_VIA_LEF))
+
+handoff_readme:
+	$(HANDOFF_README)
+
+# The LEF check must fail on an abstract with a signal pin moved 10 um along
+# its edge, with a pin left out and with one supply pin shape left out, and
+# the arc comparison on the slow block's arcs against the fast view.
+HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
+HANDOFF_EXPECT_FAIL = ! $(MAKE) --no-print-directory handoff_lef_check HANDOFF_LEF=$(HANDOFF_BAD_DIR)/$(1).lef \
+    HANDOFF_LEF_CHECK=$(HANDOFF_BAD_DIR)/$(1).txt HANDOFF_LEF_READBACK=$(HANDOFF_BAD_DIR)/$(1)_readback \
+    > $(HANDOFF_BAD_DIR)/$(1).log 2>&1 && \
+    grep -q '^FAIL $(2)' $(HANDOFF_BAD_DIR)/$(1).txt && echo "LEF check, $(1): failed as it should"
+
+handoff_bad_inputs: $(HANDOFF_DIR)/uqrx.lef $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt)
+	rm -rf $(HANDOFF_BAD_DIR)
+	python3 -B handoff/bad_lefs.py $< $(HANDOFF_BAD_DIR)
+	$(call HANDOFF_EXPECT_FAIL,shifted,GDS labels)
+	$(call HANDOFF_EXPECT_FAIL,dropped,GDS labels)
+	$(call HANDOFF_EXPECT_FAIL,supply,supply VDD)
+	! python3 -B handoff/compare_arcs.py --corner mixed $(HANDOFF_WORK)/block_arcs_$(firstword $(HANDOFF_MODEL_CORNERS)).txt \
+	    $(HANDOFF_WORK)/view_arcs_$(lastword $(HANDOFF_MODEL_CORNERS)).txt --tolerance-ps $(HANDOFF_ARC_TOLERANCE_PS) \
+	    --source "bad input" --out $(HANDOFF_BAD_DIR)/arcs.txt > $(HANDOFF_BAD_DIR)/arcs.log 2>&1 && \
+	    grep -q '^FAIL mixed' $(HANDOFF_BAD_DIR)/arcs.txt && echo "arc comparison, slow block against fast view: failed as it should"
+
 # Gate-level and reset simulations
 # The scan check reads the chains of the placed layout, whose netlist is
 # written here from its database. SCAN_NETLIST names another netlist with
