@@ -554,3 +554,44 @@ own_checks_bad_inputs:
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/hold ROUTED_LOGS=$(CHECK_BAD_DIR)/hold,check_routed_hold)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/missing ROUTED_LOGS=$(CHECK_BAD_DIR)/missing,check_routed_missing)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/cut ROUTED_LOGS=$(CHECK_BAD_DIR)/cut,check_routed_cut)
+
+# Hand-off constraints and controller simulation
+# Each mode and corner gets an SDC that stands alone at the chip. It is
+# written from the project's SDC with the insertion delays of the routed
+# layout as numbers, and is then read alone on the block's netlist. The
+# parasitics of a corner are named by HANDOFF_SPEF_ss and HANDOFF_SPEF_ff.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_SPEF_ss ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_SPEF_ff ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_SDC_MODES := func shift capture
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDC_THREADS := 3
+HANDOFF_TIMER := sta
+HANDOFF_SDC_DIR := $(HANDOFF_DIR)/sdc
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(HANDOFF_SDC_DIR)/uqrx_$(mode)_$(corner).sdc))
+
+.PHONY: handoff_sdc
+
+handoff_sdc:
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_FILES)
+	cat $(HANDOFF_SDC_FILES:.sdc=.insertion) > $(HANDOFF_SDC_DIR)/insertion.txt
+	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_TIMER) \
+	    --netlist $(HANDOFF_NETLIST) --sram-views $(FLOW_DIR)/macros --threads $(HANDOFF_SDC_THREADS) \
+	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt --bad-inputs
+
+# The SRAM views are read where the flow left them, and are no prerequisite,
+# since remaking them would make the whole flow out of date.
+.SECONDEXPANSION:
+$(HANDOFF_SDC_DIR)/uqrx_%.sdc: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$(lastword $$(subst _, ,$$*))) \
+                               $(call stamp,constraints/handoff/write_sdc.tcl) $(call stamp,$(wildcard constraints/*.sdc))
+	mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF_$(lastword $(subst _, ,$*))) \
+	HANDOFF_SRAM_VIEWS=$(FLOW_DIR)/macros HANDOFF_SDC=$@ HANDOFF_FIGURES=$(@:.sdc=.insertion) PDK_ROOT=$(PDK_ROOT) \
+	$(HANDOFF_TIMER) -no_init -threads 1 -exit constraints/handoff/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || \
+	    (tail -20 $(@:.sdc=.log); exit 1)
+	test -f $@
+
