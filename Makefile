@@ -572,7 +572,7 @@ HANDOFF_SDC_DIR := $(HANDOFF_DIR)/sdc
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
     $(HANDOFF_SDC_DIR)/uqrx_$(mode)_$(corner).sdc))
 
-.PHONY: handoff_sdc
+.PHONY: handoff_sdc handoff_occ_sim
 
 handoff_sdc:
 	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_FILES)
@@ -595,3 +595,38 @@ $(HANDOFF_SDC_DIR)/uqrx_%.sdc: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$(lastword $$
 	    (tail -20 $(@:.sdc=.log); exit 1)
 	test -f $@
 
+# The controller simulation runs on the routed netlist three times: without
+# delays, and with the delays that the timer writes from the parasitics of
+# each corner. The result goes to the hand-off only when every run passes
+# and a copy whose mux selects arrive 30 ns late fails: one of its captures then
+# starts in the middle of a pulse.
+HANDOFF_OCC_DIR := $(HANDOFF_DIR)/occ
+HANDOFF_OCC = python3 -B tests/occ/occ_sim.py --simulate '$(RUN_SIMULATION)' --netlist $(HANDOFF_NETLIST) \
+    --name "routed netlist" --target handoff_occ_sim
+
+$(HANDOFF_OCC_DIR)/uqrx_%.sdf: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$*) $(call stamp,tests/occ/write_sdf.tcl)
+	mkdir -p $(dir $@)
+	rm -f $@
+	SDF_CORNER=$* SDF_NETLIST=$(HANDOFF_NETLIST) SDF_SPEF=$(HANDOFF_SPEF_$*) SDF_SRAM_VIEWS=$(FLOW_DIR)/macros \
+	SDF_FILE=$@ PDK_ROOT=$(PDK_ROOT) $(HANDOFF_TIMER) -no_init -threads 1 -exit tests/occ/write_sdf.tcl \
+	    > $(@:.sdf=.log) 2>&1 || (tail -20 $(@:.sdf=.log); exit 1)
+	test -f $@
+
+handoff_occ_sim: $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/uqrx_%.sdf)
+	rm -f $(HANDOFF_DIR)/occ_capture.txt $(HANDOFF_OCC_DIR)/*.txt
+	failed=""; \
+	$(HANDOFF_OCC) --out $(HANDOFF_OCC_DIR)/zero_delay --table $(HANDOFF_OCC_DIR)/zero_delay.txt || failed="$$failed zero_delay"; \
+	for corner in $(HANDOFF_SDC_CORNERS); do \
+	    $(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$$corner.sdf --out $(HANDOFF_OCC_DIR)/$$corner \
+	        --table $(HANDOFF_OCC_DIR)/$$corner.txt || failed="$$failed $$corner"; \
+	done; \
+	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(firstword $(HANDOFF_SDC_CORNERS)).sdf --late-select 30 \
+	    --out $(HANDOFF_OCC_DIR)/late_select > $(HANDOFF_OCC_DIR)/late_select.log 2>&1 && failed="$$failed late_select"; \
+	if grep -q '^occ: u_occ_smp: high for .* under' $(HANDOFF_OCC_DIR)/late_select.log; then \
+	    echo "late mux select: failed as it should"; grep '^occ: u_occ_smp: high for' $(HANDOFF_OCC_DIR)/late_select.log; \
+	else \
+	    echo "late mux select: FAIL, not caught"; tail -5 $(HANDOFF_OCC_DIR)/late_select.log; failed="$$failed late_select"; \
+	fi; \
+	test -z "$$failed" || { echo "handoff_occ_sim: FAIL:$$failed"; exit 1; }
+	cat $(HANDOFF_OCC_DIR)/zero_delay.txt $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/%.txt) > $(HANDOFF_DIR)/occ_capture.txt
+	@echo "handoff_occ_sim: pass, written $(HANDOFF_DIR)/occ_capture.txt"

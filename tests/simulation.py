@@ -47,12 +47,22 @@ def rtl_files(replace=None):
     return files
 
 
-def run(command, top, files, folder, plusargs=(), include=(), timeout=300):
-    """Runs one simulation and returns its exit code and log text."""
+def run(command, top, files, folder, plusargs=(), include=(), timeout=300, sdf=None):
+    """Runs one simulation and returns its exit code and log text.
+
+    With sdf, given as (scope, file), the cells keep their timing models and take the delays of that file.
+    """
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / "files.f"
-    lines = [f"+define+{define}" for define in CELL_DEFINES]
+    environment = dict(os.environ)
+    environment.pop("SIMULATION_SDF", None)
+    lines = []
+    if sdf:
+        scope, path = sdf
+        environment["SIMULATION_SDF"] = f"{scope}={require(path).resolve()}"
+    else:
+        lines += [f"+define+{define}" for define in CELL_DEFINES]
     lines += [f"+incdir+{Path(path).resolve()}" for path in include]
     lines += [str(Path(path).resolve()) for path in files]
     file_list.write_text("\n".join(lines) + "\n")
@@ -61,7 +71,7 @@ def run(command, top, files, folder, plusargs=(), include=(), timeout=300):
     words = shlex.split(command) + [top, str(file_list.resolve()), *plusargs]
     try:
         with open(log, "w") as output:
-            result = subprocess.run(words, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+            result = subprocess.run(words, cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT,
                                     timeout=timeout)
     except subprocess.TimeoutExpired:
         raise Failed(f"simulation ran past {timeout} s, see {log}")

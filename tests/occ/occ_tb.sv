@@ -84,7 +84,9 @@ module occ_tb;
         shift_cycles(5);
         capture(13.3);
         shift_cycles(3);
-        #1;
+        // The last edge of scan_clk needs time to pass the cells of a
+        // netlist with delays.
+        #25;
         $fclose(record);
         $finish;
     end
