@@ -18,7 +18,7 @@ Placement
 ---------
 
 The two instances are identical and use the same views. Each one may be
-placed as drawn (N) or mirrored about either axis (FN, FS or S). Mirroring
+placed as drawn (N) or mirrored about either axis or both (FN, FS or S). Mirroring
 about the vertical axis swaps the west and east edges, and mirroring about
 the horizontal axis swaps the two long edges and reverses the order of the
 pins along each short edge. A rotation by 90 degrees is not allowed, because
@@ -29,10 +29,9 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows.
-The LEF abstract closes every layer that the block uses over its whole
-outline, so the chip routes nothing across it and meets its supply only at
-the strap ends on the short edges.
+table shows. The LEF abstract closes every layer that the block uses over
+its whole outline, so the chip routes nothing across it and meets its supply
+only at the strap ends on the short edges.
 
 .. list-table:: Clearance along the long edges (run 6, routed DEF)
    :header-rows: 1
@@ -455,10 +454,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed and filled layout into
-``build/handoff``, and none is committed. On run 6, ``make handoff_sdc`` and
-``make handoff_occ_sim`` passed.
+``build/handoff``, and none is committed. Each target below can also be made
+alone. The views are built from run 6 until the final run replaces it. On
+run 6, ``make handoff_sdc`` and ``make handoff_occ_sim`` passed.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views (run 6)
    :header-rows: 1
 
    * - View
