@@ -612,7 +612,8 @@ $(HANDOFF_OCC_DIR)/uqrx_%.sdf: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$*) $(call st
 	    > $(@:.sdf=.log) 2>&1 || (tail -20 $(@:.sdf=.log); exit 1)
 	test -f $@
 
-handoff_occ_sim: $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/uqrx_%.sdf)
+handoff_occ_sim:
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/uqrx_%.sdf)
 	rm -f $(HANDOFF_DIR)/occ_capture.txt $(HANDOFF_OCC_DIR)/*.txt
 	failed=""; \
 	$(HANDOFF_OCC) --out $(HANDOFF_OCC_DIR)/zero_delay --table $(HANDOFF_OCC_DIR)/zero_delay.txt || failed="$$failed zero_delay"; \
