@@ -229,8 +229,9 @@ Each input is assumed to be driven by a sky130hd buf_4 cell, and each output
 to carry 20 fF. A scan input outside shift is asynchronous and reaches no
 register, since every flop takes its D input while scan_en is low.
 
-The hand-off SDC takes the clocks as ideal at the block's pins and
-propagated inside. Its port delays therefore carry the insertion delay as a
+The hand-off SDC has one file for each mode and corner, to be read with the
+block's netlist and the parasitics of that corner. It takes the clocks as
+ideal at the block's pins and propagated inside. Its port delays therefore carry the insertion delay as a
 number: an input delay is the budget plus the insertion delay, and an output
 delay the budget less it, with the late insertion for ``-max`` and the early
 one for ``-min``. The project's own SDC counts the same budgets from the
@@ -483,13 +484,15 @@ run 6, ``make handoff_sdc`` and ``make handoff_occ_sim`` passed.
      - Parasitics of the routed layout at ss, tt and ff
      - ``make handoff_spef``
    * - SDC
-     - Constraints of func, shift and capture at ss and ff, six files that
-       source nothing and carry the insertion delays above, each read alone
-       on the netlist without a warning
+     - Constraints of func, shift and capture at ss and ff, six files
+       ``sdc/uqrx_MODE_CORNER.sdc`` that source nothing and carry the
+       insertion delays above, each read alone on the netlist without a
+       warning (``sdc/check.txt``)
      - ``make handoff_sdc``
    * - Controller simulation
      - Both controllers from shift to capture and back on the routed
        netlist, without delays and with the delays of ss and ff
+       (``occ_capture.txt``)
      - ``make handoff_occ_sim``
    * - Crossing report
      - Each crossing's worst data arrival against its control bit, at ss
