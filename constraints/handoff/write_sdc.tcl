@@ -195,9 +195,9 @@ foreach name {create_clock create_generated_clock set_clock_uncertainty set_cloc
 # Project files
 # A file of the checkout is run command by command, so that its comments go
 # with the constraints that follow them, and an if without else is opened.
-# A file from outside is run only if it is the port budget helper, which
-# defines at_mean_arrival: the procedures above stand in for it, and any
-# other command of it stops the run.
+# A file from outside is never run. The only one allowed is the file that
+# defines at_mean_arrival for the port budgets, for which the procedures
+# above stand in, and the SDC stops at any other command of it.
 proc handoff::run_text {text} {
   set command ""
   foreach line [split $text \n] {
