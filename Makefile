@@ -724,3 +724,80 @@ own_checks_bad_inputs:
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/hold ROUTED_LOGS=$(CHECK_BAD_DIR)/hold,check_routed_hold)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/missing ROUTED_LOGS=$(CHECK_BAD_DIR)/missing,check_routed_missing)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/cut ROUTED_LOGS=$(CHECK_BAD_DIR)/cut,check_routed_cut)
+
+# Hand-off constraints and controller simulation
+# Each mode and corner gets an SDC that stands alone at the chip. It is
+# written from the project's SDC with the insertion delays of the routed
+# layout as numbers, and is then read alone on the block's netlist. The
+# parasitics of a corner are named by HANDOFF_SPEF_ss and HANDOFF_SPEF_ff.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_SPEF_ss ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_SPEF_ff ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_SDC_MODES := func shift capture
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDC_THREADS := 3
+HANDOFF_TIMER := sta
+HANDOFF_SDC_DIR := $(HANDOFF_DIR)/sdc
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(HANDOFF_SDC_DIR)/uqrx_$(mode)_$(corner).sdc))
+
+.PHONY: handoff_sdc handoff_occ_sim
+
+handoff_sdc:
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_FILES)
+	cat $(HANDOFF_SDC_FILES:.sdc=.insertion) > $(HANDOFF_SDC_DIR)/insertion.txt
+	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_TIMER) \
+	    --netlist $(HANDOFF_NETLIST) --sram-views $(FLOW_DIR)/macros --threads $(HANDOFF_SDC_THREADS) \
+	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt --bad-inputs
+
+# The SRAM views are read where the flow left them, and are no prerequisite,
+# since remaking them would make the whole flow out of date.
+.SECONDEXPANSION:
+$(HANDOFF_SDC_DIR)/uqrx_%.sdc: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$(lastword $$(subst _, ,$$*))) \
+                               $(call stamp,constraints/handoff/write_sdc.tcl) $(call stamp,$(wildcard constraints/*.sdc))
+	mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF_$(lastword $(subst _, ,$*))) \
+	HANDOFF_SRAM_VIEWS=$(FLOW_DIR)/macros HANDOFF_SDC=$@ HANDOFF_FIGURES=$(@:.sdc=.insertion) PDK_ROOT=$(PDK_ROOT) \
+	$(HANDOFF_TIMER) -no_init -threads 1 -exit constraints/handoff/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || \
+	    (tail -20 $(@:.sdc=.log); exit 1)
+	test -f $@
+
+# The controller simulation runs on the routed netlist three times: without
+# delays, and with the delays that the timer writes from the parasitics of
+# each corner. The result goes to the hand-off only when every run passes
+# and a copy whose mux selects arrive 30 ns late fails: one of its captures then
+# starts in the middle of a pulse.
+HANDOFF_OCC_DIR := $(HANDOFF_DIR)/occ
+HANDOFF_OCC = python3 -B tests/occ/occ_sim.py --simulate '$(RUN_SIMULATION)' --netlist $(HANDOFF_NETLIST) \
+    --name "routed netlist" --target handoff_occ_sim
+
+$(HANDOFF_OCC_DIR)/uqrx_%.sdf: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$*) $(call stamp,tests/occ/write_sdf.tcl)
+	mkdir -p $(dir $@)
+	rm -f $@
+	SDF_CORNER=$* SDF_NETLIST=$(HANDOFF_NETLIST) SDF_SPEF=$(HANDOFF_SPEF_$*) SDF_SRAM_VIEWS=$(FLOW_DIR)/macros \
+	SDF_FILE=$@ PDK_ROOT=$(PDK_ROOT) $(HANDOFF_TIMER) -no_init -threads 1 -exit tests/occ/write_sdf.tcl \
+	    > $(@:.sdf=.log) 2>&1 || (tail -20 $(@:.sdf=.log); exit 1)
+	test -f $@
+
+handoff_occ_sim:
+	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/uqrx_%.sdf)
+	rm -f $(HANDOFF_DIR)/occ_capture.txt $(HANDOFF_OCC_DIR)/*.txt
+	failed=""; \
+	$(HANDOFF_OCC) --out $(HANDOFF_OCC_DIR)/zero_delay --table $(HANDOFF_OCC_DIR)/zero_delay.txt || failed="$$failed zero_delay"; \
+	for corner in $(HANDOFF_SDC_CORNERS); do \
+	    $(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$$corner.sdf --out $(HANDOFF_OCC_DIR)/$$corner \
+	        --table $(HANDOFF_OCC_DIR)/$$corner.txt || failed="$$failed $$corner"; \
+	done; \
+	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(firstword $(HANDOFF_SDC_CORNERS)).sdf --late-select 30 \
+	    --out $(HANDOFF_OCC_DIR)/late_select > $(HANDOFF_OCC_DIR)/late_select.log 2>&1 && failed="$$failed late_select"; \
+	if grep -q '^occ: u_occ_smp: high for .* under' $(HANDOFF_OCC_DIR)/late_select.log; then \
+	    echo "late mux select: failed as it should"; grep '^occ: u_occ_smp: high for' $(HANDOFF_OCC_DIR)/late_select.log; \
+	else \
+	    echo "late mux select: FAIL, not caught"; tail -5 $(HANDOFF_OCC_DIR)/late_select.log; failed="$$failed late_select"; \
+	fi; \
+	test -z "$$failed" || { echo "handoff_occ_sim: FAIL:$$failed"; exit 1; }
+	cat $(HANDOFF_OCC_DIR)/zero_delay.txt $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/%.txt) > $(HANDOFF_DIR)/occ_capture.txt
+	@echo "handoff_occ_sim: pass, written $(HANDOFF_DIR)/occ_capture.txt"
