@@ -729,11 +729,12 @@ own_checks_bad_inputs:
 # Each mode and corner gets an SDC that stands alone at the chip. It is
 # written from the project's SDC with the insertion delays of the routed
 # layout as numbers, and is then read alone on the block's netlist. The
-# parasitics of a corner are named by HANDOFF_SPEF_ss and HANDOFF_SPEF_ff.
+# parasitics of a corner, named by HANDOFF_SPEF_ss and HANDOFF_SPEF_ff, are the
+# hand-off SPEF of that corner, extracted as sign-off does.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-HANDOFF_SPEF_ss ?= $(FLOW_RESULTS)/6_final.spef
-HANDOFF_SPEF_ff ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_SPEF_ss ?= $(HANDOFF_DIR)/uqrx_ss_100C_1v60.spef
+HANDOFF_SPEF_ff ?= $(HANDOFF_DIR)/uqrx_ff_n40C_1v95.spef
 HANDOFF_SDC_MODES := func shift capture
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_THREADS := 3
