@@ -325,7 +325,16 @@ Replica and delay line
 The searcher has its own code generator and code NCO, the replica, running at
 the searched channel's rate word. A delay line of HYPOTHESES one-bit taps
 follows it: tap 0 is the replica's E chip and tap h is the chip h half-chips
-earlier, shifted at each half-chip step.
+earlier, shifted at each half-chip step. A strobe moves the replica at the
+end of its own cycle, so the taps of that cycle still show the old position.
+
+A search that loads the replica afresh clears the replica's NCO as it starts,
+before the replica's first free run of HYPOTHESES strobes (see Passes and the
+slip). In the first cycle of that run the NCO's halves and carry are 0 and it
+gives no strobe, and the generator stands at chip 0 of the seeds with h = 0.
+Every strobe of the search then follows from the rate word alone, whatever
+the replica did before. A repeated search keeps the replica's phase and
+position.
 
 Bins
 ~~~~
@@ -362,14 +371,15 @@ Passes and the slip
 ~~~~~~~~~~~~~~~~~~~
 
 Each search first lets the replica run freely for HYPOTHESES half-chip
-strobes, so that the delay line holds the new code before the first dwell. A
-pass then runs dwells_m1 + 1 dwells with the replica running freely. After each
-pass, including the last, the replica holds for HYPOTHESES half-chip strobes
-(its position stands still while the strobes pass), so that it falls back by
-HYPOTHESES half-chips against the signal. Pass p therefore tests the
-hypotheses in which the replica leads the signal by p x HYPOTHESES + h
-half-chips at the search start. The first dwell of the next pass starts
-after the hold.
+strobes, so that the delay line holds the new code before the first dwell.
+The first dwell takes the taps of the 128 << dwell_code cycles that follow
+the cycle of the last of these strobes. A pass then runs dwells_m1 + 1
+dwells with the replica running freely. After each pass, including the last,
+the replica holds for HYPOTHESES half-chip strobes (its position stands still
+while the strobes pass), so that it falls back by HYPOTHESES half-chips
+against the signal. Pass p therefore tests the hypotheses in which the
+replica leads the signal by p x HYPOTHESES + h half-chips at the search
+start. The first dwell of the next pass starts after the hold.
 
 Peak scan
 ~~~~~~~~~

@@ -106,6 +106,9 @@ rams[2].entries[0] = 9
 rams[1].entries[3] = 9
 rams[1].entries[5] = 9
 expect("peak ties", m.peak_scan(rams, 8), (9, 1, 3))
+expect("first dwell after the fill", list(m.first_dwell_positions(1 << 31, 4, 6)), [4, 4, 5, 5, 6, 6])
+expect("first dwell, replica started ahead", list(m.first_dwell_positions(3 << 30, 2, 4, 1 << 31)), [2, 2, 3, 4])
+expect("first dwell sums", list(m.first_dwell_sums([0, 1], 1 << 31, 2, 4)), [-4, 0])
 expect("hand-off steps", m.handoff_steps(5, 0, 0, 48), 241)
 expect("hand-off steps last", m.handoff_steps(5, 4, 47, 48), 2)
 

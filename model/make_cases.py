@@ -26,6 +26,9 @@ SATURATION_KP_SHIFT = 12
 SATURATION_DISC_SHIFT = 4
 WEIGHTED_DISC_SHIFT = 1
 WEIGHTED_POWER_RATIO = 128
+REPLICA_LEVEL = 400
+REPLICA_PERIODS = 153
+REPLICA_OFFSET = 1 << 24
 
 
 def write(name, rows):
@@ -214,6 +217,46 @@ def write_bins():
           + [(peak, "bin 3: peak energy at one alignment of the tone") for peak in peaks])
 
 
+def write_replica():
+    """Peak of a constant input against the 32-chip code, from the replica's phase at the start.
+
+    With a constant input the sums depend on the replica's strobes alone, not on the
+    cycle of the search start. The rate word makes 64 strobes in 153 cycles and
+    leaves the phase of every 64th strobe, the one that ends a code period, just
+    under the wrap. A replica started 1/256 half-chip ahead takes that strobe a
+    cycle early in every period, which moves the sums of every other tap together.
+    """
+    fields = CODES[7][1]
+    chips = generator(fields).chips(fields["code_length"])
+    signs = 1 - 2 * np.asarray(chips, dtype=np.int64)
+    rate = (64 << 32) // REPLICA_PERIODS
+    samples = m.dwell_samples(5)
+    yi, yq = m.rotate(REPLICA_LEVEL, 0, 0)
+    ri, rq = m.rotate(yi, yq, 0)
+    rows = [(REPLICA_LEVEL, "I level"), (rate, "I rate word"), (BIN_STEP_WIDE, "bin_step")]
+    for hypotheses in range(16, 57):
+        peaks = []
+        for phase in (0, REPLICA_OFFSET):
+            sums = m.first_dwell_sums(chips, rate, hypotheses, samples, phase)
+            energies = [m.energy(ri * int(s), rq * int(s), 5, 0) for s in sums]
+            peaks.append((max(energies), energies.index(max(energies))))
+
+        # Bins 0, 2 and 3 at every start phase of their NCOs
+        positions = m.first_dwell_positions(rate, hypotheses, samples)
+        taps = signs[((positions[None, :] - np.arange(hypotheses)[:, None]) // 2) % len(signs)]
+        for b in (0, 2, 3):
+            upper, _ = m.nco_sequence((b - 1) * BIN_STEP_WIDE, samples + 64)
+            index = np.stack([upper[lag:lag + samples] >> 8 for lag in range(64)], axis=1)
+            oi, oq = m.rotate_array(np.full(index.shape, yi), np.full(index.shape, yq), index)
+            other = ((taps @ oi) >> 5) ** 2 + ((taps @ oq) >> 5) ** 2
+            if other.max() >= peaks[0][0]:
+                sys.exit(f"replica case: bin {b} reaches the peak at HYPOTHESES {hypotheses}")
+        rows += [(peaks[0][0], f"HYPOTHESES {hypotheses}: peak energy"),
+                 (peaks[0][1], f"HYPOTHESES {hypotheses}: peak address"),
+                 (int(peaks[0] != peaks[1]), f"HYPOTHESES {hypotheses}: 1 if a start 1/256 half-chip ahead moves it")]
+    write("replica.hex", rows)
+
+
 def big_prompt(angle, axis):
     """A prompt component far beyond saturation, with the sign of the signal's axis at this angle."""
     return (1 << 22) if (math.cos(angle) if axis == 0 else math.sin(angle)) > 0 else -(1 << 22)
@@ -301,4 +344,5 @@ if __name__ == "__main__":
     write_packets()
     write_bins()
     write_carrier()
+    write_replica()
     write_noise()

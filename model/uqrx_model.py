@@ -644,6 +644,42 @@ def peak_scan(rams, count):
     return best
 
 
+def first_dwell_positions(rate, hypotheses, samples, clear_phase=0):
+    """Replica position in half-chips in each cycle of a fresh search's first dwell.
+
+    The replica NCO holds clear_phase and gives no strobe in the first cycle of the
+    fill, and the code generator stands at position 0. The fill ends with the cycle
+    of the HYPOTHESES-th strobe and the dwell takes the cycles after it. A strobe
+    moves the position at the end of its cycle.
+    """
+    nco = Nco()
+    nco.low = clear_phase & 0xFFFF
+    nco.high = (clear_phase >> 16) & 0xFFFF
+    strobe = 0
+    position = 0
+    while position < hypotheses:
+        position += strobe
+        strobe = nco.step(rate)
+    positions = np.empty(samples, dtype=np.int64)
+    for cycle in range(samples):
+        positions[cycle] = position
+        position += strobe
+        strobe = nco.step(rate)
+    return positions
+
+
+def first_dwell_sums(chips, rate, hypotheses, samples, clear_phase=0):
+    """Sum of the replica's signs at every tap over a fresh search's first dwell.
+
+    These are the correlator sums of a constant input of 1, whatever the cycle of
+    the search start.
+    """
+    signs = 1 - 2 * np.asarray(chips, dtype=np.int64)
+    positions = first_dwell_positions(rate, hypotheses, samples, clear_phase)
+    taps = np.arange(hypotheses, dtype=np.int64)
+    return signs[((positions[None, :] - taps[:, None]) // 2) % len(signs)].sum(axis=1)
+
+
 def handoff_steps(passes, pass_index, hypothesis, hypotheses):
     return (passes - pass_index) * hypotheses - hypothesis + 1
 

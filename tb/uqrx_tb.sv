@@ -1368,6 +1368,8 @@ module uqrx_tb;
     logic [31:0] noise [85];
     logic [31:0] tone [5];
     logic [31:0] peaks [14];
+    logic [31:0] replica [126];
+    int row;
     longint low;
     longint high;
     int earlier;
@@ -1375,6 +1377,7 @@ module uqrx_tb;
     $readmemh("tests/cases/noise.hex", noise);
     $readmemh("tests/cases/tone.hex", tone);
     $readmemh("tests/cases/bins.hex", peaks);
+    $readmemh("tests/cases/replica.hex", replica);
     low = noise[3 + 2 * (hypotheses - 16)];
     high = noise[4 + 2 * (hypotheses - 16)];
 
@@ -1488,6 +1491,28 @@ module uqrx_tb;
     check(first_state == 2 && matched && first_bin == 3 && first_phase == 0,
           $sformatf("tone in bin 3: acq_state %0d energy %0d bin %0d phase %0d, expected 2, one of the model's, 3, 0",
                     first_state, first_energy, first_bin, first_phase));
+
+    // Replica phase at the search start, seen through a constant I level
+    reset_smp();
+    row = 3 + 3 * (hypotheses - 16);
+    set_code(0, 7);
+    set_source_code(0, 5);
+    set_field(RATE, 0, replica[1]);
+    set_field(BIN_STEP, 0, replica[2]);
+    set_field(THRESHOLD, 0, replica[row]);
+    source.set_channel(0, cfg[10], 0, replica[0]);
+    source.set_channel(1, cfg[18], 0, 0);
+    source.set_carrier(0, 0.0);
+    source.carrier_phase = 0;
+    write_registers(0, REGISTERS);
+    plan_search();
+    send_start();
+    wait_acquisition();
+    check(first_state == 2 && first_energy == replica[row] && first_bin == 1 && first_phase == replica[row + 1],
+          $sformatf("replica from phase 0: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, 1, %0d",
+                    first_state, first_energy, first_bin, first_phase, replica[row], replica[row + 1]));
+    if (!replica[row + 2])
+      $display("note: at HYPOTHESES %0d a replica started 1/256 half-chip ahead gives the same peak", hypotheses);
   endtask
 
   task automatic run_outer_bin();
