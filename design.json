@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -85,7 +85,8 @@
       "+test=reacquire +seed=8",
       "+test=resets +seed=9",
       "+test=buffers +seed=10",
-      "+test=sequence +seed=11"
+      "+test=sequence +seed=11",
+      "+test=shift +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

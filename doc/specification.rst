@@ -118,6 +118,9 @@ low and the output carries no runt pulse. The same cells stand in the clock
 path in every mode. The controller's own flops run on the raw fast clock and
 are kept out of the scan chains.
 
+The chains are stitched in the layout. Until then ``scan_out`` is low, and in
+shift every register of both domains takes its functional input on scan_clk.
+
 Resets
 ~~~~~~
 

@@ -217,7 +217,7 @@ module uqrx_tb;
       if (host_tx_valid && host_tx_ready)
         take_word(host_tx_data);
     end
-    tx_waiting = rst_sys_n && host_tx_valid && !host_tx_ready;
+    tx_waiting = rst_sys_n && !(scan_mode && scan_en) && host_tx_valid && !host_tx_ready;
     tx_held = host_tx_data;
     sys_was_reset = !rst_sys_n;
   end
@@ -1017,6 +1017,77 @@ module uqrx_tb;
     check(rx_errors() == 6, $sformatf("rx_errors %0d after three captures with a word waiting, expected 6", rx_errors()));
     check(acq_state() == 0 && start_count() == 0, "status not idle after the captures");
     check(symbol_packets[0] == 0 && symbol_packets[1] == 0, "symbol packet after a power-on in capture mode");
+  endtask
+
+  // Shift mode
+
+  localparam int SHIFT_CYCLES = 4096;
+  localparam int LONGEST_CHAIN = 2047;
+  localparam real SCAN_PERIOD = 40.0;
+
+  // Without stitched chains, as in the RTL, every register runs its own logic on scan_clk in shift.
+  // host_rx_ready then rises at the third scan_clk edge after the resets: the clk_smp flag is set at
+  // the first and crosses two clk_sys stages. A netlist with chains shows itself at scan_out, and
+  // there each chain must deliver scan_in after a fixed number of shifts instead.
+  task automatic run_shift();
+    logic [15:0] sent [SHIFT_CYCLES];
+    logic [15:0] seen [SHIFT_CYCLES];
+    bit          ready [SHIFT_CYCLES];
+    bit          tx_valid_seen = 0;
+    bit          stitched = 0;
+    bit          matched;
+    int          length;
+    scan_mode = 1;
+    scan_en = 1;
+    #100;
+    @(negedge clk_sys);
+    rst_smp_n = 1;
+    rst_sys_n = 1;
+    wait_sys(20);
+    check(!host_rx_ready && !host_tx_valid, "host link outputs moved in shift mode before a scan_clk edge");
+
+    // scan_in changes and scan_out is read while scan_clk is low
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      scan_in = random_word() >> 8;
+      sent[n] = scan_in;
+      #(SCAN_PERIOD / 2.0);
+      seen[n] = scan_out;
+      stitched |= scan_out != 0;
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      ready[n] = host_rx_ready;
+      tx_valid_seen |= host_tx_valid;
+    end
+
+    if (!stitched) begin
+      check(!ready[1] && ready[2],
+            $sformatf("host_rx_ready %0d after two scan_clk edges and %0d after three, expected 0 and 1",
+                      ready[1], ready[2]));
+      check(ready[SHIFT_CYCLES - 1] && !tx_valid_seen, "host link outputs after the shift are not those of an idle link");
+    end else begin
+      for (int chain = 0; chain < 16; chain++) begin
+        length = 0;
+        for (int trial = 1; trial <= LONGEST_CHAIN && length == 0; trial++) begin
+          matched = 1;
+          for (int n = LONGEST_CHAIN; n < SHIFT_CYCLES && matched; n++)
+            matched = seen[n][chain] == sent[n - trial][chain];
+          if (matched)
+            length = trial;
+        end
+        check(length != 0, $sformatf("scan_out[%0d] does not deliver scan_in[%0d] within %0d shifts", chain, chain,
+                                     LONGEST_CHAIN));
+        $display("note: chain %0d delivers after %0d shifts", chain, length);
+      end
+    end
+
+    // Out of test mode under both resets
+    rst_smp_n = 0;
+    rst_sys_n = 0;
+    wait_sys(4);
+    scan_en = 0;
+    wait_sys(8);
+    scan_mode = 0;
   endtask
 
   // Both resets while clk_sys stands still must clear the clk_sys synchronizer without a clock. The
@@ -1839,6 +1910,8 @@ module uqrx_tb;
     $display("note: test %s, seed %0d", test_name, seed);
     if (test_name == "resets")
       run_capture();
+    if (test_name == "shift")
+      run_shift();
     power_on();
     case (test_name)
       "workload":  run_workload();
@@ -1851,6 +1924,7 @@ module uqrx_tb;
       "resets":    run_resets();
       "buffers":   run_buffers();
       "sequence":  run_sequence();
+      "shift":     ;
       default:     fail({"unknown test ", test_name});
     endcase
     $display("note: %s ran %0d clk_smp cycles, %0d I and %0d Q symbols checked", test_name, source.cycle, checked[0],
