@@ -217,7 +217,7 @@ module uqrx_tb;
       if (host_tx_valid && host_tx_ready)
         take_word(host_tx_data);
     end
-    tx_waiting = rst_sys_n && host_tx_valid && !host_tx_ready;
+    tx_waiting = rst_sys_n && !(scan_mode && scan_en) && host_tx_valid && !host_tx_ready;
     tx_held = host_tx_data;
     sys_was_reset = !rst_sys_n;
   end
@@ -1019,6 +1019,77 @@ module uqrx_tb;
     check(symbol_packets[0] == 0 && symbol_packets[1] == 0, "symbol packet after a power-on in capture mode");
   endtask
 
+  // Shift mode
+
+  localparam int SHIFT_CYCLES = 4096;
+  localparam int LONGEST_CHAIN = 2047;
+  localparam real SCAN_PERIOD = 40.0;
+
+  // Without stitched chains, as in the RTL, every register runs its own logic on scan_clk in shift.
+  // host_rx_ready then rises at the third scan_clk edge after the resets: the clk_smp flag is set at
+  // the first and crosses two clk_sys stages. A netlist with chains shows itself at scan_out, and
+  // there each chain must deliver scan_in after a fixed number of shifts instead.
+  task automatic run_shift();
+    logic [15:0] sent [SHIFT_CYCLES];
+    logic [15:0] seen [SHIFT_CYCLES];
+    bit          ready [SHIFT_CYCLES];
+    bit          tx_valid_seen = 0;
+    bit          stitched = 0;
+    bit          matched;
+    int          length;
+    scan_mode = 1;
+    scan_en = 1;
+    #100;
+    @(negedge clk_sys);
+    rst_smp_n = 1;
+    rst_sys_n = 1;
+    wait_sys(20);
+    check(!host_rx_ready && !host_tx_valid, "host link outputs moved in shift mode before a scan_clk edge");
+
+    // scan_in changes and scan_out is read while scan_clk is low
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      scan_in = random_word() >> 8;
+      sent[n] = scan_in;
+      #(SCAN_PERIOD / 2.0);
+      seen[n] = scan_out;
+      stitched |= scan_out != 0;
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      ready[n] = host_rx_ready;
+      tx_valid_seen |= host_tx_valid;
+    end
+
+    if (!stitched) begin
+      check(!ready[1] && ready[2],
+            $sformatf("host_rx_ready %0d after two scan_clk edges and %0d after three, expected 0 and 1",
+                      ready[1], ready[2]));
+      check(ready[SHIFT_CYCLES - 1] && !tx_valid_seen, "host link outputs after the shift are not those of an idle link");
+    end else begin
+      for (int chain = 0; chain < 16; chain++) begin
+        length = 0;
+        for (int trial = 1; trial <= LONGEST_CHAIN && length == 0; trial++) begin
+          matched = 1;
+          for (int n = LONGEST_CHAIN; n < SHIFT_CYCLES && matched; n++)
+            matched = seen[n][chain] == sent[n - trial][chain];
+          if (matched)
+            length = trial;
+        end
+        check(length != 0, $sformatf("scan_out[%0d] does not deliver scan_in[%0d] within %0d shifts", chain, chain,
+                                     LONGEST_CHAIN));
+        $display("note: chain %0d delivers after %0d shifts", chain, length);
+      end
+    end
+
+    // Out of test mode under both resets
+    rst_smp_n = 0;
+    rst_sys_n = 0;
+    wait_sys(4);
+    scan_en = 0;
+    wait_sys(8);
+    scan_mode = 0;
+  endtask
+
   // Both resets while clk_sys stands still must clear the clk_sys synchronizer without a clock. The
   // domain then leaves reset at the second clk_sys edge, and the clk_smp flag, long set, needs two more
   // through its own synchronizer, so host_rx_ready stays low through the third edge.
@@ -1368,6 +1439,8 @@ module uqrx_tb;
     logic [31:0] noise [85];
     logic [31:0] tone [5];
     logic [31:0] peaks [14];
+    logic [31:0] replica [126];
+    int row;
     longint low;
     longint high;
     int earlier;
@@ -1375,6 +1448,7 @@ module uqrx_tb;
     $readmemh("tests/cases/noise.hex", noise);
     $readmemh("tests/cases/tone.hex", tone);
     $readmemh("tests/cases/bins.hex", peaks);
+    $readmemh("tests/cases/replica.hex", replica);
     low = noise[3 + 2 * (hypotheses - 16)];
     high = noise[4 + 2 * (hypotheses - 16)];
 
@@ -1488,6 +1562,28 @@ module uqrx_tb;
     check(first_state == 2 && matched && first_bin == 3 && first_phase == 0,
           $sformatf("tone in bin 3: acq_state %0d energy %0d bin %0d phase %0d, expected 2, one of the model's, 3, 0",
                     first_state, first_energy, first_bin, first_phase));
+
+    // Replica phase at the search start, seen through a constant I level
+    reset_smp();
+    row = 3 + 3 * (hypotheses - 16);
+    set_code(0, 7);
+    set_source_code(0, 5);
+    set_field(RATE, 0, replica[1]);
+    set_field(BIN_STEP, 0, replica[2]);
+    set_field(THRESHOLD, 0, replica[row]);
+    source.set_channel(0, cfg[10], 0, replica[0]);
+    source.set_channel(1, cfg[18], 0, 0);
+    source.set_carrier(0, 0.0);
+    source.carrier_phase = 0;
+    write_registers(0, REGISTERS);
+    plan_search();
+    send_start();
+    wait_acquisition();
+    check(first_state == 2 && first_energy == replica[row] && first_bin == 1 && first_phase == replica[row + 1],
+          $sformatf("replica from phase 0: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, 1, %0d",
+                    first_state, first_energy, first_bin, first_phase, replica[row], replica[row + 1]));
+    if (!replica[row + 2])
+      $display("note: at HYPOTHESES %0d a replica started 1/256 half-chip ahead gives the same peak", hypotheses);
   endtask
 
   task automatic run_outer_bin();
@@ -1814,6 +1910,8 @@ module uqrx_tb;
     $display("note: test %s, seed %0d", test_name, seed);
     if (test_name == "resets")
       run_capture();
+    if (test_name == "shift")
+      run_shift();
     power_on();
     case (test_name)
       "workload":  run_workload();
@@ -1826,6 +1924,7 @@ module uqrx_tb;
       "resets":    run_resets();
       "buffers":   run_buffers();
       "sequence":  run_sequence();
+      "shift":     ;
       default:     fail({"unknown test ", test_name});
     endcase
     $display("note: %s ran %0d clk_smp cycles, %0d I and %0d Q symbols checked", test_name, source.cycle, checked[0],
