@@ -80,7 +80,7 @@ def check_kind(description, delay):
         return f"gating_{side}"
     if description.startswith("output port"):
         return f"output_{side}"
-    if "flip-flop" in description or "latch" in description:
+    if "flip-flop" in description or "latch" in description or description == "internal path endpoint":
         return side
     raise Failed(f"unknown endpoint kind: {description}")
 
@@ -102,6 +102,11 @@ def worst_paths(path, corners):
             corner = re.search(r"^Corner: (\w+)$", block, re.M)
             slack = re.search(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
             clock = endpoint and re.search(r"clock(?:ed by)? (\S+)$", endpoint.group(2))
+            # A bound from a port with no -to also ends at the unloaded outputs of
+            # antenna load cells. Such a path takes the clock of its start.
+            if endpoint and endpoint.group(2) == "internal path endpoint" and group and group.group(1) == "path delay":
+                start = re.match(r"\s*\S+\s+\((.*)\)\s*$", block.split("\n", 1)[0])
+                clock = start and re.search(r"clocked by (\S+)$", start.group(1))
             if not (endpoint and group and kind and corner and slack and clock):
                 raise Failed(f"{path}: a path at {delay} delay that cannot be read: {block.strip()[:80]}")
             if kind.group(1) != delay:
