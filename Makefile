@@ -397,8 +397,8 @@ ci: tools_present bench coverage mutants place early check_placed final check_ro
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any of them did. The gate-level scan checks take the routed netlist.
 SIGNOFF_STEPS := final signoff_run early check_placed check_routed equiv equiv_routed \
-    clock_targets crossing_report sram_distance outline own_checks_bad_inputs \
-    scan_sim occ_sim reset_sim verif_bad_inputs
+    clock_targets clock_paths crossing_report sram_distance outline own_checks_bad_inputs \
+    scan_sim occ_sim reset_sim verif_bad_inputs handoff handoff_bad_inputs
 
 .PHONY: signoff
 
@@ -431,8 +431,9 @@ HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD
         handoff_readme handoff_bad_inputs
 
 # The constraints of the three modes and the clock controller simulation have
-# targets of their own.
-handoff: handoff_views handoff_sdc handoff_occ_sim
+# targets of their own. From a clean checkout the flow runs first.
+handoff: final
+	$(MAKE) --no-print-directory handoff_views handoff_sdc handoff_occ_sim
 	$(HANDOFF_README)
 
 handoff_views: handoff_gds handoff_lef handoff_spef handoff_liberty handoff_netlist
