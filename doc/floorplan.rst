@@ -432,7 +432,9 @@ only, not with all straps fed.
 
 The limit is 3% of the 1.8 V supply on each rail, 54 mV of drop on the supply
 and 54 mV of rise on ground. In a hierarchy the limit is shared between the
-levels. uqrx is a single level and takes the whole 3%. Each SRAM is
+levels. Inside uqrx, a single level, the drop is judged against the whole
+3%, and at the chip the drop of the chip's grid up to the feed points adds to
+it (Integration notes, Power). Each SRAM is
 counted at 4 mW, or 40 mW (22 mA) for the ten.
 
 We make a rough check with the met5 straps alone (estimate). Met5 has
