@@ -12,7 +12,7 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1000.0
+set trunk_step 1500.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -152,7 +152,27 @@ proc band_middle {left right halo} {
 # column's tap takes the registers over it up to the middle of the channels on
 # either side, and two more take those west and east of all columns. A tap
 # with few registers joins its neighbour towards the middle.
+# Registers north and south of the middle band, as two taps where both
+# halves are large enough
+proc halves {iterms middle smallest_tap} {
+  set north {}
+  set south {}
+  foreach iterm $iterms {
+    if {[lindex [iterm_xy $iterm] 1] >= $middle} {
+      lappend north $iterm
+    } else {
+      lappend south $iterm
+    }
+  }
+  if {[llength $north] < $smallest_tap || [llength $south] < $smallest_tap} {
+    return [list "" $iterms]
+  }
+  list _north $north _south $south
+}
+
 proc domain_taps {root_net tap_span smallest_tap} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
   set sinks {}
   set columns {}
   foreach iterm [$root_net getITerms] {
@@ -213,16 +233,15 @@ proc domain_taps {root_net tap_span smallest_tap} {
     set left [tcl::mathfunc::min {*}$xs]
     set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
     set slices [expr {max(1, int(ceil($width / $tap_span)))}]
-    if {$slices == 1} {
-      lappend taps $name $group
-      continue
-    }
     set parts [dict create]
     foreach iterm $group x $xs {
-      dict lappend parts [expr {min($slices - 1, int(($x - $left) / ($width / $slices)))}] $iterm
+      dict lappend parts [expr {min($slices - 1, int(($x - $left) / (max($width, 1.0) / $slices)))}] $iterm
     }
     foreach part [lsort -integer [dict keys $parts]] {
-      lappend taps $name$part [dict get $parts $part]
+      set slice [expr {$slices == 1 ? $name : "$name$part"}]
+      foreach {half members} [halves [dict get $parts $part] $middle $smallest_tap] {
+        lappend taps $slice$half $members
+      }
     }
   }
 
@@ -289,27 +308,52 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
     $inst setPlacementStatus PLACED
   }
 
-  # Trunk nodes, k steps west or east of the root
-  set node_of [dict create]
-  set reach [dict create]
+  # Trunk nodes
+  # Each arm runs out from the root with a node at the taps' distances, and
+  # repeaters where two nodes stand more than a step apart. A tap hangs on
+  # the wire that arrives at its node, so no clock runs past a tap and back.
+  set distances [dict create west {} east {}]
   dict for {tap place} $places {
     set offset [expr {[lindex $place 0] - $root_x}]
-    set side [expr {$offset < 0 ? "west" : "east"}]
-    set node [expr {int(round(abs($offset) / $trunk_step))}]
-    dict set node_of $tap [list $side $node]
-    dict set reach $side [expr {[dict exists $reach $side] ? max([dict get $reach $side], $node) : $node}]
+    dict lappend distances [expr {$offset < 0 ? "west" : "east"}] [list [expr {abs($offset)}] $tap]
   }
-  set depth [tcl::mathfunc::max {*}[dict values $reach]]
+  set node_of [dict create]
+  set arm_points [dict create]
+  dict for {side entries} $distances {
+    if {![llength $entries]} {
+      continue
+    }
+    set nodes {}
+    set last 0.0
+    foreach entry [lsort -real -index 0 $entries] {
+      lassign $entry distance tap
+      if {![llength $nodes] || $distance - [lindex $nodes end] > 100.0} {
+        set gap [expr {$distance - $last}]
+        set repeaters [expr {max(0, int(ceil($gap / $trunk_step)) - 1)}]
+        for {set k 1} {$k <= $repeaters} {incr k} {
+          lappend nodes [expr {$last + $gap * $k / ($repeaters + 1)}]
+        }
+        lappend nodes $distance
+        set last $distance
+      }
+      dict set node_of $tap [list $side [llength $nodes]]
+    }
+    dict set arm_points $side $nodes
+  }
+  set depth 0
+  dict for {tap entry} $node_of {
+    set depth [expr {max($depth, [lindex $entry 1])}]
+  }
 
-  # Each arm has a root buffer of its own beside the mux, which also drives the
-  # taps at the root.
+  # The buffer at the root and those at the nodes short of the last drive
+  # the wires that arrive at nodes 1, 2 and on.
   set trunk_nets [list $root_net]
   set arms [dict create]
-  foreach side [dict keys $reach] {
+  dict for {side nodes} $arm_points {
     set sign [expr {$side eq "west" ? -1 : 1}]
     set points [list [list $root_x $trunk_y]]
-    for {set k 1} {$k <= [dict get $reach $side]} {incr k} {
-      lappend points [list [expr {$root_x + $sign * $k * $trunk_step}] $trunk_y]
+    foreach distance [lrange $nodes 0 end-1] {
+      lappend points [list [expr {$root_x + $sign * $distance}] $trunk_y]
     }
     set nets [buffer_chain ${clock}_trunk_${side} $trunk_cell $root_net $points]
     dict set arms $side $nets
@@ -317,19 +361,22 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   }
 
   # Padding and tap buffers
+  # A tap gets one buffer at its node and one more for each trunk stage that
+  # the deepest tap has over it, spread towards its registers.
   set tap_nets {}
   dict for {tap iterms} $taps {
     lassign [dict get $node_of $tap] side node
     set sign [expr {$side eq "west" ? -1 : 1}]
-    set start [list [expr {$root_x + $sign * $node * $trunk_step}] $trunk_y]
+    set x0 [expr {$root_x + $sign * [lindex [dict get $arm_points $side] $node-1]}]
+    set y0 $trunk_y
     set pads [expr {$depth - $node}]
-    set points {}
-    lassign $start x0 y0
     lassign [dict get $places $tap] x1 y1
-    for {set i 1} {$i <= $pads + 1} {incr i} {
-      lappend points [list [expr {$x0 + ($x1 - $x0) * $i / ($pads + 1)}] [expr {$y0 + ($y1 - $y0) * $i / ($pads + 1)}]]
+    set points {}
+    for {set i 0} {$i <= $pads} {incr i} {
+      set share [expr {double($i) / ($pads + 1)}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
-    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node] $points]
+    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node-1] $points]
     lappend trunk_nets {*}[lrange $nets 0 end-1]
     set tap_net [lindex $nets end]
     foreach iterm $iterms {
@@ -337,11 +384,11 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
       $iterm connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
-    puts [format "%-8s tap %-8s %6d sinks at %7.1f %6.1f, trunk node %s %d, %d padding" \
+    puts [format "%-8s tap %-14s %6d sinks at %7.1f %6.1f, trunk node %s %d, %d padding" \
       $clock $tap [llength $iterms] $x1 $y1 $side $node $pads]
   }
 
-  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 2}]]
+  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 1}]]
   list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
 }
 
@@ -496,7 +543,7 @@ foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp $s
 # The tree builder takes the tap nets alone as roots, so that the trunk stays
 # as built. The local trees get no non-default rule: the bins are short of
 # tracks.
-set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none \
+set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none -no_tree_balance \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_SKEW)]

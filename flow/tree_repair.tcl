@@ -46,7 +46,7 @@ dict for {clock entries} [tap_buffers] {
   dict for {tap inst} $entries {
     set pads 0
     set step 0.2
-    while {$pads < 8 && $latest - [dict get $means $tap] > $step / 2} {
+    while {$pads < 16 && $latest - [dict get $means $tap] > $step / 2} {
       incr pads
       delay_before "[$inst getName]/A" $pad_cell ${clock}_balance_${tap} [expr {-3.0 * $pads}]
       estimate_parasitics -placement
