@@ -239,8 +239,8 @@ proc domain_taps {root_net tap_span smallest_tap} {
     }
     foreach part [lsort -integer [dict keys $parts]] {
       set slice [expr {$slices == 1 ? $name : "$name$part"}]
-      foreach {half members} [halves [dict get $parts $part] $middle $smallest_tap] {
-        lappend taps $slice$half $members
+      foreach {half half_members} [halves [dict get $parts $part] $middle $smallest_tap] {
+        lappend taps $slice$half $half_members
       }
     }
   }
