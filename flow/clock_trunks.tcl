@@ -309,10 +309,10 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   }
 
   # Trunk nodes
-  # Each arm runs out from the root with a node at the taps' distances, and
-  # repeaters where two nodes stand more than a step apart. A tap hangs on
-  # the wire that arrives at its node, so no clock runs past a tap and back.
-  set distances [dict create west {} east {}]
+  # Each arm runs out from the root to its farthest tap in equal steps of at
+  # most trunk_step. A tap hangs on the wire that passes it, so no clock runs
+  # past a tap and back.
+  set distances [dict create]
   dict for {tap place} $places {
     set offset [expr {[lindex $place 0] - $root_x}]
     dict lappend distances [expr {$offset < 0 ? "west" : "east"}] [list [expr {abs($offset)}] $tap]
@@ -320,25 +320,18 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   set node_of [dict create]
   set arm_points [dict create]
   dict for {side entries} $distances {
-    if {![llength $entries]} {
-      continue
-    }
+    set reach [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+    set count [expr {max(1, int(ceil($reach / $trunk_step)))}]
     set nodes {}
-    set last 0.0
-    foreach entry [lsort -real -index 0 $entries] {
-      lassign $entry distance tap
-      if {![llength $nodes] || $distance - [lindex $nodes end] > 100.0} {
-        set gap [expr {$distance - $last}]
-        set repeaters [expr {max(0, int(ceil($gap / $trunk_step)) - 1)}]
-        for {set k 1} {$k <= $repeaters} {incr k} {
-          lappend nodes [expr {$last + $gap * $k / ($repeaters + 1)}]
-        }
-        lappend nodes $distance
-        set last $distance
-      }
-      dict set node_of $tap [list $side [llength $nodes]]
+    for {set k 1} {$k <= $count} {incr k} {
+      lappend nodes [expr {$reach * $k / $count}]
     }
     dict set arm_points $side $nodes
+    foreach entry $entries {
+      lassign $entry distance tap
+      set node [expr {max(1, int(ceil($distance * $count / max($reach, 1.0) - 1e-6)))}]
+      dict set node_of $tap [list $side $node $distance]
+    }
   }
   set depth 0
   dict for {tap entry} $node_of {
@@ -365,9 +358,9 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   # the deepest tap has over it, spread towards its registers.
   set tap_nets {}
   dict for {tap iterms} $taps {
-    lassign [dict get $node_of $tap] side node
+    lassign [dict get $node_of $tap] side node distance
     set sign [expr {$side eq "west" ? -1 : 1}]
-    set x0 [expr {$root_x + $sign * [lindex [dict get $arm_points $side] $node-1]}]
+    set x0 [expr {$root_x + $sign * $distance}]
     set y0 $trunk_y
     set pads [expr {$depth - $node}]
     lassign [dict get $places $tap] x1 y1
@@ -384,8 +377,11 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
       $iterm connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
-    puts [format "%-8s tap %-14s %6d sinks at %7.1f %6.1f, trunk node %s %d, %d padding" \
-      $clock $tap [llength $iterms] $x1 $y1 $side $node $pads]
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    puts [format "%-8s tap %-16s %5d sinks at %7.1f %6.1f over %4.0f x %4.0f um, trunk node %s %d, %d padding" \
+      $clock $tap [llength $iterms] $x1 $y1 [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $side $node $pads]
   }
 
   puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 1}]]

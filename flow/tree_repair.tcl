@@ -62,27 +62,32 @@ dict for {clock entries} [tap_buffers] {
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 
-# scan_clk into the clk_sys controller
+# scan_clk into the controllers
 # In shift mode the registers on the scan port paths of both domains must see
 # scan_clk within 2% of its period of each other. Delay cells go in front of
-# the clk_sys mux until the chain ends of clk_sys see it no earlier than those
-# of clk_smp, less half a cell, at the slow corner.
+# the mux of the domain whose chain ends see scan_clk first, until they see it
+# no earlier than the other's, less half a cell, at the slow corner.
 set end_pins [chain_end_pins $::env(RESULTS_DIR)/scan_chains.txt]
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set sys_mux [lindex [split [get_full_name [lindex [get_property [get_clocks clk_sys] sources] 0]] /] 0]
+set muxes [dict create]
+foreach {domain clock} {smp clk_smp sys clk_sys} {
+  dict set muxes $domain [lindex [split [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]] /] 0]
+}
 set delays 0
 set step 0.5
 while {$delays < 12} {
   set smp [mean_arrival smp_shift slow [dict get $end_pins clk_smp]]
   set sys [mean_arrival sys_shift slow [dict get $end_pins clk_sys]]
   puts [format "scan_clk at the chain ends, slow: clk_smp %.3f ns, clk_sys %.3f ns, %d delay cells" $smp $sys $delays]
-  if {$smp - $sys < $step / 2} {
+  if {abs($smp - $sys) < $step / 2} {
     break
   }
+  set early [expr {$smp < $sys ? "smp" : "sys"}]
+  set before [expr {$early eq "smp" ? $smp : $sys}]
   incr delays
-  delay_before $sys_mux/A1 $delay_cell scan_clk_delay [expr {3.0 * $delays}]
+  delay_before [dict get $muxes $early]/A1 $delay_cell scan_clk_delay_$early [expr {3.0 * $delays}]
   estimate_parasitics -placement
-  set step [expr {[mean_arrival sys_shift slow [dict get $end_pins clk_sys]] - $sys}]
+  set step [expr {[mean_arrival ${early}_shift slow [dict get $end_pins clk_$early]] - $before}]
 }
 global_connect
 
