@@ -12,7 +12,8 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1500.0
+set trunk_step 1600.0
+set line_step 2000.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -245,20 +246,31 @@ proc domain_taps {root_net tap_span smallest_tap} {
     }
   }
 
-  # Small taps join the neighbour towards the middle of the list
+  # A tap of a few registers joins the tap nearest to it
   set joined 1
   while {$joined && [llength $taps] > 4} {
     set joined 0
-    set count [expr {[llength $taps] / 2}]
-    for {set i 0} {$i < $count} {incr i} {
-      set members [lindex $taps [expr {2 * $i + 1}]]
-      if {[llength $members] >= $smallest_tap} {
+    foreach {name group} $taps {
+      if {[llength $group] >= $smallest_tap / 2} {
         continue
       }
-      set other [expr {$i < $count / 2 ? $i + 1 : $i - 1}]
-      set slot [expr {2 * $other + 1}]
-      lset taps $slot [concat [lindex $taps $slot] $members]
-      set taps [lreplace $taps [expr {2 * $i}] [expr {2 * $i + 1}]]
+      lassign [centroid $group] x0 y0
+      set nearest {}
+      set best Inf
+      foreach {other other_group} $taps {
+        if {$other eq $name} {
+          continue
+        }
+        lassign [centroid $other_group] x1 y1
+        if {hypot($x1 - $x0, $y1 - $y0) < $best} {
+          set best [expr {hypot($x1 - $x0, $y1 - $y0)}]
+          set nearest $other
+        }
+      }
+      set merged [dict create {*}$taps]
+      dict lappend merged $nearest {*}$group
+      dict unset merged $name
+      set taps $merged
       set joined 1
       break
     }
@@ -419,14 +431,14 @@ proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
   return $nets
 }
 
-set smp_line [port_line clk_smp $smp_root $trunk_cell $trunk_step]
-set sys_line [port_line clk_sys $sys_root $trunk_cell $trunk_step]
+set smp_line [port_line clk_smp $smp_root $trunk_cell $line_step]
+set sys_line [port_line clk_sys $sys_root $trunk_cell $line_step]
 
 # Scan clock
 # One line runs from the east pin to the clk_sys controller and on to the
 # clk_smp controller. The branch into the clk_sys mux gets its delay once the
 # trees stand (tree_repair.tcl).
-set to_sys [port_line scan_clk $sys_root $trunk_cell $trunk_step]
+set to_sys [port_line scan_clk $sys_root $trunk_cell $line_step]
 set sys_branch [lindex $to_sys end]
 set to_smp [buffer_chain scan_clk_west $trunk_cell $sys_branch [lrange [line_points $sys_root $smp_root $trunk_step] 0 end-1]]
 if {![llength $to_smp]} {
