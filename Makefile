@@ -227,7 +227,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_clock_tree.rpt
 
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/clocks.mk \
                              $(call stamp,flow/clock_trunks.tcl) $(call stamp,flow/tree_repair.tcl) \
-                             $(call stamp,flow/clock_arrival.tcl) $(call stamp,flow/cell_padding.tcl)
+                             $(call stamp,flow/clock_arrival.tcl) $(call stamp,flow/cell_padding.tcl) \
+                             $(call stamp,flow/scan_enable_tree.tcl)
 	rm -f $@
 	$(ORFS) do-4_1_cts
 	test -f $@

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 
 # A held cell in front of a pin, on a held net, and itself held
@@ -96,6 +97,7 @@ source $::env(CLOCK_TREE_SDC)
 
 # Setup and hold at both corners
 repair_timing_helper
+split_scan_enable_nets 50 32
 
 # Legalisation with a site of room on both sides of every cell
 # Global routing overflowed by single tracks where cells stood packed at the
