@@ -124,6 +124,12 @@ proc controller_cells {prefix} {
   dict keys $members
 }
 
+# Middle of a port's pin, in microns
+proc port_place {port} {
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  list [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
 # Middle of the band between the SRAM rows over an x span
 proc band_middle {left right halo} {
   set block [ord::get_db_block]
@@ -294,7 +300,7 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 
 # One domain: controller to the middle, trunk, padding and taps.
 # Returns the tap nets, the place of the mux, the mux and the trunk nets.
-proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
+proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} {
   set block [ord::get_db_block]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   lassign [split [get_full_name $source] /] mux_name pin_name
@@ -310,8 +316,27 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   set xs [lmap place [dict values $places] {lindex $place 0}]
   set west_x [tcl::mathfunc::min {*}$xs]
   set east_x [tcl::mathfunc::max {*}$xs]
-  set root_x [expr {($west_x + $east_x) / 2}]
   set trunk_y [band_middle $west_x $east_x 10.0]
+
+  # Root where the fewest buffers stand between the clock pin and the
+  # farthest tap, and of those where the longest stage is shortest
+  set pin_x [lindex [port_place $clock] 0]
+  set best {}
+  for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
+    set line [expr {abs($pin_x - $x)}]
+    set west [expr {$x - $west_x}]
+    set east [expr {$east_x - $x}]
+    set stages [lmap {length step} [list $line $line_step $west $trunk_step $east $trunk_step] {
+      expr {max(1, int(ceil($length / $step)))}
+    }]
+    lassign $stages line_stages west_stages east_stages
+    set cost [expr {$line_stages + max($west_stages, $east_stages)}]
+    set longest [expr {max($line / $line_stages, $west / $west_stages, $east / $east_stages)}]
+    if {![llength $best] || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $longest < [lindex $best 1])} {
+      set best [list $cost $longest $x]
+    }
+  }
+  set root_x [lindex $best 2]
 
   # Controller beside the root of its trunk
   set cells [controller_cells $prefix]
@@ -400,8 +425,8 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
 }
 
-lassign [build_domain clk_smp $trunk_cell $trunk_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
-lassign [build_domain clk_sys $trunk_cell $trunk_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
+lassign [build_domain clk_smp $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
+lassign [build_domain clk_sys $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
 
 # Raw clocks
 # Each fast clock port drives its controller's own flops and clock gate
