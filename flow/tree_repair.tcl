@@ -66,16 +66,17 @@ source $::env(CLOCK_TREE_SDC)
 # scan_clk into the controllers
 # In shift mode the registers on the scan port paths of both domains must see
 # scan_clk within 2% of its period of each other. Delay cells go in front of
-# the mux of the domain whose chain ends see scan_clk first, until they see it
-# no earlier than the other's, less half a cell, at the slow corner.
+# the mux of the domain whose chain ends see scan_clk first, until the two are
+# within half a cell at the slow corner. A delay buffer of 0.9 ns at ss went
+# past the other domain and back in run 9, so the cells are small buffers.
 set end_pins [chain_end_pins $::env(RESULTS_DIR)/scan_chains.txt]
-set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set delay_cell sky130_fd_sc_hd__clkbuf_2
 set muxes [dict create]
 foreach {domain clock} {smp clk_smp sys clk_sys} {
   dict set muxes $domain [lindex [split [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]] /] 0]
 }
 set delays 0
-set step 0.5
+set step 0.25
 while {$delays < 12} {
   set smp [mean_arrival smp_shift slow [dict get $end_pins clk_smp]]
   set sys [mean_arrival sys_shift slow [dict get $end_pins clk_sys]]
