@@ -23,7 +23,13 @@ eco_summary "Before repair (extracted)"
 # came out up to 1.5 times the estimated slew once routed, so each further
 # round sees the last one's routed. A slew aim 40% under the limit instead
 # added 5,000 cells and cost 0.7 ns of setup.
-foreach round {1 2 3} {
+# Rounds go on until the extracted layout has setup in hand, no hold miss and
+# no slew or capacitance miss, at most five. A fixed third round once undid
+# the first two: a rerouted net took a detour behind a small buffer and missed
+# setup by 0.8 ns (run 10).
+set round 0
+while {1} {
+  incr round
   set before [eco_cells]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
@@ -31,6 +37,13 @@ foreach round {1 2 3} {
   eco_route $before
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   eco_summary "After repair round $round (extracted)"
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "Round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $round $setup $hold $misses]
+  if {($setup >= 0.2 && $hold >= 0.0 && $misses == 0) || $round == 5} {
+    break
+  }
 }
 
 log_cmd write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -14,6 +14,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Clock pins level with the trunks
+# Placed freely, the clock pins went to the top corners, and each line to its
+# controller ran 600 um more, up the edge, with a buffer stage more.
+set die [[ord::get_db_block] getDieArea]
+set middle [expr {[ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]}]
+set pitch 4.08
+foreach {port edge offset} {clk_smp left 0 clk_sys right 0 scan_clk right 1 scan_en right -1} {
+  set x [expr {$edge eq "left" ? 0.0 : [ord::dbu_to_microns [$die xMax]]}]
+  place_pin -pin_name $port -layer $::env(IO_PLACER_H) -location [list $x [expr {$middle + $offset * $pitch}]] \
+    -force_to_die_boundary
+}
+
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region right:* -pin_names $east
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)

@@ -26,11 +26,34 @@ proc delay_before {pin cell name offset} {
   }
 }
 
+# A held cell right behind an instance's output, on held nets
+proc delay_after {inst cell name} {
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set box [$inst getBBox]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name $name -net_name $name
+  foreach iterm [[$output getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin getNet] ne "NULL" && [$pin isOutputSignal]} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+  }
+  [$output getNet] setDoNotTouch 1
+}
+
 # Tap balance
 # The local trees differ in depth and span. Each tap that is early against
-# the latest of its domain, at the slow corner, gets buffers in front of it
-# until it is within half a buffer's delay.
-set pad_cell sky130_fd_sc_hd__clkbuf_8
+# the latest of its domain, at the slow corner, gets buffers behind its tap
+# buffer until it is within half a buffer's delay. In front of the tap
+# buffer, on the slow edge of a long trunk stage, a pad took 0.49 ns once
+# routed against 0.2 ns estimated here (run 10), and the padded taps came
+# last.
+set pad_cell sky130_fd_sc_hd__clkbuf_16
 dict for {clock entries} [tap_buffers] {
   set samples [dict create]
   set means [dict create]
@@ -49,7 +72,7 @@ dict for {clock entries} [tap_buffers] {
     set step 0.2
     while {$pads < 16 && $latest - [dict get $means $tap] > $step / 2} {
       incr pads
-      delay_before "[$inst getName]/A" $pad_cell ${clock}_balance_${tap} [expr {-3.0 * $pads}]
+      delay_after $inst $pad_cell ${clock}_balance_${tap}
       estimate_parasitics -placement
       set mean [mean_arrival $clock slow [dict get $samples $tap]]
       set step [expr {$mean - [dict get $means $tap]}]
