@@ -31,11 +31,17 @@ proc delay_after {inst cell name} {
   set output [$inst findITerm X]
   set net [$output getNet]
   set box [$inst getBBox]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $net setDoNotTouch 0
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name $name -net_name $name
+  $inst setDoNotTouch $held
   foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     [$iterm getInst] setDoNotTouch 1
     foreach pin [[$iterm getInst] getITerms] {
       if {[$pin getNet] ne "NULL" && [$pin isOutputSignal]} {
