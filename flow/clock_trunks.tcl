@@ -1,19 +1,21 @@
 # Clock controllers, trunks and taps ahead of the local trees
 
-# Each fast clock leaves its controller's mux midway between its outermost
-# taps, and a trunk of clock buffers with double width and spacing runs west
-# and east from there along the middle band. A tap serves each column of the
-# domain's SRAMs (the bins of clk_smp, the bank columns of clk_sys) and the
-# registers west and east of them, in slices of at most 600 um, and padding
-# puts every tap the same number of buffers behind the mux. The tree builder
-# grows a local tree under each tap, and the taps are evened out once the
-# trees stand.
+# Each fast clock reaches its controller's mux on a buffered line from its pin,
+# and a trunk of clock buffers with double spacing runs west and east from
+# there along the middle band. The mux stands where the fewest stages lie
+# between the pin and the farthest tap. Every column of the domain's SRAMs,
+# and the registers west and east of them in slices of at most 600 um, give
+# a north and a south tap, and each tap hangs on the trunk wire that passes
+# it, with padding for the stages that the farthest tap has more. The tree
+# builder grows a local tree under each tap, and the taps are evened out once
+# the trees stand.
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1600.0
-set line_step 2000.0
+set trunk_step 1200.0
+set line_step 1500.0
+set scan_en_step 1000.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -295,8 +297,11 @@ proc centroid {iterms} {
   list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
 }
 
-# Trunk rule, double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk rule, double spacing
+# The SDC holds every net to 0.5 ns of slew. Trunk stages of 1.55 mm at double
+# width reached 0.57 to 0.68 ns at ss (run 11); at single width they carry
+# less capacitance, and stages of 1.2 mm stay within the limit.
+create_ndr -name clock_trunk -spacing *2
 
 # One domain: controller to the middle, trunk, padding and taps.
 # Returns the tap nets, the place of the mux, the mux and the trunk nets.
@@ -529,9 +534,9 @@ foreach inst [controller_cells u_occ_sys.] {
 }
 set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_en_loads [controller_loads $scan_en_net $members]
-set scan_en_line [port_line scan_en $sys_root $trunk_cell $trunk_step SIGNAL]
+set scan_en_line [port_line scan_en $sys_root $trunk_cell $scan_en_step SIGNAL]
 set scan_en_sys [lindex $scan_en_line end]
-set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $trunk_step] SIGNAL]
+set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $scan_en_step] SIGNAL]
 set scan_en_ends [dict create smp [lindex $scan_en_west end] sys $scan_en_sys]
 foreach entry $scan_en_loads {
   lassign $entry iterm parity
