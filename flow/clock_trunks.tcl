@@ -1,18 +1,21 @@
 # Clock controllers, trunks and taps ahead of the local trees
 
-# Each fast clock leaves its controller's mux midway between its outermost
-# taps, and a trunk of clock buffers with double width and spacing runs west
-# and east from there along the middle band. A tap serves each column of the
-# domain's SRAMs (the bins of clk_smp, the bank columns of clk_sys) and the
-# registers west and east of them, in slices of at most 600 um, and padding
-# puts every tap the same number of buffers behind the mux. The tree builder
-# grows a local tree under each tap, and the taps are evened out once the
-# trees stand.
+# Each fast clock reaches its controller's mux on a buffered line from its pin,
+# and a trunk of clock buffers with double spacing runs west and east from
+# there along the middle band. The mux stands where the fewest stages lie
+# between the pin and the farthest tap. Every column of the domain's SRAMs,
+# and the registers west and east of them in slices of at most 600 um, give
+# a north and a south tap, and each tap hangs on the trunk wire that passes
+# it, with padding for the stages that the farthest tap has more. The tree
+# builder grows a local tree under each tap, and the taps are evened out once
+# the trees stand.
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1000.0
+set trunk_step 1200.0
+set line_step 1500.0
+set scan_en_step 1000.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -123,6 +126,12 @@ proc controller_cells {prefix} {
   dict keys $members
 }
 
+# Middle of a port's pin, in microns
+proc port_place {port} {
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  list [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
 # Middle of the band between the SRAM rows over an x span
 proc band_middle {left right halo} {
   set block [ord::get_db_block]
@@ -152,7 +161,27 @@ proc band_middle {left right halo} {
 # column's tap takes the registers over it up to the middle of the channels on
 # either side, and two more take those west and east of all columns. A tap
 # with few registers joins its neighbour towards the middle.
+# Registers north and south of the middle band, as two taps where both
+# halves are large enough
+proc halves {iterms middle smallest_tap} {
+  set north {}
+  set south {}
+  foreach iterm $iterms {
+    if {[lindex [iterm_xy $iterm] 1] >= $middle} {
+      lappend north $iterm
+    } else {
+      lappend south $iterm
+    }
+  }
+  if {[llength $north] < $smallest_tap || [llength $south] < $smallest_tap} {
+    return [list "" $iterms]
+  }
+  list _north $north _south $south
+}
+
 proc domain_taps {root_net tap_span smallest_tap} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
   set sinks {}
   set columns {}
   foreach iterm [$root_net getITerms] {
@@ -213,33 +242,43 @@ proc domain_taps {root_net tap_span smallest_tap} {
     set left [tcl::mathfunc::min {*}$xs]
     set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
     set slices [expr {max(1, int(ceil($width / $tap_span)))}]
-    if {$slices == 1} {
-      lappend taps $name $group
-      continue
-    }
     set parts [dict create]
     foreach iterm $group x $xs {
-      dict lappend parts [expr {min($slices - 1, int(($x - $left) / ($width / $slices)))}] $iterm
+      dict lappend parts [expr {min($slices - 1, int(($x - $left) / (max($width, 1.0) / $slices)))}] $iterm
     }
     foreach part [lsort -integer [dict keys $parts]] {
-      lappend taps $name$part [dict get $parts $part]
+      set slice [expr {$slices == 1 ? $name : "$name$part"}]
+      foreach {half half_members} [halves [dict get $parts $part] $middle $smallest_tap] {
+        lappend taps $slice$half $half_members
+      }
     }
   }
 
-  # Small taps join the neighbour towards the middle of the list
+  # A tap of a few registers joins the tap nearest to it
   set joined 1
   while {$joined && [llength $taps] > 4} {
     set joined 0
-    set count [expr {[llength $taps] / 2}]
-    for {set i 0} {$i < $count} {incr i} {
-      set members [lindex $taps [expr {2 * $i + 1}]]
-      if {[llength $members] >= $smallest_tap} {
+    foreach {name group} $taps {
+      if {[llength $group] >= $smallest_tap / 2} {
         continue
       }
-      set other [expr {$i < $count / 2 ? $i + 1 : $i - 1}]
-      set slot [expr {2 * $other + 1}]
-      lset taps $slot [concat [lindex $taps $slot] $members]
-      set taps [lreplace $taps [expr {2 * $i}] [expr {2 * $i + 1}]]
+      lassign [centroid $group] x0 y0
+      set nearest {}
+      set best Inf
+      foreach {other other_group} $taps {
+        if {$other eq $name} {
+          continue
+        }
+        lassign [centroid $other_group] x1 y1
+        if {hypot($x1 - $x0, $y1 - $y0) < $best} {
+          set best [expr {hypot($x1 - $x0, $y1 - $y0)}]
+          set nearest $other
+        }
+      }
+      set merged [dict create {*}$taps]
+      dict lappend merged $nearest {*}$group
+      dict unset merged $name
+      set taps $merged
       set joined 1
       break
     }
@@ -258,12 +297,15 @@ proc centroid {iterms} {
   list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
 }
 
-# Trunk rule, double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk rule, double spacing
+# The SDC holds every net to 0.5 ns of slew. Trunk stages of 1.55 mm at double
+# width reached 0.57 to 0.68 ns at ss (run 11); at single width they carry
+# less capacitance, and stages of 1.2 mm stay within the limit.
+create_ndr -name clock_trunk -spacing *2
 
 # One domain: controller to the middle, trunk, padding and taps.
 # Returns the tap nets, the place of the mux, the mux and the trunk nets.
-proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
+proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} {
   set block [ord::get_db_block]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   lassign [split [get_full_name $source] /] mux_name pin_name
@@ -279,8 +321,27 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   set xs [lmap place [dict values $places] {lindex $place 0}]
   set west_x [tcl::mathfunc::min {*}$xs]
   set east_x [tcl::mathfunc::max {*}$xs]
-  set root_x [expr {($west_x + $east_x) / 2}]
   set trunk_y [band_middle $west_x $east_x 10.0]
+
+  # Root where the fewest buffers stand between the clock pin and the
+  # farthest tap, and of those where the longest stage is shortest
+  set pin_x [lindex [port_place $clock] 0]
+  set best {}
+  for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
+    set line [expr {abs($pin_x - $x)}]
+    set west [expr {$x - $west_x}]
+    set east [expr {$east_x - $x}]
+    set stages [lmap {length step} [list $line $line_step $west $trunk_step $east $trunk_step] {
+      expr {max(1, int(ceil($length / $step)))}
+    }]
+    lassign $stages line_stages west_stages east_stages
+    set cost [expr {$line_stages + max($west_stages, $east_stages)}]
+    set longest [expr {max($line / $line_stages, $west / $west_stages, $east / $east_stages)}]
+    if {![llength $best] || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $longest < [lindex $best 1])} {
+      set best [list $cost $longest $x]
+    }
+  }
+  set root_x [lindex $best 2]
 
   # Controller beside the root of its trunk
   set cells [controller_cells $prefix]
@@ -289,27 +350,45 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
     $inst setPlacementStatus PLACED
   }
 
-  # Trunk nodes, k steps west or east of the root
-  set node_of [dict create]
-  set reach [dict create]
+  # Trunk nodes
+  # Each arm runs out from the root to its farthest tap in equal steps of at
+  # most trunk_step. A tap hangs on the wire that passes it, so no clock runs
+  # past a tap and back.
+  set distances [dict create]
   dict for {tap place} $places {
     set offset [expr {[lindex $place 0] - $root_x}]
-    set side [expr {$offset < 0 ? "west" : "east"}]
-    set node [expr {int(round(abs($offset) / $trunk_step))}]
-    dict set node_of $tap [list $side $node]
-    dict set reach $side [expr {[dict exists $reach $side] ? max([dict get $reach $side], $node) : $node}]
+    dict lappend distances [expr {$offset < 0 ? "west" : "east"}] [list [expr {abs($offset)}] $tap]
   }
-  set depth [tcl::mathfunc::max {*}[dict values $reach]]
+  set node_of [dict create]
+  set arm_points [dict create]
+  dict for {side entries} $distances {
+    set reach [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+    set count [expr {max(1, int(ceil($reach / $trunk_step)))}]
+    set nodes {}
+    for {set k 1} {$k <= $count} {incr k} {
+      lappend nodes [expr {$reach * $k / $count}]
+    }
+    dict set arm_points $side $nodes
+    foreach entry $entries {
+      lassign $entry distance tap
+      set node [expr {max(1, int(ceil($distance * $count / max($reach, 1.0) - 1e-6)))}]
+      dict set node_of $tap [list $side $node $distance]
+    }
+  }
+  set depth 0
+  dict for {tap entry} $node_of {
+    set depth [expr {max($depth, [lindex $entry 1])}]
+  }
 
-  # Each arm has a root buffer of its own beside the mux, which also drives the
-  # taps at the root.
+  # The buffer at the root and those at the nodes short of the last drive
+  # the wires that arrive at nodes 1, 2 and on.
   set trunk_nets [list $root_net]
   set arms [dict create]
-  foreach side [dict keys $reach] {
+  dict for {side nodes} $arm_points {
     set sign [expr {$side eq "west" ? -1 : 1}]
     set points [list [list $root_x $trunk_y]]
-    for {set k 1} {$k <= [dict get $reach $side]} {incr k} {
-      lappend points [list [expr {$root_x + $sign * $k * $trunk_step}] $trunk_y]
+    foreach distance [lrange $nodes 0 end-1] {
+      lappend points [list [expr {$root_x + $sign * $distance}] $trunk_y]
     }
     set nets [buffer_chain ${clock}_trunk_${side} $trunk_cell $root_net $points]
     dict set arms $side $nets
@@ -317,19 +396,22 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
   }
 
   # Padding and tap buffers
+  # A tap gets one buffer at its node and one more for each trunk stage that
+  # the deepest tap has over it, spread towards its registers.
   set tap_nets {}
   dict for {tap iterms} $taps {
-    lassign [dict get $node_of $tap] side node
+    lassign [dict get $node_of $tap] side node distance
     set sign [expr {$side eq "west" ? -1 : 1}]
-    set start [list [expr {$root_x + $sign * $node * $trunk_step}] $trunk_y]
+    set x0 [expr {$root_x + $sign * $distance}]
+    set y0 $trunk_y
     set pads [expr {$depth - $node}]
-    set points {}
-    lassign $start x0 y0
     lassign [dict get $places $tap] x1 y1
-    for {set i 1} {$i <= $pads + 1} {incr i} {
-      lappend points [list [expr {$x0 + ($x1 - $x0) * $i / ($pads + 1)}] [expr {$y0 + ($y1 - $y0) * $i / ($pads + 1)}]]
+    set points {}
+    for {set i 0} {$i <= $pads} {incr i} {
+      set share [expr {double($i) / ($pads + 1)}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
-    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node] $points]
+    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node-1] $points]
     lappend trunk_nets {*}[lrange $nets 0 end-1]
     set tap_net [lindex $nets end]
     foreach iterm $iterms {
@@ -337,16 +419,19 @@ proc build_domain {clock trunk_cell trunk_step tap_span smallest_tap} {
       $iterm connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
-    puts [format "%-8s tap %-8s %6d sinks at %7.1f %6.1f, trunk node %s %d, %d padding" \
-      $clock $tap [llength $iterms] $x1 $y1 $side $node $pads]
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    puts [format "%-8s tap %-16s %5d sinks at %7.1f %6.1f over %4.0f x %4.0f um, trunk node %s %d, %d padding" \
+      $clock $tap [llength $iterms] $x1 $y1 [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $side $node $pads]
   }
 
-  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 2}]]
+  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 1}]]
   list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
 }
 
-lassign [build_domain clk_smp $trunk_cell $trunk_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
-lassign [build_domain clk_sys $trunk_cell $trunk_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
+lassign [build_domain clk_smp $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
+lassign [build_domain clk_sys $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
 
 # Raw clocks
 # Each fast clock port drives its controller's own flops and clock gate
@@ -376,14 +461,14 @@ proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
   return $nets
 }
 
-set smp_line [port_line clk_smp $smp_root $trunk_cell $trunk_step]
-set sys_line [port_line clk_sys $sys_root $trunk_cell $trunk_step]
+set smp_line [port_line clk_smp $smp_root $trunk_cell $line_step]
+set sys_line [port_line clk_sys $sys_root $trunk_cell $line_step]
 
 # Scan clock
 # One line runs from the east pin to the clk_sys controller and on to the
 # clk_smp controller. The branch into the clk_sys mux gets its delay once the
 # trees stand (tree_repair.tcl).
-set to_sys [port_line scan_clk $sys_root $trunk_cell $trunk_step]
+set to_sys [port_line scan_clk $sys_root $trunk_cell $line_step]
 set sys_branch [lindex $to_sys end]
 set to_smp [buffer_chain scan_clk_west $trunk_cell $sys_branch [lrange [line_points $sys_root $smp_root $trunk_step] 0 end-1]]
 if {![llength $to_smp]} {
@@ -449,9 +534,9 @@ foreach inst [controller_cells u_occ_sys.] {
 }
 set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_en_loads [controller_loads $scan_en_net $members]
-set scan_en_line [port_line scan_en $sys_root $trunk_cell $trunk_step SIGNAL]
+set scan_en_line [port_line scan_en $sys_root $trunk_cell $scan_en_step SIGNAL]
 set scan_en_sys [lindex $scan_en_line end]
-set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $trunk_step] SIGNAL]
+set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $scan_en_step] SIGNAL]
 set scan_en_ends [dict create smp [lindex $scan_en_west end] sys $scan_en_sys]
 foreach entry $scan_en_loads {
   lassign $entry iterm parity
@@ -496,7 +581,7 @@ foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp $s
 # The tree builder takes the tap nets alone as roots, so that the trunk stays
 # as built. The local trees get no non-default rule: the bins are short of
 # tracks.
-set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none \
+set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none -no_tree_balance \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_SKEW)]
