@@ -2,10 +2,10 @@
 
 # Each fast clock reaches its controller's mux on a buffered line from its pin,
 # and a trunk of clock buffers with double spacing runs west and east from
-# there along the middle band. The mux stands where the fewest stages lie
-# between the pin and the farthest tap. Every column of the domain's SRAMs,
-# and the registers west and east of them in slices of at most 600 um, give
-# a north and a south tap, and each tap hangs on the trunk wire that passes
+# there along the middle band. The mux stands where its later clock, its own
+# or scan_clk, reaches the farthest tap soonest. Every column of the domain's
+# SRAMs, and the registers west and east of them in slices of at most 600 um,
+# give a north and a south tap, and each tap hangs on the trunk wire that passes
 # it, with padding for the stages that the farthest tap has more. The tree
 # builder grows a local tree under each tap, and the taps are evened out once
 # the trees stand.
@@ -323,25 +323,31 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
   set east_x [tcl::mathfunc::max {*}$xs]
   set trunk_y [band_middle $west_x $east_x 10.0]
 
-  # Root where the fewest buffers stand between the clock pin and the
-  # farthest tap, and of those where the longest stage is shortest
-  set pin_x [lindex [port_place $clock] 0]
+  # Root
+  # The mux takes the domain's clock from one short edge and scan_clk from the
+  # east edge. It stands where the slower of the two reaches the farthest tap
+  # soonest, counting 0.26 ns for each clkbuf_16 stage and 0.22 ns for each mm
+  # that a stage drives, as the stages of run 6 took at ss. Placed by stage
+  # count alone, the clk_smp mux went to x = 1168 um and scan_clk then ran
+  # 6.2 mm to the farthest clk_smp tap (run 12).
+  set sources [list [lindex [port_place $clock] 0] [lindex [port_place scan_clk] 0]]
   set best {}
   for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
-    set line [expr {abs($pin_x - $x)}]
-    set west [expr {$x - $west_x}]
-    set east [expr {$east_x - $x}]
-    set stages [lmap {length step} [list $line $line_step $west $trunk_step $east $trunk_step] {
-      expr {max(1, int(ceil($length / $step)))}
-    }]
-    lassign $stages line_stages west_stages east_stages
-    set cost [expr {$line_stages + max($west_stages, $east_stages)}]
-    set longest [expr {max($line / $line_stages, $west / $west_stages, $east / $east_stages)}]
-    if {![llength $best] || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $longest < [lindex $best 1])} {
-      set best [list $cost $longest $x]
+    set latest 0.0
+    foreach pin_x $sources {
+      set line [expr {abs($pin_x - $x)}]
+      set line_stages [expr {max(1, int(ceil($line / $line_step)))}]
+      foreach arm [list [expr {$x - $west_x}] [expr {$east_x - $x}]] {
+        set arm_stages [expr {max(1, int(ceil($arm / $trunk_step)))}]
+        set delay [expr {0.26 * ($line_stages + $arm_stages) + 0.22 * ($line + $arm) / 1000.0}]
+        set latest [expr {max($latest, $delay)}]
+      }
+    }
+    if {![llength $best] || $latest < [lindex $best 0] - 1e-9} {
+      set best [list $latest $x]
     }
   }
-  set root_x [lindex $best 2]
+  set root_x [lindex $best 1]
 
   # Controller beside the root of its trunk
   set cells [controller_cells $prefix]
