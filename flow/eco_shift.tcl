@@ -6,9 +6,10 @@
 # still times. The flow's constraints leave their hold to the functional
 # exceptions, and sign-off found 146 of them short by up to 0.71 ns at ss.
 # This round times the layout with the shift-mode constraints of sign-off and
-# repairs hold alone; setup has the 40 ns shift period. Sign-off read the
-# worst hold of run 6 at +0.005 ns where the flow read +0.140 ns, so the
-# round keeps 0.15 ns in hand.
+# repairs hold alone; setup has the 40 ns shift period. A margin of 0.15 ns
+# put delay cells of 1.2 ns on the D pins of configuration registers, whose
+# functional setup then missed by 0.42 and 0.77 ns (runs 12 and 14), so the
+# margin stays at 0.05 ns, with which sign-off read +0.005 ns in run 6.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] routed_repair.tcl]
@@ -21,11 +22,24 @@ eco_summary "Shift mode before repair (extracted)"
 
 set before [eco_cells]
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15 -skip_cell_moves
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves
 eco_route $before
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_summary "Shift mode after repair (extracted)"
+
+# Slew after the hold cells
+# Hold cells and their rerouted nets left pins over the slew limit (run 14).
+set round 0
+while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $round < 3} {
+  incr round
+  set before [eco_cells]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_route $before
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  eco_summary "Shift mode after slew round $round (extracted)"
+}
 
 log_cmd write_db $::env(RESULTS_DIR)/5_2_route.odb
 log_cmd write_sdc $::env(RESULTS_DIR)/5_2_route.sdc
