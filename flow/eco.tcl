@@ -25,7 +25,7 @@ eco_summary "Before repair (extracted)"
 # added 5,000 cells and cost 0.7 ns of setup.
 # The reset and scan_en lines are held while the layout is built. Here their
 # nets may take a repair buffer where a rerouted wire misses the slew limit,
-# as a reset tap did by 0.06 ns in run 14.
+# as a reset tap did by 0.06 ns in run 13.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
     $net setDoNotTouch 0

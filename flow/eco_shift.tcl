@@ -8,7 +8,7 @@
 # This round times the layout with the shift-mode constraints of sign-off and
 # repairs hold alone; setup has the 40 ns shift period. A margin of 0.15 ns
 # put delay cells of 1.2 ns on the D pins of configuration registers, whose
-# functional setup then missed by 0.42 and 0.77 ns (runs 12 and 14), so the
+# functional setup then missed by 0.77 and 0.42 ns (runs 12 and 13), so the
 # margin stays at 0.05 ns, with which sign-off read +0.005 ns in run 6.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,7 +29,7 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_summary "Shift mode after repair (extracted)"
 
 # Slew after the hold cells
-# Hold cells and their rerouted nets left pins over the slew limit (run 14).
+# Hold cells and their rerouted nets left pins over the slew limit (run 13).
 set round 0
 while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $round < 3} {
   incr round
