@@ -740,7 +740,9 @@ HANDOFF_SPEF_ff ?= $(HANDOFF_DIR)/uqrx_ff_n40C_1v95.spef
 HANDOFF_SDC_MODES := func shift capture
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_THREADS := 3
-HANDOFF_TIMER := sta
+HANDOFF_TIMER = $(OPENROAD_EXE)
+# The check reads each file back in OpenSTA, as tools/README.rst explains.
+HANDOFF_SDC_READER := sta
 HANDOFF_SDC_DIR := $(HANDOFF_DIR)/sdc
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
     $(HANDOFF_SDC_DIR)/uqrx_$(mode)_$(corner).sdc))
@@ -750,7 +752,7 @@ HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HAND
 handoff_sdc:
 	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_FILES)
 	cat $(HANDOFF_SDC_FILES:.sdc=.insertion) > $(HANDOFF_SDC_DIR)/insertion.txt
-	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_TIMER) \
+	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_SDC_READER) \
 	    --netlist $(HANDOFF_NETLIST) --sram-views $(FLOW_DIR)/macros --threads $(HANDOFF_SDC_THREADS) \
 	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt --bad-inputs
 
@@ -796,8 +798,8 @@ handoff_occ_sim:
 	done; \
 	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(firstword $(HANDOFF_SDC_CORNERS)).sdf --late-select 30 \
 	    --out $(HANDOFF_OCC_DIR)/late_select > $(HANDOFF_OCC_DIR)/late_select.log 2>&1 && failed="$$failed late_select"; \
-	if grep -q '^occ: u_occ_smp: high for .* under' $(HANDOFF_OCC_DIR)/late_select.log; then \
-	    echo "late mux select: failed as it should"; grep '^occ: u_occ_smp: high for' $(HANDOFF_OCC_DIR)/late_select.log; \
+	if grep -Eq '^occ: u_occ_s(mp|ys): high for .* under' $(HANDOFF_OCC_DIR)/late_select.log; then \
+	    echo "late mux select: failed as it should"; grep -E '^occ: u_occ_s(mp|ys): high for' $(HANDOFF_OCC_DIR)/late_select.log; \
 	else \
 	    echo "late mux select: FAIL, not caught"; tail -5 $(HANDOFF_OCC_DIR)/late_select.log; failed="$$failed late_select"; \
 	fi; \
