@@ -60,3 +60,35 @@ Runs
      - 0
      - 0 router
      - see the record
+   * - :doc:`r07-trunk-nodes-at-taps`
+     - clock trees (stopped there)
+     - not timed
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - see the record
+   * - :doc:`r08-equal-trunk-stages`
+     - detailed route, routed repair, fill, GDS
+     - +0.360 setup (flow, slow)
+     - 0
+     - +0.120 (flow, fast)
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r09-controller-by-stage-count`
+     - clock trees (stopped there)
+     - not timed
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - see the record
+   * - :doc:`r10-controller-by-stage-count`
+     - detailed route, routed repair, fill, GDS
+     - -0.810 setup (flow, slow; routed repair)
+     - -0.810
+     - +0.130 (flow, fast)
+     - 0
+     - 0 router
+     - see the record
