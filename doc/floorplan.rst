@@ -294,19 +294,20 @@ group covers a whole clock pair.
 Clock trees
 ~~~~~~~~~~~
 
-Each tree starts at its controller, which sits near the middle of its
-domain, ``u_occ_smp`` near x = 1400 um and ``u_occ_sys`` near x = 3900 um in
-the plan. Since the configuration shadow moved into the front end, the
-clk_sys domain spans the whole strip and ``u_occ_sys`` stands midway between
-its outermost taps, near x = 2200 um.
-Neither a fast clock nor scan_clk then has to cross the whole strip before
-its controller. From the controller a buffered trunk with non-default width
-and spacing runs both ways along the middle band. The clk_smp trunk has one
-tap for the front end and one for each bin, and a local tree hangs under
-each tap. The clk_sys tree is built the same way across the east zone.
+Each tree starts at its controller. A buffered line brings the fast clock
+from its pin, and scan_clk from the east pin, to the controller's mux. From
+the mux a trunk of clkbuf_16 cells runs west and east along the middle band
+in equal stages, and every SRAM column of the domain, with the registers
+west and east of the columns in slices of at most 600 um, gives a north and
+a south tap. A tap hangs on the trunk wire that passes it. The tree builder
+grows a local tree of two or three levels under each tap, with leaves of at
+most 32 registers for the 150 ps clock-pin slew limit at tt. Taps that are
+early at ss then get buffers behind their tap buffer, and the earlier
+controller gets buffers in front of its scan_clk input, until the chain ends
+of both domains see scan_clk within half a buffer.
 
 Each domain has a skew budget of 0.6 ns and an insertion budget of 4.5 ns,
-controller included. The insertion is planned as follows.
+controller included. The plan, before any tree was built, was as follows.
 
 .. list-table::
    :header-rows: 1
@@ -333,34 +334,70 @@ controller included. The insertion is planned as follows.
      - 3.5
      - 3.3
 
-This leaves 1.0 ns and 1.2 ns to the budget. The controller can take up to
-1.0 ns at ss, which would give 3.7 ns and 3.5 ns. The clock tree run will
-measure skew and insertion for each domain and mode.
+The plan's stage delays hold only at the fast corner. At ss a clkbuf_16
+stage takes about 0.26 ns of its own and 0.22 ns for each mm of wire that it
+drives, and the SDC holds every net to 0.5 ns of slew, which bounds a trunk
+stage to about 1.2 mm and a line stage to about 1.5 mm. The geometry sets the
+rest. The clk_smp registers reach from x = 340 um to 3500 um and the clk_sys
+registers from 330 um (the configuration shadow in the front end) to
+4700 um, so scan_clk, which enters in the east, runs at least 4.66 mm to the
+farthest clk_smp register, and clk_sys the same to its shadow registers.
+Four or five buffer stages, the gate and mux (0.7 ns) and a local tree
+(1.1 to 1.4 ns) then add up to 4.6 to 5.0 ns.
 
-As built, the plan's stage delays hold only at the fast corner. At ss each
-clkbuf_16 stage of the lines and trunks takes 0.4 to 0.7 ns, the line from a
-pin to its controller 1.6 to 1.9 ns, the gate and mux 0.7 ns, and the local
-trees, with leaves small enough for the 150 ps clock-pin slew limit at tt,
-2.0 to 2.5 ns. Insertion at ss was 5.0 to 5.6 ns in run 3 and 5.8 to 6.9 ns
-in run 5, where the leaves were made smaller for slew, against the 4.5 ns
-budget; skew stays within 0.5 ns. The budget is missed and stays listed.
+The latest path of each domain at ss, stage by stage, is reported by
+``make clock_paths``. The table compares run 6, whose trees had deep local
+trees, padding on near taps and a controller line that ran past taps and
+back, with run 14, the layout of the release. The latest register of each
+domain now sits behind a near tap with padding and balance cells, since the
+taps are balanced on estimated wires and come out within about 0.4 ns.
 
-scan_clk in shift
-~~~~~~~~~~~~~~~~~
+.. list-table:: Latest clock path at ss, func mode, late delays (ns)
+   :header-rows: 1
 
-scan_clk enters at the east edge and feeds both controllers. To
-``u_occ_smp`` it runs about 3.7 mm (from x = 5120 to 1400), and to
-``u_occ_sys`` only 1.2 mm. We add delay in front of ``u_occ_sys`` to match,
-about 1.3 ns at the trunk rate of 0.5 ns per mm. Both trees then deliver
-scan_clk within 2% of the shift period, and the registers on the scan port
-paths of both domains arrive within 0.8 ns of each other.
+   * - Stage
+     - clk_smp run 6
+     - clk_sys run 6
+     - clk_smp run 14
+     - clk_sys run 14
+   * - Port
+     - 0.18
+     - 0.15
+     - 0.12
+     - 0.17
+   * - Pin line to the controller
+     - 1.67 (4 stages)
+     - 1.81 (4 stages)
+     - 1.49 (2 stages and the controller's buffer)
+     - 1.45 (2 stages and the controller's buffer)
+   * - Gate and mux
+     - 0.70
+     - 0.72
+     - 0.71
+     - 0.68
+   * - Trunk
+     - 1.27 (2 stages)
+     - 0.54 (1 stage)
+     - 0.49 (1 stage)
+     - 0.52 (1 stage)
+   * - Tap, padding and balance
+     - 1.03 (3 cells)
+     - 1.21 (3 cells)
+     - 1.27 (4 cells)
+     - 1.19 (4 cells)
+   * - Local tree
+     - 2.06 (4 levels)
+     - 3.04 (7 levels)
+     - 1.27 (3 levels)
+     - 0.92 (2 levels)
+   * - Register clock pin
+     - 6.91
+     - 7.47
+     - 5.36
+     - 4.93
 
-At the same rate the 3.7 mm take about 1.9 ns. scan_clk then reaches the
-clk_smp registers about 0.3 + 1.9 + 0.8 + 0.7 + 1.0 = 4.7 ns after its pin,
-and the clk_sys registers are matched to that. This is 0.2 ns over the
-4.5 ns insertion budget. It is an open item for the first clock tree run,
-which will show whether a faster scan_clk route, on a wider wire with fewer
-and larger buffers, brings it under the budget.
+The insertion budget is missed in both domains and stays listed, with the
+attempts in the run records (runs 7 to 14).
 
 Timing budgets
 --------------
