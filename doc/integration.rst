@@ -8,10 +8,12 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-The figures on this page come from run 6, the layout that the flow of the
-final commit builds from a clean checkout. Each table of figures names its
-run in its title, so that the tables can be replaced from a later run as a
-whole. Figures that rest on the SRAMs' typical-only models are marked as
+The figures on this page come from run 14, the layout of the release,
+whose flow configuration is that of the release commit. Each table of
+figures names its run in its title, so that the tables can be replaced from
+a later run as a whole. Power and IR drop come only from a sign-off run, and
+none has finished on run 14's layout, so those figures are still run 6's
+(Power). Figures that rest on the SRAMs' typical-only models are marked as
 estimates.
 
 Placement
@@ -29,11 +31,13 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The LEF abstract closes every layer that the block uses over
-its whole outline, so the chip routes nothing across it and meets its supply
-only at the strap ends on the short edges.
+table shows. The distances were read from the routed DEF of run 14, to the
+edge of the metal, and for met5 to the strap's centre line. The LEF
+abstract closes every layer that the block uses over its whole outline, so
+the chip routes nothing across it and meets its supply only at the strap
+ends on the short edges.
 
-.. list-table:: Clearance along the long edges (run 6, routed DEF)
+.. list-table:: Clearance along the long edges (run 14, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -44,24 +48,27 @@ only at the strap ends on the short edges.
    * - South
      - 10.9 um
      - 10.6 um
-     - 4.4 um (met4)
+     - 4.2 um (met3)
      - 24.5 um (VSS)
    * - North
      - 10.4 um
      - 10.1 um
-     - 9.4 um
+     - 9.2 um (met3)
      - 15.8 um (VSS)
 
 Pins
 ~~~~
 
 All signal pins are on met3, with their centres 0.4 um inside the die edge.
-The west edge holds 22 pins near its north end, and the east edge 105 pins
-spread along most of its length. The table gives the span of each group by
-its distance from the south edge, as drawn (N). The groups on the east edge
+The clock pins (clk_smp on the west edge, clk_sys and scan_clk on the east
+edge) and ``scan_en`` stand at the middle of their edges, level with the
+clock trunks. The other 21 pins of the west edge are near its north end, and
+the other 102 pins of the east edge are spread along most of its length. The
+table gives the span of each group by its distance from the south edge, as
+drawn (N), read from the routed DEF of run 14. The groups on the east edge
 are interleaved, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 6, routed DEF)
+.. list-table:: Pin positions (run 14, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -75,7 +82,7 @@ are interleaved, and the LEF abstract gives the position of every pin.
    * - West
      - ``clk_smp``, ``rst_smp_n``
      - 2
-     - 1250.2, 1225.7
+     - 632.1, 1228.4
    * - East
      - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_rx_ready``
      - 34
@@ -89,13 +96,17 @@ are interleaved, and the LEF abstract gives the position of every pin.
      - 16
      - 18.0 to 515.8
    * - East
-     - ``scan_out[15:0]``, ``scan_en``
-     - 17
-     - 757.9 to 1251.5
+     - ``scan_out[15:0]``
+     - 16
+     - 759.2 to 1251.5
    * - East
-     - ``clk_sys``, ``scan_clk``, ``scan_mode``, ``rst_sys_n``
-     - 4
-     - 1246.1, 1242.0, 1237.9, 1231.1
+     - ``clk_sys``, ``scan_clk``, ``scan_en``
+     - 3
+     - 632.1, 636.1, 628.0
+   * - East
+     - ``scan_mode``, ``rst_sys_n``
+     - 2
+     - 1239.3, 1231.1
 
 Clocks
 ------
@@ -140,7 +151,7 @@ counted from the block's clock pin. Early and late include the 5% on-chip
 variation of the SDC, and the mean and latest are taken midway between the
 two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 6, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 14, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -153,32 +164,40 @@ two. The mean is what the port budgets count from.
    * - func, capture
      - clk_smp
      - 18,464
-     - 5.988 / 6.621
-     - 6.304 / 6.579
-     - 2.351 / 2.598
-     - 2.475 / 2.608
+     - 4.778 / 5.285
+     - 5.031 / 5.206
+     - 1.716 / 1.897
+     - 1.807 / 1.848
    * - func, capture
      - clk_sys
      - 1,880
-     - 6.561 / 7.254
-     - 6.908 / 7.116
-     - 2.554 / 2.822
-     - 2.688 / 2.794
+     - 4.490 / 4.967
+     - 4.729 / 4.858
+     - 1.599 / 1.767
+     - 1.683 / 1.730
    * - shift
      - scan_clk
      - 20,334
-     - 6.003 / 6.638
-     - 6.321 / 6.963
-     - 2.398 / 2.650
-     - 2.524 / 2.769
+     - 4.739 / 5.242
+     - 4.991 / 5.161
+     - 1.715 / 1.896
+     - 1.805 / 1.847
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
 domains through the controllers. The specification's insertion budget of
-4.5 ns is missed at ss in both domains (6.58 ns and 7.12 ns for the latest
-register), and the skew of clk_sys at ss is 0.65 ns against 0.6 ns (own
-clock check, run 6). Both stand in the pending list, so the chip must balance
-against the figures above and not against the budget.
+4.5 ns is missed at ss in both domains and stands in the pending list, so
+the chip must balance against the figures above and not against the budget.
+The skew at ss is within its 0.6 ns budget, 0.36 ns in clk_smp and 0.42 ns
+in clk_sys, and in shift the first and last registers of the 16 chains see
+scan_clk within 0.28 ns of each other (own clock check, run 14).
+
+The own clock check puts the latest register at 5.10 ns (clk_smp) and
+4.69 ns (clk_sys) in func and at 5.00 ns and 4.98 ns in shift. It reads the
+flow's own extraction, while the table reads the hand-off SPEF of each
+corner, with the kit's rules and via resistance (Hand-off views,
+Parasitics). At ss the table's latest registers come out 0.11 to 0.16 ns
+later than the check's.
 
 Port timing
 -----------
@@ -239,7 +258,7 @@ register nearest the mean arrival. Compared once on run 6 at ss in func
 mode, that register's arrival and the mean differed by less than 1 ps for
 both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 6, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 14, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -248,32 +267,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 10.621 / 5.988
-     - 6.598 / 2.351
+     - 9.285 / 4.778
+     - 5.897 / 1.716
    * - func, capture
      - host inputs
-     - 11.754 / 6.561
-     - 7.322 / 2.554
+     - 9.467 / 4.490
+     - 6.267 / 1.599
    * - func, capture
      - host outputs
-     - -2.254 / -6.561
-     - 2.178 / -2.554
+     - 0.033 / -4.490
+     - 3.233 / -1.599
    * - func, capture
      - ``scan_out[13:0]``
-     - -4.621 / -5.988
-     - -0.598 / -2.351
+     - -3.285 / -4.778
+     - 0.103 / -1.716
    * - func, capture
      - ``scan_out[15:14]``
-     - -5.254 / -6.561
-     - -0.822 / -2.554
+     - -2.967 / -4.490
+     - 0.233 / -1.599
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 22.638 / 6.003
-     - 18.650 / 2.398
+     - 21.242 / 4.739
+     - 17.896 / 1.715
    * - shift
      - every output
-     - 9.362 / -6.003
-     - 13.350 / -2.398
+     - 10.758 / -4.739
+     - 14.104 / -1.715
 
 Power-on and resets
 -------------------
@@ -349,7 +368,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 6, chain listing of the layout)
+.. list-table:: Scan chains (run 14, chain listing of the layout)
    :header-rows: 1
 
    * - Chains
@@ -390,10 +409,10 @@ in capture.
 The controller simulation of the routed netlist shows the capture with the
 delays of the layout. Each controller gives two full pulses in each of two
 captures and follows scan_clk in shift, at both corners. With delays, the
-first capture pulse leaves a controller 28.6 to 40.3 ns after ``scan_en``
+first capture pulse leaves a controller 28.5 to 40.0 ns after ``scan_en``
 falls at the pin, depending on the corner and the phase of the fast clock.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 6, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 14, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -403,24 +422,24 @@ falls at the pin, depending on the corner and the phase of the fast clock.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.620 of 8.928
-     - 2.151 / 2.307
-     - 2.168 / 2.233
+     - 4.551 of 8.928
+     - 2.065 / 2.152
+     - 1.866 / 1.920
    * - ``u_occ_sys``
      - ss
-     - 5.116 of 10.0
-     - 2.320 / 2.436
-     - 2.173 / 2.238
+     - 5.105 of 10.0
+     - 2.022 / 2.127
+     - 2.244 / 2.297
    * - ``u_occ_smp``
      - ff
-     - 4.525 of 8.928
-     - 0.819 / 0.880
-     - 0.871 / 0.880
+     - 4.521 of 8.928
+     - 0.704 / 0.761
+     - 0.656 / 0.683
    * - ``u_occ_sys``
      - ff
-     - 5.052 of 10.0
-     - 0.890 / 0.942
-     - 0.869 / 0.876
+     - 5.063 of 10.0
+     - 0.691 / 0.754
+     - 0.784 / 0.814
 
 Power
 -----
@@ -428,16 +447,20 @@ Power
 uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
-These are the feed points with which the block's IR drop is judged.
+These are the feed points with which the block's IR drop is judged. The
+routed DEF of run 14 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-.. list-table:: Power (run 6, sign-off run on the layout)
+Power and IR drop come only from a sign-off run, and none has finished on
+the layout of run 14. The table therefore gives run 6's figures. Run 6 has
+the same straps, but its clock trees and repair differ from run 14's, so
+these are not the release's figures.
+
+.. list-table:: Power (run 6, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Feed points
-     - 90 on VDD (45 straps) and 92 on VSS (46 straps), one at each end of
-       a met5 strap, 1.6 um wide, at a pitch of 27.2 um per net
    * - Power of one block (estimate)
      - 279 mW
    * - Static IR drop in the block (estimate)
@@ -446,20 +469,35 @@ These are the feed points with which the block's IR drop is judged.
      - 1.29% of 1.8 V (23 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.71% taken inside the block, the chip's grid
-must keep its own drop from the supply pads to the block's feed points within
-the remaining 1.29%, with both instances drawing their current. The block's
-figure rests on the SRAMs' typical-only models and is an estimate.
+and of the block add. With 1.71% taken inside the block in run 6, the chip's
+grid must keep its own drop from the supply pads to the block's feed points
+within the remaining 1.29%, with both instances drawing their current. The
+block's figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
-alone. The views are built from run 6 until the final run replaces it. On
-run 6, ``make handoff_sdc`` and ``make handoff_occ_sim`` passed.
+alone. The hand-off figures on this page come from the views of run 14,
+made with ``make handoff_views handoff_sdc handoff_occ_sim``, so the hand-off
+README was not written for them. ``make handoff_views`` and
+``make handoff_sdc`` passed.
 
-.. list-table:: Hand-off views (run 6)
+``make handoff_occ_sim`` passed its three simulations (without delays and
+with the delays of ss and ff) but failed as a whole on run 14. Its bad
+input, with the mux selects 30 ns late, failed with five errors, among them
+a short pulse of the clk_sys controller, while the target then looked only
+for a short pulse of the clk_smp controller. The target therefore did not
+write ``occ_capture.txt``, and the controller table above is read from its
+parts in ``build/handoff/occ``. The release commit's target accepts a short
+pulse of either controller. It has not been rerun on run 14.
+
+The release commit also writes the SDC and the SDF with the layout tool's
+timer, where run 14's views used the standalone timer. On run 14 the two
+gave insertion delays within 4 ps of each other (func, ss).
+
+.. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
@@ -499,8 +537,9 @@ run 6, ``make handoff_sdc`` and ``make handoff_occ_sim`` passed.
        and ff (``runs/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 6 took their delays from the
-parasitics that the flow extracted, at both corners.
+The SDC and the controller simulation of run 14 took their delays from the
+hand-off SPEF of their corner, ss or ff. The crossing report in the
+repository is still run 6's.
 
 Estimates
 ---------
