@@ -63,31 +63,34 @@ Integration notes describes both. The views have targets of their own:
 
    * - Target
      - What it does
-     - Time, run 6
+     - Time, run 14
    * - ``handoff_gds``
      - copies the GDS
-     - 0.4 s
+     - 2 s
    * - ``handoff_lef``
      - writes the abstract and runs the LEF check
-     - 14 s
+     - 22 s
    * - ``handoff_spef``
      - extracts the three corners
-     - 63 s
+     - 86 s
    * - ``handoff_liberty``
      - writes the two Liberty views and compares their arcs
-     - 35 s
+     - 73 s
    * - ``handoff_netlist``
      - copies the netlist and writes the scan chain list
      - 1 s
    * - ``handoff_readme``
      - writes the README (``handoff`` does this last)
-     - 6 s
+     - not run (6 s on run 6)
    * - ``handoff_bad_inputs``
      - sees the LEF check and the arc comparison fail on bad inputs
-     - 47 s
+     - not run (47 s on run 6)
 
-The times are those of the layout of run 6 (commit 071a32e's flow) at four
-threads, about two minutes for all views.
+The views of run 14 were made at four threads on a shared machine, in
+about three minutes. Each time is the interval between the last file that
+the target wrote and the last file of the target before it, so the first
+also includes the start of make. The README and the bad inputs were not
+made on run 14.
 
 LEF abstract
 ------------
@@ -133,11 +136,12 @@ pass:
    * - Obstructions
      - met1 to met4 are closed over the whole outline.
 
-On the layout of run 6 every check passed: a 4997.21 x 1264.3 um outline,
+On the layout of run 14 every check passed: a 4997.21 x 1264.3 um outline,
 22 signal pin shapes on the west edge and 105 on the east edge, 309 labels
 of 129 pins, and 90 VDD and 92 VSS pin shapes at the strap ends.
-``make handoff_bad_inputs`` spoils three copies of the abstract, and the
-check failed on each of them for its reason:
+``make handoff_bad_inputs`` spoils three copies of the abstract. On run 6's
+abstract the check failed on each of them for its reason, and it has not
+been run on run 14's:
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +220,8 @@ late and early clock-to-output delay at an output.
      - as above, on a chain of clk_sys
 
 A view passes when every arc is within 20 ps of the block's own, well under
-the 50 ps of hold uncertainty. On the layout of run 6 the worst difference
-was 8.8 ps:
+the 50 ps of hold uncertainty. On the layout of run 14 the worst difference
+was 6.5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -231,98 +235,99 @@ was 8.8 ps:
      - View, ff (ns)
    * - ``host_tx_ready``
      - setup
-     - -2.749
-     - -2.749
-     - -1.070
-     - -1.070
+     - -0.265
+     - -0.265
+     - -0.242
+     - -0.242
    * - ``host_tx_ready``
      - hold
-     - 5.692
-     - 5.692
-     - 2.046
-     - 2.046
+     - 3.153
+     - 3.153
+     - 1.161
+     - 1.161
    * - ``host_rx_valid``
      - setup
-     - -2.734
-     - -2.734
-     - -1.023
-     - -1.023
+     - -0.266
+     - -0.266
+     - -0.159
+     - -0.159
    * - ``host_rx_valid``
      - hold
-     - 5.356
-     - 5.356
-     - 1.940
-     - 1.940
+     - 2.977
+     - 2.977
+     - 1.107
+     - 1.107
    * - ``smp_i[0]``
      - setup
-     - -3.725
-     - -3.725
-     - -1.450
-     - -1.450
+     - -2.699
+     - -2.699
+     - -1.088
+     - -1.088
    * - ``smp_i[0]``
      - hold
-     - 5.003
-     - 5.003
-     - 1.850
-     - 1.850
+     - 3.656
+     - 3.656
+     - 1.376
+     - 1.376
    * - ``host_tx_valid``
      - late
-     - 9.813
-     - 9.813
+     - 7.461
+     - 7.467
+     - 2.631
+     - 2.633
+   * - ``host_tx_valid``
+     - early
+     - 6.556
+     - 6.555
+     - 2.313
+     - 2.311
+   * - ``host_rx_ready``
+     - late
+     - 8.325
+     - 8.326
+     - 2.933
+     - 2.935
+   * - ``host_rx_ready``
+     - early
+     - 7.007
+     - 7.006
+     - 2.478
+     - 2.478
+   * - ``scan_out[0]``
+     - late
+     - 9.949
+     - 9.954
      - 3.454
-     - 3.455
-   * - ``host_tx_valid``
-     - early
-     - 8.840
-     - 8.838
-     - 3.114
-     - 3.113
-   * - ``host_rx_ready``
-     - late
-     - 11.259
-     - 11.260
-     - 3.919
-     - 3.919
-   * - ``host_rx_ready``
-     - early
-     - 9.602
-     - 9.593
-     - 3.348
-     - 3.348
-   * - ``scan_out[0]``
-     - late
-     - 11.073
-     - 11.079
-     - 3.894
-     - 3.895
+     - 3.454
    * - ``scan_out[0]``
      - early
-     - 10.016
-     - 10.013
-     - 3.517
-     - 3.517
+     - 8.927
+     - 8.922
+     - 3.121
+     - 3.120
    * - ``scan_out[15]``
      - late
-     - 10.161
-     - 10.168
-     - 3.577
-     - 3.579
+     - 5.932
+     - 5.929
+     - 2.078
+     - 2.077
    * - ``scan_out[15]``
      - early
-     - 9.097
-     - 9.096
-     - 3.167
-     - 3.167
+     - 5.299
+     - 5.296
+     - 1.871
+     - 1.871
 
 The input arcs agree exactly because a view's check arcs are the block's own
 figures at zero slew, so for inputs the comparison shows that the view reads
 back as it was written. The output arcs pass through the view's load tables
-and the top's derate, and differ by up to 8.8 ps. The large hold arcs and
-clock-to-output delays at ss follow from the clock insertion of run 6, 6.6
-ns on clk_smp and 7.1 ns on clk_sys at ss, which the pending list keeps
-open. ``make handoff_bad_inputs`` also
-compares the ss block's arcs with the ff view, and that comparison failed by
-up to 7.3 ns.
+and the top's derate, and differ by up to 6.5 ps. The hold arcs and
+clock-to-output delays at ss contain the clock insertion of run 14, up to
+5.2 ns on clk_smp and 4.9 ns on clk_sys at ss on the hand-off SPEF, which
+misses the 4.5 ns budget and stays in the pending list.
+``make handoff_bad_inputs`` also compares the ss block's arcs with the ff
+view. On run 6 that comparison failed by up to 7.3 ns, and it has not been
+run on run 14's views.
 
 Parasitics
 ----------
@@ -361,7 +366,9 @@ its timing and IR drop.
      - ``sky130_fd_sc_hd__nom.tlef``
 
 On run 6 the kit's via resistance added about 1% to the total resistance of
-the ss SPEF.
+the ss SPEF. That share was not measured again on run 14, whose database
+also held far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
+kit (3.41 and 0.38 ohm).
 
 Scan chains
 -----------
@@ -372,7 +379,7 @@ position and register. Position 0 takes the chain's ``scan_in`` and the last
 position feeds its ``scan_out``. Register names are the netlist's instance
 names without Verilog's escape. The list is written only when every listed
 register is a scan flop of ``6_final.v`` and every scan flop of it is listed
-once. Run 6 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
+once. Run 14 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
 with 1,317 or 1,318 registers, and chains 14 and 15 on clk_sys with 930 and
 931.
 
