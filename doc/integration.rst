@@ -484,18 +484,16 @@ made with ``make handoff_views handoff_sdc handoff_occ_sim``, so the hand-off
 README was not written for them. ``make handoff_views`` and
 ``make handoff_sdc`` passed.
 
-``make handoff_occ_sim`` passed its three simulations (without delays and
-with the delays of ss and ff) but failed as a whole on run 14. Its bad
-input, with the mux selects 30 ns late, failed with five errors, among them
-a short pulse of the clk_sys controller, while the target then looked only
-for a short pulse of the clk_smp controller. The target therefore did not
-write ``occ_capture.txt``, and the controller table above is read from its
-parts in ``build/handoff/occ``. The release commit's target accepts a short
-pulse of either controller. It has not been rerun on run 14.
-
-The release commit also writes the SDC and the SDF with the layout tool's
-timer, where run 14's views used the standalone timer. On run 14 the two
-gave insertion delays within 4 ps of each other (func, ss).
+On run 14, ``make handoff_occ_sim`` first failed as a whole although its
+three simulations (without delays and with the delays of ss and ff) passed.
+Its bad input, with the mux selects 30 ns late, failed with five errors as it
+should, but the short pulse came on the clk_sys controller, while the target
+looked only for one on the clk_smp controller. The target now accepts a short
+pulse of either controller and writes the SDC and the SDF with the layout
+tool's timer, where the first views of run 14 used the standalone timer.
+Rerun so on the same layout, ``make handoff_sdc`` and
+``make handoff_occ_sim`` passed, and the two timers gave insertion delays
+within 4 ps of each other (func, ss).
 
 .. list-table:: Hand-off views
    :header-rows: 1
