@@ -56,6 +56,12 @@ report_worst_paths placed
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
+
+# The router writes the report only where edges overflow. With the clock pins
+# level with the trunks none did (run 14), and the pictures read an empty one.
+if {![file exists $reports/3_place_congestion.rpt]} {
+  close [open $reports/3_place_congestion.rpt w]
+}
 estimate_parasitics -global_routing
 lappend summary {*}[report_clock_slacks routed]
 report_worst_paths routed
