@@ -12,6 +12,11 @@ set ::clock_tree_built 1
 load_design 5_2_detail_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] cell_padding.tcl]
 set_propagated_clock [all_clocks]
+
+# Repair aims at 0.45 ns of slew where the SDC allows 0.5 ns. Sign-off's own
+# extraction read up to 6 ps more than this stage's on eight pins that the
+# stage had left just under the limit (run 15).
+set_max_transition 0.45 [current_design]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_summary "Before repair (extracted)"
 
