@@ -8,13 +8,12 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-The figures on this page come from run 14, the layout of the release,
-whose flow configuration is that of the release commit. Each table of
+The figures on this page come from run 14, whose layout the release run
+(run 15, ``make signoff`` on the release commit) rebuilt bit for bit from a
+clean checkout; power and IR drop come from run 15's sign-off. Each table of
 figures names its run in its title, so that the tables can be replaced from
-a later run as a whole. Power and IR drop come only from a sign-off run, and
-none has finished on run 14's layout, so those figures are still run 6's
-(Power). Figures that rest on the SRAMs' typical-only models are marked as
-estimates.
+a later run as a whole. Figures that rest on the SRAMs' typical-only models
+are marked as estimates.
 
 Placement
 ---------
@@ -451,28 +450,26 @@ These are the feed points with which the block's IR drop is judged. The
 routed DEF of run 14 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come only from a sign-off run, and none has finished on
-the layout of run 14. The table therefore gives run 6's figures. Run 6 has
-the same straps, but its clock trees and repair differ from run 14's, so
-these are not the release's figures.
+Power and IR drop come from the sign-off run of the release layout (run
+15).
 
-.. list-table:: Power (run 6, sign-off run)
+.. list-table:: Power (run 15, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power of one block (estimate)
-     - 279 mW
+     - 281 mW
    * - Static IR drop in the block (estimate)
-     - 1.71% of 1.8 V on each rail, from the feed points
+     - 1.72% of 1.8 V (31.0 mV) at worst on each rail, from the feed points
    * - Left to the chip's grid up to the feed points
-     - 1.29% of 1.8 V (23 mV) on each rail
+     - 1.28% of 1.8 V (23 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.71% taken inside the block in run 6, the chip's
-grid must keep its own drop from the supply pads to the block's feed points
-within the remaining 1.29%, with both instances drawing their current. The
-block's figure rests on the SRAMs' typical-only models and is an estimate.
+and of the block add. With 1.72% taken inside the block, the chip's grid
+must keep its own drop from the supply pads to the block's feed points within
+the remaining 1.28%, with both instances drawing their current. The block's
+figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
 --------------
@@ -537,7 +534,7 @@ within 4 ps of each other (func, ss).
 
 The SDC and the controller simulation of run 14 took their delays from the
 hand-off SPEF of their corner, ss or ff. The crossing report in the
-repository is still run 6's.
+repository is run 15's.
 
 Estimates
 ---------

@@ -92,3 +92,51 @@ Runs
      - 0
      - 0 router
      - see the record
+   * - :doc:`r11-pins-level-with-trunks`
+     - detailed route, routed repair, fill, GDS
+     - not read (31 slew misses left by the repair)
+     - n/a
+     - n/a
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r12-stages-within-slew`
+     - detailed route, routed repair, fill, GDS
+     - -0.770 setup (flow, slow)
+     - -16.74 (63 ends)
+     - +0.170 (flow, fast)
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r13-controllers-for-both-clocks`
+     - detailed route, routed repair, fill, GDS
+     - -0.420 setup (flow, slow)
+     - see the record
+     - see the record
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r14-final-trees`
+     - detailed route, routed repair, fill, GDS
+     - +0.220 setup (flow, slow)
+     - 0
+     - +0.140 (flow, fast)
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r15-release`
+     - the release commit from a clean checkout: ``make signoff``
+     - +0.054 (sign-off, func and capture at ss)
+     - 0
+     - +0.119 (sign-off, capture at ff)
+     - 0
+     - see the record
+     - see the record
+   * - :doc:`r16-slew-margin`
+     - routed repair again, fill, GDS; sign-off electrical, slack, clocks
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - 0 router
+     - see the record
