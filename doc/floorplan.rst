@@ -348,9 +348,13 @@ Four or five buffer stages, the gate and mux (0.7 ns) and a local tree
 The latest path of each domain at ss, stage by stage, is reported by
 ``make clock_paths``. The table compares run 6, whose trees had deep local
 trees, padding on near taps and a controller line that ran past taps and
-back, with run 14, the layout of the release. The latest register of each
-domain now sits behind a near tap with padding and balance cells, since the
-taps are balanced on estimated wires and come out within about 0.4 ns.
+back, with run 17, the signed-off layout, from the clock path listing of
+run 17. Run 17 repeats run 14's trees, those of the release, with the cells
+that the routed repair added and resized. Its latest paths pass the same
+cells as run 14's, and no stage differs from run 14's by more than 11 ps.
+The latest register of each domain now sits behind a near tap with padding
+and balance cells, since the taps are balanced on estimated wires and come
+out within about 0.4 ns.
 
 .. list-table:: Latest clock path at ss, func mode, late delays (ns)
    :header-rows: 1
@@ -358,8 +362,8 @@ taps are balanced on estimated wires and come out within about 0.4 ns.
    * - Stage
      - clk_smp run 6
      - clk_sys run 6
-     - clk_smp run 14
-     - clk_sys run 14
+     - clk_smp run 17
+     - clk_sys run 17
    * - Port
      - 0.18
      - 0.15
@@ -383,12 +387,12 @@ taps are balanced on estimated wires and come out within about 0.4 ns.
    * - Tap, padding and balance
      - 1.03 (3 cells)
      - 1.21 (3 cells)
-     - 1.27 (4 cells)
+     - 1.28 (4 cells)
      - 1.19 (4 cells)
    * - Local tree
      - 2.06 (4 levels)
      - 3.04 (7 levels)
-     - 1.27 (3 levels)
+     - 1.29 (3 levels)
      - 0.92 (2 levels)
    * - Register clock pin
      - 6.91

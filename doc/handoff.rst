@@ -55,7 +55,7 @@ Views
 
 ``make handoff`` also runs ``handoff_sdc`` and ``handoff_occ_sim``, which
 write the constraints of the three modes and simulate the clock controllers.
-Integration notes describes both. The views have targets of their own:
+Integration notes describes both. Each step has a target of its own:
 
 .. list-table::
    :header-rows: 1
@@ -63,34 +63,50 @@ Integration notes describes both. The views have targets of their own:
 
    * - Target
      - What it does
-     - Time, run 14
+     - Time, run 17
    * - ``handoff_gds``
      - copies the GDS
-     - 2 s
+     - 4 s
    * - ``handoff_lef``
      - writes the abstract and runs the LEF check
-     - 22 s
+     - 19 s
    * - ``handoff_spef``
      - extracts the three corners
-     - 86 s
+     - 60 s
    * - ``handoff_liberty``
      - writes the two Liberty views and compares their arcs
-     - 73 s
+     - 32 s
    * - ``handoff_netlist``
      - copies the netlist and writes the scan chain list
      - 1 s
+   * - ``handoff_sdc``
+     - writes and checks the constraints (Integration notes)
+     - 78 s
+   * - ``handoff_occ_sim``
+     - simulates the clock controllers (Integration notes)
+     - 29 s
    * - ``handoff_readme``
      - writes the README (``handoff`` does this last)
-     - not run (6 s on run 6)
+     - 6 s
    * - ``handoff_bad_inputs``
      - sees the LEF check and the arc comparison fail on bad inputs
-     - not run (47 s on run 6)
+     - 54 s
 
-The views of run 14 were made at four threads on a shared machine, in
-about three minutes. Each time is the interval between the last file that
-the target wrote and the last file of the target before it, so the first
-also includes the start of make. The README and the bad inputs were not
-made on run 14.
+The views of run 17 were made by ``make handoff`` inside ``make signoff``,
+on a machine that ran nothing else. The layout tool ran at four threads for
+the abstract, the extractions and the Liberty views, and at one thread for
+the read-back sessions. The six constraint files were written three at a
+time at one thread each and checked at three threads, and the controller
+simulations ran at four threads. The views took about two minutes, and the
+whole of ``make handoff`` just under four. Each time is the interval between
+the last file that the target wrote and the last file of the target before
+it, so the first also includes the start of ``make handoff`` and its check
+of the feed points.
+
+The README and the headers of ``arcs.txt`` and ``scan_chains.csv`` give the
+source of run 17's views as commit 63b35dd "with uncommitted changes". The
+only change in the checkout was the crossing report, which
+``make crossing_report`` had rewritten earlier in the same ``make signoff``.
 
 LEF abstract
 ------------
@@ -136,19 +152,18 @@ pass:
    * - Obstructions
      - met1 to met4 are closed over the whole outline.
 
-On the layout of run 14 every check passed: a 4997.21 x 1264.3 um outline,
+On the layout of run 17 every check passed: a 4997.21 x 1264.3 um outline,
 22 signal pin shapes on the west edge and 105 on the east edge, 309 labels
 of 129 pins, and 90 VDD and 92 VSS pin shapes at the strap ends.
-``make handoff_bad_inputs`` spoils three copies of the abstract. On run 6's
-abstract the check failed on each of them for its reason, and it has not
-been run on run 14's:
+``make handoff_bad_inputs`` spoils three copies of the abstract. On run 17's
+abstract the check failed on each of them for its reason:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Bad abstract
-     - Failure, run 6
+     - Failure, run 17
    * - ``host_tx_valid`` moved 10 um along the east edge
      - GDS labels: its shape is no pin shape of the GDS and holds no label,
        and its label lies on no pin shape
@@ -220,7 +235,7 @@ late and early clock-to-output delay at an output.
      - as above, on a chain of clk_sys
 
 A view passes when every arc is within 20 ps of the block's own, well under
-the 50 ps of hold uncertainty. On the layout of run 14 the worst difference
+the 50 ps of hold uncertainty. On the layout of run 17 the worst difference
 was 6.5 ps:
 
 .. list-table::
@@ -247,8 +262,8 @@ was 6.5 ps:
      - 1.161
    * - ``host_rx_valid``
      - setup
-     - -0.266
-     - -0.266
+     - -0.265
+     - -0.265
      - -0.159
      - -0.159
    * - ``host_rx_valid``
@@ -259,21 +274,21 @@ was 6.5 ps:
      - 1.107
    * - ``smp_i[0]``
      - setup
-     - -2.699
-     - -2.699
+     - -2.700
+     - -2.700
      - -1.088
      - -1.088
    * - ``smp_i[0]``
      - hold
-     - 3.656
-     - 3.656
-     - 1.376
-     - 1.376
+     - 3.657
+     - 3.657
+     - 1.377
+     - 1.377
    * - ``host_tx_valid``
      - late
      - 7.461
      - 7.467
-     - 2.631
+     - 2.630
      - 2.633
    * - ``host_tx_valid``
      - early
@@ -283,27 +298,27 @@ was 6.5 ps:
      - 2.311
    * - ``host_rx_ready``
      - late
-     - 8.325
-     - 8.326
-     - 2.933
-     - 2.935
+     - 8.328
+     - 8.329
+     - 2.934
+     - 2.936
    * - ``host_rx_ready``
      - early
+     - 7.008
      - 7.007
-     - 7.006
-     - 2.478
+     - 2.479
      - 2.478
    * - ``scan_out[0]``
      - late
-     - 9.949
-     - 9.954
+     - 9.947
+     - 9.952
      - 3.454
      - 3.454
    * - ``scan_out[0]``
      - early
-     - 8.927
-     - 8.922
-     - 3.121
+     - 8.925
+     - 8.921
+     - 3.120
      - 3.120
    * - ``scan_out[15]``
      - late
@@ -316,18 +331,18 @@ was 6.5 ps:
      - 5.299
      - 5.296
      - 1.871
-     - 1.871
+     - 1.870
 
 The input arcs agree exactly because a view's check arcs are the block's own
 figures at zero slew, so for inputs the comparison shows that the view reads
 back as it was written. The output arcs pass through the view's load tables
 and the top's derate, and differ by up to 6.5 ps. The hold arcs and
-clock-to-output delays at ss contain the clock insertion of run 14, up to
+clock-to-output delays at ss contain the clock insertion of run 17, up to
 5.2 ns on clk_smp and 4.9 ns on clk_sys at ss on the hand-off SPEF, which
 misses the 4.5 ns budget and stays in the pending list.
 ``make handoff_bad_inputs`` also compares the ss block's arcs with the ff
-view. On run 6 that comparison failed by up to 7.3 ns, and it has not been
-run on run 14's views.
+view. On run 17 that comparison failed as it should, on every arc and by up
+to 6.5 ns.
 
 Parasitics
 ----------
@@ -366,9 +381,9 @@ its timing and IR drop.
      - ``sky130_fd_sc_hd__nom.tlef``
 
 On run 6 the kit's via resistance added about 1% to the total resistance of
-the ss SPEF. That share was not measured again on run 14, whose database
-also held far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
-kit (3.41 and 0.38 ohm).
+the ss SPEF. That share was not measured again on run 17, whose database
+also holds far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
+kit (3.41 and 0.38 ohm), as the extraction logs show.
 
 Scan chains
 -----------
@@ -379,7 +394,7 @@ position and register. Position 0 takes the chain's ``scan_in`` and the last
 position feeds its ``scan_out``. Register names are the netlist's instance
 names without Verilog's escape. The list is written only when every listed
 register is a scan flop of ``6_final.v`` and every scan flop of it is listed
-once. Run 14 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
+once. Run 17 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
 with 1,317 or 1,318 registers, and chains 14 and 15 on clk_sys with 930 and
 931.
 
@@ -399,9 +414,10 @@ Estimates and limits
 - The arcs were compared at zero input slew and 20 fF only. Other slews and
   loads come from the views' tables and were not compared, nor were the
   views' pin capacitances and limits.
-- The SPEF files were not compared with sign-off's own extraction, because
-  no sign-off run was made on these views. That sign-off takes the nominal
-  via resistance at every corner is our reading of its description.
+- The SPEF files were not compared with sign-off's own extraction, not even
+  on run 17, where the sign-off command ran on the same layout. That
+  sign-off takes the nominal via resistance at every corner is our reading
+  of its description.
 - The abstract was read back by the layout tool, but no top was floorplanned
   or routed against it.
 - No power or noise view is written.

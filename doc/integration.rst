@@ -8,12 +8,14 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-The figures on this page come from run 14, whose layout the release run
-(run 15, ``make signoff`` on the release commit) rebuilt bit for bit from a
-clean checkout; power and IR drop come from run 15's sign-off. Each table of
-figures names its run in its title, so that the tables can be replaced from
-a later run as a whole. Figures that rest on the SRAMs' typical-only models
-are marked as estimates.
+The figures on this page come from run 17, ``make signoff`` on a clean
+checkout of commit 63b35dd. Its layout is run 14's placement, trees and
+routing, followed by the routed repair that aims at 0.45 ns of slew, fill
+and GDS, and the sign-off command gave SIGNOFF PASS on it. Power and IR drop
+come from the sign-off command's run within run 17, and the hand-off views
+were built in the same make run. Each table of figures names its run in its
+title, so that the tables can be replaced from a later run as a whole.
+Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
 Placement
 ---------
@@ -30,13 +32,13 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The distances were read from the routed DEF of run 14, to the
+table shows. The distances were read from the routed DEF of run 17, to the
 edge of the metal, and for met5 to the strap's centre line. The LEF
 abstract closes every layer that the block uses over its whole outline, so
 the chip routes nothing across it and meets its supply only at the strap
 ends on the short edges.
 
-.. list-table:: Clearance along the long edges (run 14, routed DEF)
+.. list-table:: Clearance along the long edges (run 17, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -64,10 +66,10 @@ edge) and ``scan_en`` stand at the middle of their edges, level with the
 clock trunks. The other 21 pins of the west edge are near its north end, and
 the other 102 pins of the east edge are spread along most of its length. The
 table gives the span of each group by its distance from the south edge, as
-drawn (N), read from the routed DEF of run 14. The groups on the east edge
+drawn (N), read from the routed DEF of run 17. The groups on the east edge
 are interleaved, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 14, routed DEF)
+.. list-table:: Pin positions (run 17, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -150,7 +152,7 @@ counted from the block's clock pin. Early and late include the 5% on-chip
 variation of the SDC, and the mean and latest are taken midway between the
 two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 14, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 17, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -163,40 +165,40 @@ two. The mean is what the port budgets count from.
    * - func, capture
      - clk_smp
      - 18,464
-     - 4.778 / 5.285
-     - 5.031 / 5.206
-     - 1.716 / 1.897
-     - 1.807 / 1.848
+     - 4.779 / 5.283
+     - 5.031 / 5.214
+     - 1.716 / 1.896
+     - 1.806 / 1.848
    * - func, capture
      - clk_sys
      - 1,880
-     - 4.490 / 4.967
-     - 4.729 / 4.858
-     - 1.599 / 1.767
-     - 1.683 / 1.730
+     - 4.493 / 4.966
+     - 4.729 / 4.859
+     - 1.598 / 1.767
+     - 1.682 / 1.730
    * - shift
      - scan_clk
      - 20,334
-     - 4.739 / 5.242
-     - 4.991 / 5.161
-     - 1.715 / 1.896
-     - 1.805 / 1.847
+     - 4.741 / 5.240
+     - 4.990 / 5.169
+     - 1.715 / 1.895
+     - 1.805 / 1.848
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
 domains through the controllers. The specification's insertion budget of
 4.5 ns is missed at ss in both domains and stands in the pending list, so
 the chip must balance against the figures above and not against the budget.
-The skew at ss is within its 0.6 ns budget, 0.36 ns in clk_smp and 0.42 ns
+The skew at ss is within its 0.6 ns budget, 0.37 ns in clk_smp and 0.42 ns
 in clk_sys, and in shift the first and last registers of the 16 chains see
-scan_clk within 0.28 ns of each other (own clock check, run 14).
+scan_clk within 0.29 ns of each other (own clock check, run 17).
 
-The own clock check puts the latest register at 5.10 ns (clk_smp) and
-4.69 ns (clk_sys) in func and at 5.00 ns and 4.98 ns in shift. It reads the
-flow's own extraction, while the table reads the hand-off SPEF of each
-corner, with the kit's rules and via resistance (Hand-off views,
-Parasitics). At ss the table's latest registers come out 0.11 to 0.16 ns
-later than the check's.
+The own clock check of run 17 puts the latest register at 5.107 ns
+(clk_smp) and 4.693 ns (clk_sys) in func and at 5.005 ns and 4.982 ns in
+shift. It reads the flow's own extraction, while the table reads the
+hand-off SPEF of each corner, with the kit's rules and via resistance
+(Hand-off views, Parasitics). At ss the table's latest registers come out
+0.11 to 0.17 ns later than the check's.
 
 Port timing
 -----------
@@ -257,7 +259,7 @@ register nearest the mean arrival. Compared once on run 6 at ss in func
 mode, that register's arrival and the mean differed by less than 1 ps for
 both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 14, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 17, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -266,32 +268,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 9.285 / 4.778
-     - 5.897 / 1.716
+     - 9.283 / 4.779
+     - 5.896 / 1.716
    * - func, capture
      - host inputs
-     - 9.467 / 4.490
-     - 6.267 / 1.599
+     - 9.466 / 4.493
+     - 6.267 / 1.598
    * - func, capture
      - host outputs
-     - 0.033 / -4.490
-     - 3.233 / -1.599
+     - 0.034 / -4.493
+     - 3.233 / -1.598
    * - func, capture
      - ``scan_out[13:0]``
-     - -3.285 / -4.778
-     - 0.103 / -1.716
+     - -3.283 / -4.779
+     - 0.104 / -1.716
    * - func, capture
      - ``scan_out[15:14]``
-     - -2.967 / -4.490
-     - 0.233 / -1.599
+     - -2.966 / -4.493
+     - 0.233 / -1.598
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 21.242 / 4.739
-     - 17.896 / 1.715
+     - 21.240 / 4.741
+     - 17.895 / 1.715
    * - shift
      - every output
-     - 10.758 / -4.739
-     - 14.104 / -1.715
+     - 10.760 / -4.741
+     - 14.105 / -1.715
 
 Power-on and resets
 -------------------
@@ -367,7 +369,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 14, chain listing of the layout)
+.. list-table:: Scan chains (run 17, chain listing of the layout)
    :header-rows: 1
 
    * - Chains
@@ -411,7 +413,7 @@ captures and follows scan_clk in shift, at both corners. With delays, the
 first capture pulse leaves a controller 28.5 to 40.0 ns after ``scan_en``
 falls at the pin, depending on the corner and the phase of the fast clock.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 14, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 17, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -421,24 +423,24 @@ falls at the pin, depending on the corner and the phase of the fast clock.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.551 of 8.928
-     - 2.065 / 2.152
-     - 1.866 / 1.920
+     - 4.552 of 8.928
+     - 2.063 / 2.151
+     - 1.864 / 1.919
    * - ``u_occ_sys``
      - ss
      - 5.105 of 10.0
-     - 2.022 / 2.127
-     - 2.244 / 2.297
+     - 2.020 / 2.125
+     - 2.242 / 2.297
    * - ``u_occ_smp``
      - ff
-     - 4.521 of 8.928
-     - 0.704 / 0.761
-     - 0.656 / 0.683
+     - 4.520 of 8.928
+     - 0.704 / 0.760
+     - 0.656 / 0.681
    * - ``u_occ_sys``
      - ff
-     - 5.063 of 10.0
-     - 0.691 / 0.754
-     - 0.784 / 0.814
+     - 5.061 of 10.0
+     - 0.691 / 0.752
+     - 0.784 / 0.813
 
 Power
 -----
@@ -447,13 +449,12 @@ uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
 These are the feed points with which the block's IR drop is judged. The
-routed DEF of run 14 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+routed DEF of run 17 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come from the sign-off run of the release layout (run
-15).
+Power and IR drop come from the sign-off command's run within run 17.
 
-.. list-table:: Power (run 15, sign-off run)
+.. list-table:: Power (run 17, sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -476,10 +477,10 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
-alone. The hand-off figures on this page come from the views of run 14,
-made with ``make handoff_views handoff_sdc handoff_occ_sim``, so the hand-off
-README was not written for them. ``make handoff_views`` and
-``make handoff_sdc`` passed.
+alone. The hand-off figures on this page come from the views of run 17,
+which ``make signoff`` built with ``make handoff``, README included, after
+the sign-off command had passed the same layout. ``make handoff`` and
+``make handoff_bad_inputs`` passed.
 
 On run 14, ``make handoff_occ_sim`` first failed as a whole although its
 three simulations (without delays and with the delays of ss and ff) passed.
@@ -490,7 +491,9 @@ pulse of either controller and writes the SDC and the SDF with the layout
 tool's timer, where the first views of run 14 used the standalone timer.
 Rerun so on the same layout, ``make handoff_sdc`` and
 ``make handoff_occ_sim`` passed, and the two timers gave insertion delays
-within 4 ps of each other (func, ss).
+within 4 ps of each other (func, ss). On run 17 this bad input again failed
+as it should, with four errors and a pulse of 1.421 ns on the clk_sys
+controller.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -532,9 +535,11 @@ within 4 ps of each other (func, ss).
        and ff (``runs/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 14 took their delays from the
+The SDC and the controller simulation of run 17 took their delays from the
 hand-off SPEF of their corner, ss or ff. The crossing report in the
-repository is run 15's.
+repository is run 15's. Run 17 wrote its own into the checkout, where every
+crossing passes and no figure differs from run 15's by more than 7 ps. That
+copy is not committed.
 
 Estimates
 ---------
