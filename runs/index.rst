@@ -140,3 +140,12 @@ Runs
      - 0
      - 0 router
      - see the record
+   * - :doc:`r17-signoff`
+     - a clean checkout of commit 63b35dd: ``make signoff``, alone; SIGNOFF
+       PASS
+     - +0.062 (sign-off, func and capture at ss)
+     - 0
+     - +0.121 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.28 (the sign-off record's cell area)
