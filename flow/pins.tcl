@@ -26,8 +26,18 @@ foreach {port edge offset} {clk_smp left 0 clk_sys right 0 scan_clk right 1 scan
     -force_to_die_boundary
 }
 
+# Host link level with its fence
+set host [lmap port [get_ports host_*] {get_full_name $port}]
+set fence [[ord::get_db_block] findRegion host]
+if {$fence eq "NULL"} {
+  error "no host link fence"
+}
+set fence [lindex [$fence getBoundaries] 0]
+set host_span [ord::dbu_to_microns [$fence yMin]]-[ord::dbu_to_microns [$fence yMax]]
+
 set_io_pin_constraint -region left:* -pin_names $west
-set_io_pin_constraint -region right:* -pin_names $east
+set_io_pin_constraint -region right:$host_span -pin_names $host
+set_io_pin_constraint -region right:* -pin_names [lmap port $east {if {$port in $host} continue; set port}]
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 write_db $::env(RESULTS_DIR)/3_2_place_iop.odb

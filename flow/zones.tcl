@@ -1,4 +1,4 @@
-# Zones along the strip as placement fences: front end, one per bin, the rest east
+# Zones along the strip as placement fences: front end, one per bin, host link, the rest east
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 2_5_scan_swap.odb 2_1_floorplan.sdc
@@ -12,7 +12,7 @@ set core [$block getCoreArea]
 # end takes the strip west of bin 0 but for a narrow band along the west
 # edge, where the port buffers of the sample pins stand: placement adds them
 # later and outside every fence. The crossings and the clk_sys domain take
-# the core east of bin 3, which is no fence.
+# the core east of bin 3, which is no fence but for the host link's.
 set half_channel [ord::microns_to_dbu 30.0]
 set pin_band [ord::microns_to_dbu 5.0]
 set energy_rams {}
@@ -52,6 +52,7 @@ set front_cells {u_derotator.* u_carrier_nco.* u_carrier_loop.* u_track_i.* u_tr
   u_rst_smp.* u_fifo_drops.* u_cfg_bundle.applied* u_cfg_bundle.start_count* u_cfg_bundle.config_loaded*
   u_cfg_bundle.shadow*}
 set middle_cells {u_occ_smp.*}
+set host_cells {u_packet_rx.* u_packet_tx.*}
 set bins_middle [expr {([lindex [dict get $fences bin0] 0] + [lindex [dict get $fences bin3] 1]) / 2}]
 set middle_zone bin0
 foreach zone {bin0 bin1 bin2 bin3} {
@@ -61,9 +62,14 @@ foreach zone {bin0 bin1 bin2 bin3} {
   }
 }
 
-proc named_zone {name front_cells middle_cells middle_zone} {
+proc named_zone {name front_cells middle_cells middle_zone host_cells} {
   if {[regexp {^u_bin\\?\[(\d+)\\?\]\.} $name -> bin]} {
     return bin$bin
+  }
+  foreach pattern $host_cells {
+    if {[string match $pattern $name]} {
+      return host
+    }
   }
   foreach pattern $front_cells {
     if {[string match $pattern $name]} {
@@ -88,7 +94,7 @@ foreach inst [$block getInsts] {
   if {$type ni {CORE BLOCK}} {
     continue
   }
-  set zone [named_zone [$inst getName] $front_cells $middle_cells $middle_zone]
+  set zone [named_zone [$inst getName] $front_cells $middle_cells $middle_zone $host_cells]
   if {$zone ne ""} {
     dict set zone_of $inst $zone
     lappend queue $inst
@@ -125,6 +131,52 @@ while {[llength $queue] > 0} {
   set queue $next
 }
 
+# Host link fence
+# The packet units stand at the east end of the middle band, between the
+# halos of the last symbol banks and west of the pin band, and the host pins
+# are placed level with them. The write bus to the configuration shadow in
+# the front end then crosses the strip from register to register, with a
+# whole clk_sys period, instead of on the port paths. The fence holds its
+# cells' area at 40% density, near the 36 to 38% of the front end and bin
+# fences, which leaves room for the port and repair buffers that join it.
+set halo [ord::microns_to_dbu 10.0]
+set host_density 0.40
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set south_bank ""
+set north_bank ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $core_middle} {
+    if {$south_bank eq "" || [$box xMax] > [[$south_bank getBBox] xMax]} {
+      set south_bank $inst
+    }
+  } elseif {$north_bank eq "" || [$box xMax] > [[$north_bank getBBox] xMax]} {
+    set north_bank $inst
+  }
+}
+if {$south_bank eq "" || $north_bank eq ""} {
+  error "no SRAM row at the east end"
+}
+set band_bottom [expr {[[$south_bank getBBox] yMax] + $halo}]
+set band_top [expr {[[$north_bank getBBox] yMin] - $halo}]
+
+set host_um2 0.0
+dict for {inst zone} $zone_of {
+  set master [$inst getMaster]
+  if {$zone eq "host" && [$master getType] eq "CORE"} {
+    set host_um2 [expr {$host_um2 + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set host_width [ord::microns_to_dbu [expr {$host_um2 / $host_density / [ord::dbu_to_microns [expr {$band_top - $band_bottom}]]}]]
+set host_right [expr {[$core xMax] - $pin_band}]
+set host_left [expr {$host_right - $host_width}]
+set region [odb::dbRegion_create $block host]
+odb::dbBox_create $region $host_left $band_bottom $host_right $band_top
+$region setRegionType EXCLUSIVE
+
 # Members
 set count [dict create]
 dict for {inst zone} $zone_of {
@@ -138,6 +190,10 @@ dict for {zone span} $fences {
     [ord::dbu_to_microns [expr {[lindex $span 0] - [$core xMin]}]] \
     [ord::dbu_to_microns [expr {[lindex $span 1] - [$core xMin]}]] [dict get $count $zone]]
 }
+puts [format "%-6s %8.2f to %8.2f um, y %.2f to %.2f um  %6d cells, %.0f um2 at %.0f%%" host \
+  [ord::dbu_to_microns [expr {$host_left - [$core xMin]}]] [ord::dbu_to_microns [expr {$host_right - [$core xMin]}]] \
+  [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns $band_top] [dict get $count host] $host_um2 \
+  [expr {100.0 * $host_um2 / ([ord::dbu_to_microns $host_width] * [ord::dbu_to_microns [expr {$band_top - $band_bottom}]])}]]
 puts "Cells named $named, joined by what they feed [expr {[dict size $zone_of] - $named}]"
 
 write_db $::env(RESULTS_DIR)/2_6_zones.odb
