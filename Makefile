@@ -398,7 +398,7 @@ ci: tools_present bench coverage mutants place early check_placed final check_ro
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any of them did. The gate-level scan checks take the routed netlist.
 SIGNOFF_STEPS := final signoff_run early check_placed check_routed equiv equiv_routed \
-    clock_targets clock_paths crossing_report sram_distance outline own_checks_bad_inputs \
+    clock_targets clock_paths crossing_report sram_distance outline own_checks_bad_inputs check_placed_bad_inputs \
     scan_sim occ_sim reset_sim verif_bad_inputs handoff handoff_bad_inputs
 
 .PHONY: signoff
@@ -626,7 +626,8 @@ CROSSING_DB ?= $(FLOW_RESULTS)/6_final.odb
 CROSSING_TABLE ?= runs/crossings.txt
 LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!$(CROSSING_TABLE)' || echo ' with uncommitted changes')
 
-.PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs
+.PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs \
+        check_placed_bad_inputs
 
 own_checks: clock_targets crossing_report sram_distance outline
 
@@ -726,6 +727,18 @@ own_checks_bad_inputs:
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/hold ROUTED_LOGS=$(CHECK_BAD_DIR)/hold,check_routed_hold)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/missing ROUTED_LOGS=$(CHECK_BAD_DIR)/missing,check_routed_missing)
 	$(call EXPECT_FAIL,check_routed ROUTED_REPORTS=$(CHECK_BAD_DIR)/cut ROUTED_LOGS=$(CHECK_BAD_DIR)/cut,check_routed_cut)
+
+# The placed check must fail on a copy of the placed DEF in which the port
+# register of host_rx_data[1] stands 1 mm farther from its pin.
+PLACED_BAD_DIR = $(CHECK_DIR)/bad_placed
+
+check_placed_bad_inputs: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_1_floorplan.def
+	rm -rf $(PLACED_BAD_DIR)
+	mkdir -p $(PLACED_BAD_DIR)
+	python3 -B scripts/bad_placement.py $< $(PLACED_BAD_DIR)/moved.def --port 'host_rx_data[1]' --distance-um 1000
+	! python3 -B scripts/check_placed.py --placed $(PLACED_BAD_DIR)/moved.def > $(PLACED_BAD_DIR)/moved.log 2>&1 && \
+	    grep '^FAIL port register .* of host_rx_data\[1\] stands' $(PLACED_BAD_DIR)/moved.log && \
+	    echo "check_placed, port register of host_rx_data[1] moved 1 mm: failed as it should"
 
 # Hand-off constraints and controller simulation
 # Each mode and corner gets an SDC that stands alone at the chip. It is

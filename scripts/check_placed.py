@@ -24,6 +24,31 @@ SNAP = 0.5  # macros snap to the 0.46 um site grid
 EDGE_BAND = 60.0
 CHAINS = 16
 
+# Port registers
+# The first register behind each data input and the last one before each
+# data output, reached through buffers and inverters alone, must stand close
+# enough to its pin that the wire between them takes no more than the skew
+# budget of a domain (0.6 ns, specification). The chip can then time the port
+# as if the register stood at the pin, within the uncertainty that it already
+# allows for. In the finish report of commit bec89d3's layout, the repeated
+# wire from host_rx_data[16] to its register took 3.86 ns over 4.62 mm at ss,
+# which gives a limit of 718 um.
+SKEW_BUDGET_NS = 0.6
+WIRE_NS_PER_MM = 3.86 / 4.62
+PORT_DISTANCE_UM = 1000.0 * SKEW_BUDGET_NS / WIRE_NS_PER_MM
+PORT_GROUPS = {
+    "host receive": re.compile(r"^host_rx_(data\[\d+\]|valid|ready)$"),
+    "host transmit": re.compile(r"^host_tx_(data\[\d+\]|valid|ready)$"),
+    "samples": re.compile(r"^smp_[iq]\[\d+\]$"),
+}
+# The handshakes meet logic between the pin and every register, so they have
+# no port register. Scan ports are left out: the chains begin and end at the
+# east pins by design, so the registers at the ends of the clk_smp chains
+# stand up to the length of the strip from their pins, within the 16 ns scan
+# port budget. Clocks and resets have trees and lines of their own.
+THROUGH_LOGIC = {"host_rx_valid", "host_rx_ready", "host_tx_ready"}
+NOT_PORT_REGISTERS = re.compile(r"^(clk_smp|clk_sys|rst_smp_n|rst_sys_n|scan_\w+(\[\d+\])?)$")
+
 
 class Failed(Exception):
     pass
@@ -145,6 +170,8 @@ class Def:
 
     def nets(self):
         """Net name to its (component, pin) pairs; a port is ('PIN', name)."""
+        if hasattr(self, "_nets"):
+            return self._nets
         nets = {}
         for entry in section(self.text, "NETS", self.path).split(";"):
             match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
@@ -153,6 +180,7 @@ class Def:
             body = match.group(2).split("+ ROUTED")[0]
             nets[unescape(match.group(1))] = [
                 (unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+        self._nets = nets
         return nets
 
     def special_layers(self):
@@ -469,6 +497,89 @@ def check_scan(placed, masters):
           f"{min(every)} to {max(every)} flops, scan_en port net has {enable_loads} pins")
 
 
+def port_registers(placed, masters, port, nets_of):
+    """The registers behind an input pin or before an output pin, through buffers and inverters alone."""
+    nets = placed.nets()
+    pin = placed.pins[port]
+
+    def kind(component):
+        master = placed.components[component]["master"]
+        if "CLK" in masters[master]["pins"]:
+            return "register"
+        if BUFFER.match(master) or INVERTER.match(master):
+            return "buffer"
+        return "logic"
+
+    registers = []
+    if pin["direction"] == "INPUT":
+        pending, seen = [pin["net"]], set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, name in nets.get(net, []):
+                if component == "PIN":
+                    continue
+                found = kind(component)
+                if found == "register" and name == "D":
+                    registers.append(component)
+                elif found == "buffer":
+                    pending += [nets_of[(component, output)] for output in ("X", "Y") if (component, output) in nets_of]
+        return registers
+    net = pin["net"]
+    for depth in range(100):
+        source = driver(net, nets, placed, masters)
+        if source is None or source[0] == "PIN":
+            break
+        found = kind(source[0])
+        if found == "register" and source[1] in ("Q", "Q_N"):
+            registers.append(source[0])
+            break
+        if found != "buffer":
+            break
+        net = nets_of.get((source[0], "A"))
+    return registers
+
+
+def check_ports(placed, masters):
+    nets_of = {}
+    for net, members in placed.nets().items():
+        for member in members:
+            nets_of[member] = net
+    groups = {name: [] for name in PORT_GROUPS}
+    through_logic = []
+    for port, pin in sorted(placed.pins.items()):
+        if pin["use"] in ("POWER", "GROUND") or NOT_PORT_REGISTERS.match(port) or pin["x"] is None:
+            continue
+        group = next((name for name, pattern in PORT_GROUPS.items() if pattern.match(port)), None)
+        if not check(group is not None, f"port {port} is in no port group"):
+            continue
+        registers = port_registers(placed, masters, port, nets_of)
+        if not registers:
+            check(port in THROUGH_LOGIC, f"port {port} has no port register: logic stands between it and every register")
+            through_logic.append(port)
+            continue
+        check(port not in THROUGH_LOGIC, f"port {port}, listed as meeting logic first, has a port register")
+        for register in registers:
+            if not check(placed.components[register]["x"] is not None, f"port register {register} of {port} is not placed"):
+                continue
+            x0, y0, x1, y1 = box(placed.components[register], masters)
+            distance = abs((x0 + x1) / 2 - pin["x"]) + abs((y0 + y1) / 2 - pin["y"])
+            groups[group].append((distance, port, register))
+            check(distance <= PORT_DISTANCE_UM, f"port register {register} of {port} stands {distance:.1f} um "
+                  f"from its pin, over the {PORT_DISTANCE_UM:.0f} um limit")
+    print(f"port registers: within {PORT_DISTANCE_UM:.0f} um of their pins (Manhattan, to the register's centre)")
+    for name, found in groups.items():
+        if not check(len(found) > 0, f"no port registers in the {name} group"):
+            continue
+        distance, port, register = max(found)
+        ports = len({entry[1] for entry in found})
+        print(f"  {name}: {len(found)} registers of {ports} ports, worst {distance:.1f} um ({register} of {port})")
+    if through_logic:
+        print(f"  without a port register, since logic comes first: {', '.join(through_logic)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", default=RESULTS / "2_1_floorplan.def")
@@ -490,6 +601,7 @@ def main():
         check_macros(placed, masters, core)
         check_grid(placed)
         check_scan(placed, masters)
+        check_ports(placed, masters)
     except Failed as error:
         failures.append(str(error))
     for failure in failures:
