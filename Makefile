@@ -621,12 +621,13 @@ CHECK_SESSION = CHECK_SRAM_VIEWS=$(FLOW_DIR)/macros PDK_ROOT=$(PDK_ROOT) FLOW_HO
 
 # The crossing table is a deliverable. It reads the routed layout alone and
 # names that layout and the commit of the checkout, whose other changes, if
-# any, it mentions.
+# any, it mentions. It is written here, and crossing_table copies it into
+# runs/ when a run is recorded, so that a run leaves the checkout as it was.
 CROSSING_DB ?= $(FLOW_RESULTS)/6_final.odb
-CROSSING_TABLE ?= runs/crossings.txt
-LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!$(CROSSING_TABLE)' || echo ' with uncommitted changes')
+CROSSING_TABLE ?= $(CHECK_DIR)/crossings.txt
+LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-.PHONY: own_checks clock_targets crossing_report sram_distance outline own_checks_bad_inputs \
+.PHONY: own_checks clock_targets crossing_report crossing_table sram_distance outline own_checks_bad_inputs \
         check_placed_bad_inputs
 
 own_checks: clock_targets crossing_report sram_distance outline
@@ -662,6 +663,13 @@ crossing_report:
 	    > $(CHECK_DIR)/crossings/$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/crossings/$(corner).log;)
 	python3 -B scripts/own_checks.py --target $@ --out $(CROSSING_TABLE) crossing_report \
 	    --figures $(CHECK_DIR)/crossings --corners $(CHECK_CORNERS) --source "$(LAYOUT_SOURCE)"
+
+# CROSSING_RUN names the run in the copy's first line, such as "run 18".
+crossing_table:
+	test -n "$(CROSSING_RUN)" || { echo "FAIL: name the run, as in make crossing_table CROSSING_RUN='run 18'"; exit 1; }
+	test -f $(CROSSING_TABLE) || { echo "FAIL: no $(CROSSING_TABLE), which make crossing_report writes"; exit 1; }
+	{ echo "Written by scripts/own_checks.py via make crossing_report in $(CROSSING_RUN), copied by make crossing_table"; \
+	  echo; cat $(CROSSING_TABLE); } > runs/crossings.txt
 
 sram_distance:
 	mkdir -p $(CHECK_DIR)
