@@ -223,15 +223,15 @@ $(FLOW_REPORTS)/place_congestion.png: $(FLOW_RESULTS)/3_place.def $(call stamp,f
 	test -f $@
 
 # Clock trees
+# The trees are built by script in place of the tree builder's step, so that
+# every tap has the same shallow local tree (floorplan notes, Clock trees).
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_clock_tree.rpt
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/clocks.mk \
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/clocks.mk $(call stamp,flow/clock_trees.tcl) \
                              $(call stamp,flow/clock_trunks.tcl) $(call stamp,flow/tree_repair.tcl) \
                              $(call stamp,flow/clock_arrival.tcl) $(call stamp,flow/cell_padding.tcl) \
-                             $(call stamp,flow/scan_enable_tree.tcl)
-	rm -f $@
-	$(ORFS) do-4_1_cts
-	test -f $@
+                             $(call stamp,flow/scan_enable_tree.tcl) $(call stamp,$(FLOW_SDC))
+	$(call flow_step,clock_trees)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	cp $< $@
@@ -249,7 +249,7 @@ route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_global_route_slack.rpt
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/routing.mk \
                              $(call stamp,flow/global_route.tcl) $(call stamp,flow/after_global_route.tcl) \
-                             $(call stamp,flow/route_overflow.py)
+                             $(call stamp,flow/clock_arrival.tcl) $(call stamp,flow/route_overflow.py)
 	rm -f $@ $(FLOW_REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 	python3 flow/route_overflow.py $(FLOW_DIR)/logs/5_1_grt.log || (rm -f $@; exit 1)
@@ -268,7 +268,7 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # Repair on the routed layout, as stages of their own: the flow's
 # constraints, then hold in shift mode with those of sign-off
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_detail_route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/routed_repair.tcl) \
-                             $(call stamp,flow/cell_padding.tcl)
+                             $(call stamp,flow/cell_padding.tcl) $(call stamp,flow/clock_arrival.tcl)
 	$(call flow_step,eco)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(call stamp,flow/eco_shift.tcl) $(call stamp,constraints/uqrx_shift.sdc)

@@ -1,4 +1,23 @@
-# After global routing: room at the edges over capacity, then antenna repair
+# After global routing: taps balanced, room at the edges over capacity, then antenna repair
+
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+# Tap balance on the global routes
+# The taps were balanced on estimated wires. The routes lengthen some arms more
+# than others, so the early taps get more delay, measured at ss on the routes.
+set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set pads [early_tap_pads slow 0.15]
+  if {![llength $pads]} {
+    break
+  }
+  global_route -start_incremental
+  insert_pads $pads
+  detailed_placement
+  set report $::env(REPORTS_DIR)/congestion_tap_balance_$round.rpt
+  global_route -end_incremental -congestion_report_file $report
+}
 
 # Spreading
 # The routes of the step can leave single tracks over capacity where cells
@@ -9,7 +28,6 @@
 # times the overflow.
 set block [ord::get_db_block]
 set margin 7.0
-set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 for {set round 1} {$round <= 12 && [file exists $report]} {incr round} {
   set stream [open $report]
   set boxes {}

@@ -69,18 +69,84 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Tap buffers by clock and tap: the last buffer of each chain named
-# CLOCK_tap_NAME_INDEX
+# Tap buffers by clock and tap
 proc tap_buffers {} {
   set taps [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clk_smp|clk_sys)_tap_(\w+)_(\d+)$} [$inst getName] -> clock tap index]} {
-      if {![dict exists $taps $clock $tap] || [lindex [dict get $taps $clock $tap] 0] < $index} {
-        dict set taps $clock $tap [list $index $inst]
+    if {[regexp {^(clk_smp|clk_sys)_tap_(\w+)_buffer_1$} [$inst getName] -> clock tap]} {
+      dict set taps $clock $tap $inst
+    }
+  }
+  return $taps
+}
+
+# Delay cells, with their delay at ss into a light load (ns)
+set pad_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.31
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.64
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.97
+}
+
+# Tap balance
+# Each tap that is early against the latest tap of its domain gets one delay
+# cell in front of its tap buffer, the largest that does not overshoot. The
+# latest tap gets none. Returns {tap_buffer cell name} for each cell to add.
+proc early_tap_pads {corner tolerance} {
+  set pads {}
+  dict for {clock entries} [tap_buffers] {
+    set means [dict create]
+    dict for {tap inst} $entries {
+      set pins [tree_sinks [[$inst findITerm X] getNet]]
+      set sample {}
+      for {set i 0} {$i < [llength $pins]} {incr i [expr {max(1, [llength $pins] / 48)}]} {
+        lappend sample [lindex $pins $i]
+      }
+      dict set means $tap [mean_arrival $clock $corner $sample]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set count 0
+    dict for {tap inst} $entries {
+      set short [expr {$latest - [dict get $means $tap]}]
+      set chosen ""
+      foreach {cell delay} $::pad_cells {
+        if {$short > $tolerance && $delay <= $short + 0.05} {
+          set chosen $cell
+        }
+      }
+      if {$chosen ne ""} {
+        lappend pads [list $inst $chosen ${clock}_pad_$tap]
+        incr count
+      }
+    }
+    puts [format "%-8s taps at %s: %.3f to %.3f ns over %d taps, %d to delay" $clock $corner $earliest $latest \
+      [dict size $entries] $count]
+  }
+  return $pads
+}
+
+# A held delay cell in front of each tap buffer, on held nets
+proc insert_pads {pads} {
+  foreach pad $pads {
+    lassign $pad inst cell name
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell $cell -load_pins [list [$inst getName]/A] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name $name -net_name $name
+    $net setDoNotTouch $held
+    set output [$input getNet]
+    $output setSigType CLOCK
+    $output setDoNotTouch 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
       }
     }
   }
-  dict map {clock entries} $taps {
-    dict map {tap entry} $entries {lindex $entry 1}
-  }
+  return [llength $pads]
 }

@@ -1,23 +1,38 @@
-# Clock controllers, trunks and taps ahead of the local trees
+# Clock controllers, trunks, taps and local trees
 
-# Each fast clock reaches its controller's mux on a buffered line from its pin,
-# and a trunk of clock buffers with double spacing runs west and east from
-# there along the middle band. The mux stands where its later clock, its own
-# or scan_clk, reaches the farthest tap soonest. Every column of the domain's
-# SRAMs, and the registers west and east of them in slices of at most 600 um,
-# give a north and a south tap, and each tap hangs on the trunk wire that passes
-# it, with padding for the stages that the farthest tap has more. The tree
-# builder grows a local tree under each tap, and the taps are evened out once
-# the trees stand.
+# Each fast clock reaches its controller's mux on a buffered line from its pin.
+# The mux stands where its later clock, its own or scan_clk, reaches the
+# farthest tap soonest. From the mux, branches of clock buffers run west and
+# east along the middle band to taps of at most a few hundred registers, and
+# each tap drives a local tree of two levels. Every register is then the same
+# number of stages from its mux, and the early taps are delayed afterwards by
+# the delay that the timer measures.
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set line_cell sky130_fd_sc_hd__clkinv_16
 set trunk_step 1200.0
 set line_step 1500.0
 set scan_en_step 1000.0
 set tap_span 600.0
 set smallest_tap 16
+
+# Tree sizes
+# A leaf drives at most 32 registers, which keeps the clock pins under the
+# 150 ps slew limit at tt (leaves of 64 on clkbuf_8 did not). A tap buffer
+# and a first-level buffer each drive at most 0.25 pF at ss, which keeps
+# their slew near 0.4 ns under the 0.5 ns limit: four first-level buffers of
+# six leaves under a tap, and six tap buffers on a branch.
+set leaf_size 32
+set leaf_span 100.0
+set light_leaf 8
+set light_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set group_size 6
+set group_span 400.0
+set tap_size 768
+set branch_taps 6
+set tap_width 500.0
 
 proc um {dbu} {
   ord::dbu_to_microns $dbu
@@ -42,14 +57,15 @@ proc driver_iterm {net} {
   error "net [$net getName] has no driver"
 }
 
-# A chain of buffers at the given points in microns, each driving the next.
-# Returns the nets that the buffers drive, in order.
-proc buffer_chain {name cell input points {type CLOCK}} {
+# A chain of buffers at the given points in microns, each driving the next,
+# of the given cells in turn, the last cell repeated. Returns the nets that
+# the buffers drive, in order.
+proc buffer_chain {name cells input points {type CLOCK}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
   set outputs {}
   set index 0
   foreach point $points {
+    set master [[ord::get_db] findMaster [lindex $cells [expr {min($index, [llength $cells] - 1)}]]]
     incr index
     set inst [odb::dbInst_create $block $master ${name}_buffer_$index]
     $inst setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
@@ -57,7 +73,7 @@ proc buffer_chain {name cell input points {type CLOCK}} {
     set output [odb::dbNet_create $block ${name}_$index]
     $output setSigType $type
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
+    [$inst findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] connect $output
     lappend outputs $output
     set input $output
   }
@@ -297,6 +313,55 @@ proc centroid {iterms} {
   list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
 }
 
+# Items {x y payload} in groups of at most size items and span um across,
+# each cut made across the longer side
+proc bisect {items size span} {
+  set count [llength $items]
+  if {$count == 0} {
+    return {}
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set groups [expr {max(2, int(ceil(double($count) / $size)))}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set cut [expr {max(1, min($count - 1, int(round(double($count) * ($groups / 2) / $groups))))}]
+  concat [bisect [lrange $sorted 0 $cut-1] $size $span] [bisect [lrange $sorted $cut end] $size $span]
+}
+
+# Tap buffer, first-level buffers and leaves of one tap. Returns the tap net.
+proc local_tree {clock tap input place iterms} {
+  set leaves {}
+  foreach leaf [bisect [lmap iterm $iterms {list {*}[iterm_xy $iterm] $iterm}] $::leaf_size $::leaf_span] {
+    set members [lmap item $leaf {lindex $item 2}]
+    lappend leaves [list {*}[centroid $members] $members]
+  }
+  set tap_net [lindex [buffer_chain ${clock}_tap_$tap $::trunk_cell $input [list $place]] end]
+  set index 0
+  foreach group [bisect $leaves $::group_size $::group_span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
+    set group_net [lindex [buffer_chain ${clock}_l1_${tap}_$index $::trunk_cell $tap_net [list [list $x $y]]] end]
+    set leaf_index 0
+    foreach leaf $group {
+      lassign $leaf x y members
+      set cell [expr {[llength $members] <= $::light_leaf ? $::light_leaf_cell : $::trunk_cell}]
+      set leaf_net [lindex [buffer_chain ${clock}_leaf_${tap}_${index}_$leaf_index $cell $group_net [list [list $x $y]]] end]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr leaf_index
+    }
+    incr index
+  }
+  return $tap_net
+}
+
 # Trunk rule, double spacing
 # The SDC holds every net to 0.5 ns of slew. Trunk stages of 1.55 mm at double
 # width reached 0.57 to 0.68 ns at ss (run 11); at single width they carry
@@ -356,83 +421,80 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
     $inst setPlacementStatus PLACED
   }
 
-  # Trunk nodes
-  # Each arm runs out from the root to its farthest tap in equal steps of at
-  # most trunk_step. A tap hangs on the wire that passes it, so no clock runs
-  # past a tap and back.
-  set distances [dict create]
-  dict for {tap place} $places {
-    set offset [expr {[lindex $place 0] - $root_x}]
-    dict lappend distances [expr {$offset < 0 ? "west" : "east"}] [list [expr {abs($offset)}] $tap]
+  # Taps
+  # The registers of each slice are cut into taps of at most tap_size
+  # registers and tap_width across. A tap buffer stands on the trunk level with its registers and
+  # drives their local tree of two levels, so every register is the same
+  # number of stages from the mux.
+  set slices [dict create]
+  dict for {group iterms} $taps {
+    dict lappend slices [regsub {_(north|south)$} $group ""] {*}$iterms
   }
-  set node_of [dict create]
-  set arm_points [dict create]
-  dict for {side entries} $distances {
-    set reach [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
-    set count [expr {max(1, int(ceil($reach / $trunk_step)))}]
-    set nodes {}
-    for {set k 1} {$k <= $count} {incr k} {
-      lappend nodes [expr {$reach * $k / $count}]
+  set fine [dict create]
+  dict for {slice iterms} $slices {
+    set index 0
+    foreach part [bisect [lmap iterm $iterms {list {*}[iterm_xy $iterm] $iterm}] $::tap_size $::tap_width] {
+      dict set fine [expr {[llength $part] == [llength $iterms] ? $slice : "${slice}_$index"}] [lmap item $part {lindex $item 2}]
+      incr index
     }
-    dict set arm_points $side $nodes
-    foreach entry $entries {
-      lassign $entry distance tap
-      set node [expr {max(1, int(ceil($distance * $count / max($reach, 1.0) - 1e-6)))}]
-      dict set node_of $tap [list $side $node $distance]
-    }
-  }
-  set depth 0
-  dict for {tap entry} $node_of {
-    set depth [expr {max($depth, [lindex $entry 1])}]
   }
 
-  # The buffer at the root and those at the nodes short of the last drive
-  # the wires that arrive at nodes 1, 2 and on.
+  # Branches
+  # Seen from the mux, the taps of each side are taken from the farthest in,
+  # at most branch_taps at a time over at most tap_span. A branch is a chain of
+  # trunk buffers in at least two equal steps of at most trunk_step out to its farthest
+  # tap, and its last wire passes its taps. The branches of a side share
+  # their first stage, a head buffer at the mux, so the mux drives two
+  # buffers only and near taps pass as many stages as far ones.
+  set sides [dict create]
+  dict for {tap iterms} $fine {
+    set x [lindex [centroid $iterms] 0]
+    dict lappend sides [expr {$x < $root_x ? "west" : "east"}] [list [expr {abs($x - $root_x)}] $tap $x]
+  }
   set trunk_nets [list $root_net]
-  set arms [dict create]
-  dict for {side nodes} $arm_points {
-    set sign [expr {$side eq "west" ? -1 : 1}]
-    set points [list [list $root_x $trunk_y]]
-    foreach distance [lrange $nodes 0 end-1] {
-      lappend points [list [expr {$root_x + $sign * $distance}] $trunk_y]
-    }
-    set nets [buffer_chain ${clock}_trunk_${side} $trunk_cell $root_net $points]
-    dict set arms $side $nets
-    lappend trunk_nets {*}$nets
-  }
-
-  # Padding and tap buffers
-  # A tap gets one buffer at its node and one more for each trunk stage that
-  # the deepest tap has over it, spread towards its registers.
   set tap_nets {}
-  dict for {tap iterms} $taps {
-    lassign [dict get $node_of $tap] side node distance
+  set heads [dict create]
+  dict for {side entries} $sides {
     set sign [expr {$side eq "west" ? -1 : 1}]
-    set x0 [expr {$root_x + $sign * $distance}]
-    set y0 $trunk_y
-    set pads [expr {$depth - $node}]
-    lassign [dict get $places $tap] x1 y1
-    set points {}
-    for {set i 0} {$i <= $pads} {incr i} {
-      set share [expr {double($i) / ($pads + 1)}]
-      lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    set branches {}
+    set current {}
+    foreach entry [lsort -real -decreasing -index 0 $entries] {
+      if {[llength $current] == $::branch_taps
+          || ([llength $current] && [lindex $current 0 0] - [lindex $entry 0] > $::tap_span)} {
+        lappend branches $current
+        set current {}
+      }
+      lappend current $entry
     }
-    set nets [buffer_chain ${clock}_tap_${tap} $trunk_cell [lindex [dict get $arms $side] $node-1] $points]
-    lappend trunk_nets {*}[lrange $nets 0 end-1]
-    set tap_net [lindex $nets end]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $tap_net
+    lappend branches $current
+    set index 0
+    foreach branch $branches {
+      set reach [lindex $branch 0 0]
+      set stages [expr {max(2, int(ceil($reach / $trunk_step)))}]
+      set points {}
+      for {set k 0} {$k < $stages} {incr k} {
+        lappend points [list [expr {$root_x + $sign * $reach * $k / $stages}] $trunk_y]
+      }
+      if {![dict exists $heads $side]} {
+        dict set heads $side [buffer_chain ${clock}_trunk_${side}_head $trunk_cell $root_net [lrange $points 0 0]]
+        lappend trunk_nets {*}[dict get $heads $side]
+      }
+      set chain [buffer_chain ${clock}_trunk_${side}$index $trunk_cell [dict get $heads $side] [lrange $points 1 end]]
+      lappend trunk_nets {*}$chain
+      foreach entry $branch {
+        lassign $entry distance tap x
+        set iterms [dict get $fine $tap]
+        lassign [centroid $iterms] tx ty
+        set place [list $x [expr {$ty >= $trunk_y ? $trunk_y + 5.0 : $trunk_y - 5.0}]]
+        lappend tap_nets [local_tree $clock $tap [lindex $chain end] $place $iterms]
+        puts [format "%-8s tap %-18s %5d sinks at %7.1f %6.1f, branch %s%d of %d stages" \
+          $clock $tap [llength $iterms] $tx $ty $side $index $stages]
+      }
+      incr index
     }
-    lappend tap_nets [$tap_net getName]
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    puts [format "%-8s tap %-16s %5d sinks at %7.1f %6.1f over %4.0f x %4.0f um, trunk node %s %d, %d padding" \
-      $clock $tap [llength $iterms] $x1 $y1 [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $side $node $pads]
   }
 
-  puts [format "%-8s mux at %7.1f %6.1f, %d buffers to every tap" $clock $root_x $trunk_y [expr {$depth + 1}]]
+  puts [format "%-8s mux at %7.1f %6.1f" $clock $root_x $trunk_y]
   list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
 }
 
@@ -443,7 +505,9 @@ lassign [build_domain clk_sys $trunk_cell $trunk_step $line_step $tap_span $smal
 # Each fast clock port drives its controller's own flops and clock gate
 # through a buffered line, whose first buffer is the port buffer. The last
 # buffer stands at the controller: one a step short of it left 316 ps of
-# clock slew at tt on the controller's own flops.
+# clock slew at tt on the controller's own flops. The stages before it that
+# drive the long wires are pairs of inverters, which take about a third less
+# than a clkbuf_16 over 1 mm at ss.
 proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -459,7 +523,11 @@ proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
     set loads {}
   }
   set points [list $start {*}[line_points $start $target $trunk_step]]
-  set nets [buffer_chain ${port}_line $trunk_cell $net $points $type]
+  set cells [list $trunk_cell]
+  if {$type eq "CLOCK" && [llength $points] % 2 == 1} {
+    set cells [concat [lrepeat [expr {[llength $points] - 1}] $::line_cell] $trunk_cell]
+  }
+  set nets [buffer_chain ${port}_line $cells $net $points $type]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect [lindex $nets end]
@@ -568,7 +636,7 @@ puts "scan_en: [llength $scan_en_loads] controller pins on a line of [expr {[lle
 global_connect
 
 # Trunk rule and hold
-# Repair and the tree builder leave the trunks, lines and their buffers as
+# Repair leaves the trunks, lines and their buffers as
 # built; the muxes stay free. Only the trunks take the wide rule. The lines
 # from the pins each carry their clock to one place, and the wide rule on
 # them took tracks that global routing lacked over the bins.
@@ -582,13 +650,3 @@ foreach net [concat $smp_trunk $sys_trunk $smp_line $sys_line $to_sys $to_smp $s
     $driver setDoNotTouch 1
   }
 }
-
-# Local trees
-# The tree builder takes the tap nets alone as roots, so that the trunk stays
-# as built. The local trees get no non-default rule: the bins are short of
-# tracks.
-set ::env(CTS_ARGS) [list -clk_nets [concat $smp_taps $sys_taps] -apply_ndr none -no_tree_balance \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
-  -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_SKEW)]
-puts "Tree builder: $::env(CTS_ARGS)"

@@ -58,21 +58,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 export GPL_KEEP_OVERFLOW      = 0
 
 # Clocks
-# The trunks and taps are built by script, and the tree builder grows the local
-# trees under the taps. Repair waits for the port budgets on the built trees.
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_trunks.tcl
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tree_repair.tcl
+# The trees are built by flow/clock_trees.tcl. Repair waits for the port
+# budgets on the built trees.
 export CLOCK_TREE_SDC         = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-# Slew at the register pins at the slow corner, skew within a local tree, and
-# registers under a leaf buffer. Leaves of 64 registers on clkbuf_8 left 700
-# clock pins over 150 ps at the typical corner once routed, and a slew aim of
-# 0.2 ns doubled the depth of the local trees, so the leaves are smaller and
-# driven by clkbuf_16 instead.
-export CTS_SINK_SLEW          = 0.3
-export CTS_SKEW               = 0.3
-export CTS_CLUSTER_SIZE       = 32
-export CTS_LEAF_BUFFER        = sky130_fd_sc_hd__clkbuf_16
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1

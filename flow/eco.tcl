@@ -20,6 +20,21 @@ set_max_transition 0.45 [current_design]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_summary "Before repair (extracted)"
 
+# Tap balance on the routed wires
+source [file join [file dirname [info script]] clock_arrival.tcl]
+for {set round 1} {$round <= 2} {incr round} {
+  set pads [early_tap_pads slow 0.15]
+  if {![llength $pads]} {
+    break
+  }
+  set before [eco_cells]
+  global_route -start_incremental
+  insert_pads $pads
+  eco_route $before
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  eco_summary "After tap balance round $round (extracted)"
+}
+
 # Metal fill comes after this stage and adds coupling: on the first layout
 # repaired here, the worst input path read +0.24 ns in this stage and -0.07 ns
 # after fill, so setup keeps 0.4 ns in hand. The repair changes only the

@@ -1,4 +1,4 @@
-# After the trees: taps evened out, scan_clk matched, port budgets, timing repair
+# After the trees: taps balanced, scan_clk matched, port budgets, timing repair
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
@@ -26,65 +26,13 @@ proc delay_before {pin cell name offset} {
   }
 }
 
-# A held cell right behind an instance's output, on held nets
-proc delay_after {inst cell name} {
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  set box [$inst getBBox]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $net setDoNotTouch 0
-  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name $name -net_name $name
-  $inst setDoNotTouch $held
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    [$iterm getInst] setDoNotTouch 1
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[$pin getNet] ne "NULL" && [$pin isOutputSignal]} {
-        [$pin getNet] setDoNotTouch 1
-      }
-    }
-  }
-  [$output getNet] setDoNotTouch 1
-}
-
-# Tap balance
-# The local trees differ in depth and span. Each tap that is early against
-# the latest of its domain, at the slow corner, gets buffers behind its tap
-# buffer until it is within half a buffer's delay. In front of the tap
-# buffer, on the slow edge of a long trunk stage, a pad took 0.49 ns once
-# routed against 0.2 ns estimated here (run 10), and the padded taps came
-# last.
-set pad_cell sky130_fd_sc_hd__clkbuf_16
-dict for {clock entries} [tap_buffers] {
-  set samples [dict create]
-  set means [dict create]
-  dict for {tap inst} $entries {
-    set pins [tree_sinks [[$inst findITerm X] getNet]]
-    set sample {}
-    for {set i 0} {$i < [llength $pins]} {incr i [expr {max(1, [llength $pins] / 64)}]} {
-      lappend sample [lindex $pins $i]
-    }
-    dict set samples $tap $sample
-    dict set means $tap [mean_arrival $clock slow $sample]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  dict for {tap inst} $entries {
-    set pads 0
-    set step 0.2
-    while {$pads < 16 && $latest - [dict get $means $tap] > $step / 2} {
-      incr pads
-      delay_after $inst $pad_cell ${clock}_balance_${tap}
-      estimate_parasitics -placement
-      set mean [mean_arrival $clock slow [dict get $samples $tap]]
-      set step [expr {$mean - [dict get $means $tap]}]
-      dict set means $tap $mean
-    }
-    puts [format "%-8s tap %-9s %.3f ns at the slow corner, %d balance buffers" $clock $tap [dict get $means $tap] $pads]
+# Tap balance on estimated wires
+# Routing moves the arrivals, so global routing and the routed repair balance
+# the taps again on their own wires, adding delay only.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  if {![insert_pads [early_tap_pads slow 0.15]]} {
+    break
   }
 }
 
