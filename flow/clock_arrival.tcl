@@ -81,7 +81,7 @@ proc tap_buffers {} {
 }
 
 # Delay cells, with their delay at ss into a light load (ns)
-set pad_cells {
+set ::pad_cells {
   sky130_fd_sc_hd__clkbuf_2 0.31
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.64
