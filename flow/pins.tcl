@@ -14,13 +14,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Clock pins level with the trunks
+# Clock pins and rst_sys_n level with the trunks
 # Placed freely, the clock pins went to the top corners, and each line to its
-# controller ran 600 um more, up the edge, with a buffer stage more.
+# controller ran 600 um more, up the edge, with a buffer stage more. The
+# joint reset's release from rst_sys_n runs the length of the strip, and from
+# a bottom corner it missed recovery by 0.07 ns at ss.
 set die [[ord::get_db_block] getDieArea]
 set middle [expr {[ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]}]
 set pitch 4.08
-foreach {port edge offset} {clk_smp left 0 clk_sys right 0 scan_clk right 1 scan_en right -1} {
+foreach {port edge offset} {clk_smp left 0 clk_sys right 0 scan_clk right 1 scan_en right -1 rst_sys_n right -2} {
   set x [expr {$edge eq "left" ? 0.0 : [ord::dbu_to_microns [$die xMax]]}]
   place_pin -pin_name $port -layer $::env(IO_PLACER_H) -location [list $x [expr {$middle + $offset * $pitch}]] \
     -force_to_die_boundary
