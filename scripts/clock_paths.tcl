@@ -39,7 +39,7 @@ proc timed_pin {inst} {
     set pin "[$inst getName]/$name"
     with_output_to_variable text {report_checks -to [get_pins $pin] -path_delay min -format full_clock_expanded \
       -fields {input_pins slew cap fanout} -digits 3}
-    if {[string match "*slack*" $text]} {
+    if {[string match "*slack*" $text] && [llength [regexp -all -inline {clock \S+ \(rise edge\)} $text]] >= 2} {
       return $text
     }
   }
