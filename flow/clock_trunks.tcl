@@ -19,13 +19,17 @@ set tap_span 600.0
 set smallest_tap 16
 
 # Tree sizes
-# A leaf drives at most 32 registers, which keeps the clock pins under the
-# 150 ps slew limit at tt (leaves of 64 on clkbuf_8 did not). A tap buffer
-# and a first-level buffer each drive at most 0.25 pF at ss, which keeps
-# their slew near 0.4 ns under the 0.5 ns limit: four first-level buffers of
-# six leaves under a tap, and six tap buffers on a branch.
-set leaf_size 32
-set leaf_span 100.0
+# A leaf drives at most 24 registers within 80 um, which keeps the clock pins
+# under the 150 ps slew limit at tt. Leaves of 64 on clkbuf_8 did not, and
+# leaves of 32 within 100 um on clkbuf_16 came to 148.7 ps in sign-off's
+# extraction (run 18). A tap buffer
+# and a first-level buffer each drive at most about 0.25 pF at ss, which
+# keeps their slew near 0.4 ns under the 0.5 ns limit: three first-level
+# buffers of six leaves under a tap, and six tap buffers on a branch. Taps
+# with five and six first-level buffers reached 0.50 and 0.55 ns of slew in
+# sign-off's extraction (run 18).
+set leaf_size 24
+set leaf_span 80.0
 set light_leaf 8
 set light_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set group_size 6
@@ -33,6 +37,7 @@ set group_span 400.0
 set tap_size 768
 set branch_taps 6
 set tap_width 500.0
+set tap_groups 3
 
 proc um {dbu} {
   ord::dbu_to_microns $dbu
@@ -333,6 +338,15 @@ proc bisect {items size span} {
   concat [bisect [lrange $sorted 0 $cut-1] $size $span] [bisect [lrange $sorted $cut end] $size $span]
 }
 
+# First-level buffers that the local tree of these registers needs
+proc tree_groups {iterms} {
+  set leaves {}
+  foreach leaf [bisect [lmap iterm $iterms {list {*}[iterm_xy $iterm] $iterm}] $::leaf_size $::leaf_span] {
+    lappend leaves [list {*}[centroid [lmap item $leaf {lindex $item 2}]] {}]
+  }
+  llength [bisect $leaves $::group_size $::group_span]
+}
+
 # Tap buffer, first-level buffers and leaves of one tap. Returns the tap net.
 proc local_tree {clock tap input place iterms} {
   set leaves {}
@@ -438,6 +452,28 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
       incr index
     }
   }
+
+  # A tap whose local tree would need more than tap_groups first-level
+  # buffers is halved until none does.
+  set fitted [dict create]
+  dict for {tap iterms} $fine {
+    set queue [list [list $tap $iterms]]
+    while {[llength $queue]} {
+      set queue [lassign $queue head]
+      lassign $head name members
+      if {[tree_groups $members] <= $::tap_groups} {
+        dict set fitted $name $members
+        continue
+      }
+      set index 0
+      foreach part [bisect [lmap iterm $members {list {*}[iterm_xy $iterm] $iterm}] \
+                      [expr {([llength $members] + 1) / 2}] 1e9] {
+        lappend queue [list ${name}_$index [lmap item $part {lindex $item 2}]]
+        incr index
+      }
+    }
+  }
+  set fine $fitted
 
   # Branches
   # Seen from the mux, the taps of each side are taken from the farthest in,

@@ -45,9 +45,12 @@ for {set round 1} {$round <= 2} {incr round} {
 # added 5,000 cells and cost 0.7 ns of setup.
 # The reset and scan_en lines are held while the layout is built. Here their
 # nets may take a repair buffer where a rerouted wire misses the slew limit,
-# as a reset tap did by 0.06 ns in run 13.
+# as a reset tap did by 0.06 ns in run 13. The reset pins' own lines stay
+# held: freed, they took two to four buffers on each 650 um stage, none for
+# a slew miss, and the joint reset's release from rst_smp_n missed its
+# one-period bound by 0.10 ns (run 19).
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && ![regexp {^rst_(smp|sys)_n(_line_\d+)?$} [$net getName]]} {
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
