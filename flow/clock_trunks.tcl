@@ -36,6 +36,7 @@ set group_size 6
 set group_span 400.0
 set tap_size 768
 set branch_taps 6
+set head_branches 6
 set tap_width 500.0
 set tap_groups 3
 
@@ -480,8 +481,10 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
   # at most branch_taps at a time over at most tap_span. A branch is a chain of
   # trunk buffers in at least two equal steps of at most trunk_step out to its farthest
   # tap, and its last wire passes its taps. The branches of a side share
-  # their first stage, a head buffer at the mux, so the mux drives two
-  # buffers only and near taps pass as many stages as far ones.
+  # their first stage, a head buffer at the mux for every head_branches of
+  # them, so the mux drives a few buffers only and near taps pass as many
+  # stages as far ones. A head of twelve branches left 0.504 ns of slew at
+  # their inputs in sign-off's extraction (run 19).
   set sides [dict create]
   dict for {tap iterms} $fine {
     set x [lindex [centroid $iterms] 0]
@@ -511,11 +514,12 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
       for {set k 0} {$k < $stages} {incr k} {
         lappend points [list [expr {$root_x + $sign * $reach * $k / $stages}] $trunk_y]
       }
-      if {![dict exists $heads $side]} {
-        dict set heads $side [buffer_chain ${clock}_trunk_${side}_head $trunk_cell $root_net [lrange $points 0 0]]
-        lappend trunk_nets {*}[dict get $heads $side]
+      set head $side[expr {$index / $::head_branches}]
+      if {![dict exists $heads $head]} {
+        dict set heads $head [buffer_chain ${clock}_trunk_${head}_head $trunk_cell $root_net [lrange $points 0 0]]
+        lappend trunk_nets {*}[dict get $heads $head]
       }
-      set chain [buffer_chain ${clock}_trunk_${side}$index $trunk_cell [dict get $heads $side] [lrange $points 1 end]]
+      set chain [buffer_chain ${clock}_trunk_${side}$index $trunk_cell [dict get $heads $head] [lrange $points 1 end]]
       lappend trunk_nets {*}$chain
       foreach entry $branch {
         lassign $entry distance tap x

@@ -22,8 +22,19 @@ eco_summary "Before repair (extracted)"
 
 # Tap balance on the routed wires
 source [file join [file dirname [info script]] clock_arrival.tcl]
+# Only taps behind a delay cell take one more here, so that no trunk net is
+# routed again: the far clk_smp branch, routed again around four new cells,
+# came out 0.28 pF and 0.6 ns with 0.44 ns of slew (run 20).
 for {set round 1} {$round <= 2} {incr round} {
-  set pads [early_tap_pads slow 0.15]
+  set pads {}
+  foreach pad [early_tap_pads slow 0.15] {
+    set net [[[lindex $pad 0] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *_pad_* [[$iterm getInst] getName]]} {
+        lappend pads $pad
+      }
+    }
+  }
   if {![llength $pads]} {
     break
   }
@@ -46,11 +57,20 @@ for {set round 1} {$round <= 2} {incr round} {
 # The reset and scan_en lines are held while the layout is built. Here their
 # nets may take a repair buffer where a rerouted wire misses the slew limit,
 # as a reset tap did by 0.06 ns in run 13. The reset pins' own lines stay
-# held: freed, they took two to four buffers on each 650 um stage, none for
-# a slew miss, and the joint reset's release from rst_smp_n missed its
-# one-period bound by 0.10 ns (run 19).
+# held but for a net that misses the slew limit: all freed, they took two to
+# four buffers on each 650 um stage, none for a slew miss, and the joint
+# reset's release from rst_smp_n missed its one-period bound by 0.10 ns.
+with_output_to_variable violators {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+  set found [get_pins -quiet $pin]
+  if {[llength $found]} {
+    lappend slow_nets [get_full_name [get_nets -of_objects $found]]
+  }
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && ![regexp {^rst_(smp|sys)_n(_line_\d+)?$} [$net getName]]} {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"
+      && (![regexp {^rst_(smp|sys)_n(_line_\d+)?$} [$net getName]] || [$net getName] in $slow_nets)} {
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
