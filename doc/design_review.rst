@@ -4,8 +4,11 @@ Design review
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R11, then S1 to S6), and all cases are fixed in the
 Specification and the Interface. Rows from T1 on are architecture changes
-that later runs called for, each worked through the same way. The last
-column names the bench run or flow run that covers each case.
+that later runs called for, each worked through the same way. Rows from U1
+on work cases through the trees, pin lines and host link fence of release
+1.1 (Floorplan, Zones and Clock trees), which moved the clk_sys controller
+150 um east. The last column names the bench run or flow run that covers
+each case.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +212,83 @@ column names the bench run or flow run that covers each case.
      - The gate has a copy at each group of its loads, and each reset pin a
        line of strong buffers past both copies (Floorplan, Reset lines).
      - Recovery and removal slack in timing sign-off
+   * - U1
+     - The mux select follows scan_en, which the tester changes while
+       scan_clk is low at the pin. At the mux, scan_clk arrives about 1.4 ns
+       late at ss, and later still behind the delay cells in front of the
+       earlier controller. A select that switches while scan_clk is high
+       there gives one domain an extra shift edge or cuts the last shift
+       pulse short. Every mode fixes scan_en by case analysis, so no timing
+       mode sees it.
+     - Serious
+     - No change in this release, and the case stays open as a listed
+       weakness. scan_en reaches each controller on a line of its own from
+       the east pin beside the scan_clk line, so the two arrive late by
+       similar amounts, but no timing check bounds their difference. The
+       routed netlist's controller simulation, with the delays of ss and of
+       ff, fails on a runt at either controller and is seen to fail with
+       selects 30 ns late. A scan_en change at the edges of the tester's
+       window was not simulated.
+     - Controller simulation on the routed netlist (``make
+       handoff_occ_sim``), release run
+   * - U2
+     - In shift, chain ends of the two domains are matched within half a
+       delay cell, and each domain spreads by up to 0.6 ns, so flops of
+       different domains can be 0.75 ns apart at ss. A chain that hopped
+       between domains would need a lockup latch, and the crossings' hold
+       exceptions hold only in func and capture.
+     - Serious
+     - Holds as built: every chain stays within one domain (Floorplan,
+       Scan), and the routed repair fixes hold in shift mode with the
+       sign-off constraints of that mode.
+     - Timing sign-off in shift, hold at ff; placed check of the chains
+   * - U3
+     - Balancing stops within one delay cell (0.2 ns or more) of the latest
+       tap's mean, and registers spread up to 0.14 ns about their tap's
+       mean, so skew can come near its 0.6 ns budget. The clk_smp insertion
+       of run 20 keeps 0.146 ns, less than one cell.
+     - Minor
+     - No change. Run 20 gives 0.396 and 0.335 ns of skew at ss. A finer
+       step, and balance on each tap's latest register, are left open.
+     - Own clock check, run 20 and release run
+   * - U4
+     - Taps are balanced at ss alone. Near taps are delayed by cells, far
+       ones by trunk wire, and cells shrink more than wire at ff, so padded
+       taps come early there and hold between taps changes.
+     - Minor
+     - No change. Skew at ff is 0.156 and 0.120 ns in run 20, and hold is
+       met at ff in every mode.
+     - Own clock check at ff; hold in timing sign-off
+   * - U5
+     - With the clk_sys controller at x = 2671 um, its farthest taps stand
+       about 2.3 mm east and west, still within two trunk stages of 1.2 mm.
+       The host ports are timed from the mean clock arrival, so the
+       insertion does not eat into the port budgets.
+     - None
+     - Holds. A shadow tap more than 2.4 mm west would need a third trunk
+       stage, which the flow gives it by the stage rule.
+     - Own clock check; port paths in timing sign-off
+   * - U6
+     - An odd count of inverters on a pin line, or a scan_clk line split
+       inside a pair, would invert a clock at one controller.
+     - None
+     - Holds. A line has inverters only where its stage count before the
+       controller's buffer is even, and the delay cells do not invert.
+     - Equivalence of the routed netlist; timing sign-off with propagated
+       clocks
+   * - U7
+     - With rst_sys_n at the middle of the east edge, the joint reset's
+       longest release runs 4.7 mm to the front end against its one-period
+       bound.
+     - None
+     - Holds with the reset lines held through the routed repair (run 19):
+       +0.34 ns in the flow's extraction.
+     - Recovery slack in timing sign-off
+   * - U8
+     - The plan gave the controllers at x = 1400 and 3900 um, the clk_sys
+       domain in the east zone alone, and the east pins 12 um apart, which
+       the layout no longer matches.
+     - Minor
+     - The floorplan notes give the places of run 20 and the host pins'
+       pitch.
+     - Placed check

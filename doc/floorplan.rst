@@ -150,7 +150,7 @@ Zones
      - Energy RAMs of bins 0 to 3
      - none
      - Rotator, correlators and energy unit of each bin above its RAM,
-       ``u_occ_smp`` near x = 1400
+       ``u_occ_smp`` at x = 1998
    * - 2700 to 2760
      - none
      - none
@@ -158,11 +158,30 @@ Zones
    * - 2760 to 5120
      - Q bank 0, I banks 0 and 1
      - Q banks 1 to 3
-     - Symbol buffers, packet unit, ``u_occ_sys`` near x = 3900, east pin
+     - Symbol buffers, ``u_occ_sys`` at x = 2671 (run 20), and at the east
+       end of the middle band the packet units with the host link's port
        registers
 
-The clk_smp domain ends at the crossings near x = 2730, and the clk_sys
-domain holds only the east zone. No macro stands north of a bin.
+The clk_smp domain ends at the crossings near x = 2730, but for registers
+that placement takes up to x = 3500 um beside the symbol FIFOs. The clk_sys
+domain holds the east zone and the configuration shadow in the front end
+(below). No macro stands north of a bin.
+
+The packet units take and drive the host link, so their registers are its
+port registers. They have a fence of their own at the east end of the middle
+band, between the halos of the last symbol banks and west of the pin band,
+and the 68 host pins are placed on the east edge level with it. The fence is
+sized from the area of the packet units' cells at 40% density, near that of
+the front-end and bin fences, which leaves room for the buffers that repair
+adds. In the layout it is 109 x 267 um (x = 4873 to 4982 um, y = 501 to
+768 um). Without it, placement pulled the packet units west towards the
+688-bit configuration shadow that their write bus feeds, and the receive
+port register stood up to 4.45 mm from its pin, where the port's 4.5 ns
+budget had to cover the strip (worst setup +0.062 ns in run 17). Now the
+write bus crosses the strip from register to register, with a whole clk_sys
+period, and the placed check holds every host link and sample port register
+within 718 um of its pin, the length over which the wire takes the 0.6 ns
+skew budget at ss.
 
 The four energy RAMs take 4 x 479.78 + 3 x 60 = 2099.12 um and fill the bin
 zone from x = 600 to 2699.12. The three symbol banks of each east row take
@@ -260,7 +279,10 @@ Pins
      - Host link, ``clk_sys``, ``rst_sys_n``, scan ports and ``scan_clk``
      - 105
 
-The east edge takes 105 pins along 1280 um, about 12 um apart. Signals route
+The east edge takes 105 pins. The 68 host link pins stand level with the
+packet units' fence, y = 501 to 768 um, about 3.9 um apart, and clk_sys,
+scan_clk, scan_en and rst_sys_n stand at the middle of the edge among them.
+The scan pins take the rest of the edge. Signals route
 on met1 to met4, and the power grid uses met4 and met5. The timing budgets of
 the ports are in Integration notes, Port timing.
 
@@ -294,114 +316,169 @@ group covers a whole clock pair.
 Clock trees
 ~~~~~~~~~~~
 
-Each tree starts at its controller. A buffered line brings the fast clock
-from its pin, and scan_clk from the east pin, to the controller's mux. From
-the mux a trunk of clkbuf_16 cells runs west and east along the middle band
-in equal stages, and every SRAM column of the domain, with the registers
-west and east of the columns in slices of at most 600 um, gives a north and
-a south tap. A tap hangs on the trunk wire that passes it. The tree builder
-grows a local tree of two or three levels under each tap, with leaves of at
-most 32 registers for the 150 ps clock-pin slew limit at tt. Taps that are
-early at ss then get buffers behind their tap buffer, and the earlier
-controller gets buffers in front of its scan_clk input, until the chain ends
-of both domains see scan_clk within half a buffer.
+Each tree starts at its controller. A line from the pin brings the fast
+clock, and another brings scan_clk from the east pin, to the controller's
+mux. The line's stages over the long wires are clock inverters in pairs,
+and its last stage, at the controller, is a clkbuf_16 that drives the
+controller's own flops and gate. From the mux, one head buffer per side
+feeds branches of clkbuf_16 cells along the middle band. A branch serves up
+to six taps within 600 um and reaches its farthest tap in at least two
+equal stages of at most 1.2 mm. A tap spans at most 500 um, and its
+buffer, on the trunk level at the tap's x, drives a local tree of exactly
+two levels: at most three first-level buffers of up to six leaves each, and
+leaves of up to 24 registers within 80 um, so a tap holds at most 432
+registers. All are clkbuf_16 but for leaves of eight registers or fewer
+(clkbuf_8). In run 18, taps with five and six first-level buffers reached
+0.50 and 0.55 ns of slew at ss, and leaves of 32 registers 148.7 ps at tt,
+in the sign-off command's extraction. Every register is therefore the same
+number of stages from its mux: head, branch, tap, first level and leaf. The
+flow builds the trees by script (``flow/clock_trunks.tcl``) and no longer
+runs the tree builder, whose local trees were up to three levels deep with
+a clkbuf_4 in them.
+
+The taps are balanced by delay, never by stage count. After the trees are
+built, after global routing and again on the routed layout, the timer gives
+the mean arrival of each tap's registers at ss, and each tap that is early
+against the latest tap of its domain gets one delay cell in front of its tap
+buffer, the largest that does not overshoot, until all are within one cell.
+The latest tap gets none. The cells are clkbuf_2 (0.31 ns at ss into a light
+load), clkdlybuf4s15_1 (0.50 ns), clkdlybuf4s25_1 (0.64 ns) and
+clkdlybuf4s50_1 (0.97 ns). The earlier controller then gets delay cells in
+front of its scan_clk input until the chain ends of both domains see
+scan_clk within half a cell.
+
+The controllers stand where the same rule as before puts them (x = 1998 um
+for clk_smp and about 2520 um for clk_sys). The clk_smp
+registers reach from x = 180 um to 3500 um, whose middle is about
+1840 um. Moving the controller there would shorten the func line by 160 um
+and the west branches by as much, about 0.1 ns, and was not taken.
 
 Each domain has a skew budget of 0.6 ns and an insertion budget of 4.5 ns,
-controller included. The plan, before any tree was built, was as follows.
+controller included. The floor below is the least insertion that this
+structure can give at ss. It counts the pin line and the controller as
+built, then two full-length trunk stages of 1.2 mm (the farthest taps stand
+1.8 mm from the clk_smp mux and 2.2 mm from the clk_sys one), one tap stage
+and the two levels of the local tree. The line, gate and mux take their
+delays from run 20's latest paths, and the rest from run 19's (0.60 ns for
+a full trunk stage, 0.30 ns for a tap stage, 0.70 ns for the local tree).
+The late delays add up to a little more than the mean of
+early and late arrival that the insertion check takes, which is about the
+late figure divided by 1.05. In shift, scan_clk reaches the mux without the
+gate.
 
-.. list-table::
+.. list-table:: Floor of the insertion at ss, late delays (ns)
    :header-rows: 1
 
    * - Stage
-     - clk_smp (ns)
-     - clk_sys (ns)
-   * - Port buffer
-     - 0.3
-     - 0.3
-   * - Pin to controller (1.4 mm and 1.2 mm)
-     - 0.7
-     - 0.6
-   * - Controller, mux and gate at ss
-     - 0.8
-     - 0.8
-   * - Trunk
-     - 0.7
-     - 0.6
-   * - Local tree
-     - 1.0
-     - 1.0
-   * - Total
-     - 3.5
-     - 3.3
+     - clk_smp func
+     - clk_sys func
+     - clk_smp shift
+     - clk_sys shift
+   * - Port and line to the controller
+     - 1.25
+     - 1.24
+     - 1.42
+     - 1.41
+   * - Gate and mux
+     - 0.75
+     - 0.67
+     - 0.51 (mux only)
+     - 0.43 (mux only)
+   * - Trunk, two full stages
+     - 1.20
+     - 1.20
+     - 1.20
+     - 1.20
+   * - Tap stage
+     - 0.30
+     - 0.30
+     - 0.30
+     - 0.30
+   * - Local tree, two levels
+     - 0.70
+     - 0.70
+     - 0.70
+     - 0.70
+   * - Floor, late
+     - 4.20
+     - 4.11
+     - 4.13
+     - 4.04
+   * - Floor, mean (late / 1.05)
+     - 4.00
+     - 3.91
+     - 3.93
+     - 3.85
+   * - Run 20, latest register (own clock check)
+     - 4.354
+     - 4.209
+     - 4.290
+     - 4.152
 
-The plan's stage delays hold only at the fast corner. At ss a clkbuf_16
-stage takes about 0.26 ns of its own and 0.22 ns for each mm of wire that it
-drives, and the SDC holds every net to 0.5 ns of slew, which bounds a trunk
-stage to about 1.2 mm and a line stage to about 1.5 mm. The geometry sets the
-rest. The clk_smp registers reach from x = 340 um to 3500 um and the clk_sys
-registers from 330 um (the configuration shadow in the front end) to
-4700 um, so scan_clk, which enters in the east, runs at least 4.66 mm to the
-farthest clk_smp register, and clk_sys the same to its shadow registers.
-Four or five buffer stages, the gate and mux (0.7 ns) and a local tree
-(1.1 to 1.4 ns) then add up to 4.6 to 5.0 ns.
+The latest registers stand 0.2 to 0.4 ns above the floor. Every tap is
+padded up to the latest tap's mean arrival, the latest register of a tap
+came up to 0.14 ns after the tap's mean on the estimated wires of the clock
+tree step (``4_clock_tree.rpt``), and the delay cells come in steps of at
+least 0.2 ns.
 
 The latest path of each domain at ss, stage by stage, is reported by
-``make clock_paths``. The table compares run 6, whose trees had deep local
-trees, padding on near taps and a controller line that ran past taps and
-back, with run 17, the signed-off layout, from the clock path listing of
-run 17. Run 17 repeats run 14's trees, those of the release, with the cells
-that the routed repair added and resized. Its latest paths pass the same
-cells as run 14's, and no stage differs from run 14's by more than 11 ps.
-The latest register of each domain now sits behind a near tap with padding
-and balance cells, since the taps are balanced on estimated wires and come
-out within about 0.4 ns.
+``make clock_paths``. The table below compares run 17, the signed-off
+layout of release 1.0, with run 20. In run 17 the latest registers sat
+behind near taps that carried a padding buffer for the trunk stage that the
+farthest taps had more, two balance buffers behind the tap buffer, each
+driving almost no wire, and a local tree of three levels.
 
 .. list-table:: Latest clock path at ss, func mode, late delays (ns)
    :header-rows: 1
 
    * - Stage
-     - clk_smp run 6
-     - clk_sys run 6
      - clk_smp run 17
      - clk_sys run 17
+     - clk_smp run 20
+     - clk_sys run 20
    * - Port
-     - 0.18
-     - 0.15
      - 0.12
      - 0.17
+     - 0.23
+     - 0.23
    * - Pin line to the controller
-     - 1.67 (4 stages)
-     - 1.81 (4 stages)
-     - 1.49 (2 stages and the controller's buffer)
-     - 1.45 (2 stages and the controller's buffer)
+     - 1.49 (three clkbuf_16)
+     - 1.45 (three clkbuf_16)
+     - 1.02 (two clkinv_16, one clkbuf_16)
+     - 1.01 (two clkinv_16, one clkbuf_16)
    * - Gate and mux
-     - 0.70
-     - 0.72
      - 0.71
      - 0.68
+     - 0.75
+     - 0.67
    * - Trunk
-     - 1.27 (2 stages)
-     - 0.54 (1 stage)
      - 0.49 (1 stage)
      - 0.52 (1 stage)
+     - 0.73 (2 stages, near branch)
+     - 1.03 (2 stages)
    * - Tap, padding and balance
-     - 1.03 (3 cells)
-     - 1.21 (3 cells)
      - 1.28 (4 cells)
      - 1.19 (4 cells)
+     - 1.14 (2 delay cells and the tap)
+     - 0.88 (3 delay cells and the tap)
    * - Local tree
-     - 2.06 (4 levels)
-     - 3.04 (7 levels)
      - 1.29 (3 levels)
      - 0.92 (2 levels)
+     - 0.70 (2 levels)
+     - 0.61 (2 levels)
    * - Register clock pin
-     - 6.91
-     - 7.47
      - 5.36
      - 4.93
+     - 4.57
+     - 4.42
 
-The insertion budget is missed in both domains and stays listed, with the
-attempts in the run records (runs 7 to 14).
+In run 20 the latest register of each domain sits behind a near tap that
+the balance delayed, by two cells in clk_smp and three in clk_sys. The
+balance works on the mean arrival of a sample of each tap's registers,
+while the insertion check takes the latest register, so a delayed tap whose
+registers spread more than others can hold the latest one. Whether these
+taps also came out later on average than the latest tap without delay cells
+was not measured.
 
 Timing budgets
 --------------

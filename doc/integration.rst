@@ -186,9 +186,11 @@ two. The mean is what the port budgets count from.
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
-domains through the controllers. The specification's insertion budget of
-4.5 ns is missed at ss in both domains and stands in the pending list, so
-the chip must balance against the figures above and not against the budget.
+domains through the controllers. The figures above are release 1.0's. The
+trees of release 1.1 meet the specification's insertion budget of 4.5 ns at
+ss in the own clock check (run 20), and its hand-off figures replace these
+once its release run has built the views. The chip should balance against
+the hand-off figures in either case.
 The skew at ss is within its 0.6 ns budget, 0.37 ns in clk_smp and 0.42 ns
 in clk_sys, and in shift the first and last registers of the 16 chains see
 scan_clk within 0.29 ns of each other (own clock check, run 17).
