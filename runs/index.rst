@@ -149,3 +149,28 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.28 (the sign-off record's cell area)
+   * - :doc:`r18-shallow-trees`
+     - detailed route, fill, GDS; sign-off slack and electrical
+     - +0.165 (sign-off, recovery at ss) / met
+     - 0
+     - +0.453 (sign-off, ss); +0.109 (flow, fast)
+     - 0
+     - 0 router; sign-off electrical failed on 11 clock pins' slew
+     - not read
+   * - :doc:`r19-three-groups-per-tap`
+     - detailed route, fill, GDS; sign-off slack, electrical and clocks
+     - met (sign-off slack 66 of 66)
+     - 0
+     - +0.106 (flow, fast)
+     - 0
+     - 0 router; sign-off electrical failed on slew at the held rst_smp_n
+       line and three branch inputs
+     - not read
+   * - :doc:`r20-heads-and-routed-balance`
+     - detailed route, fill, GDS; sign-off slack, electrical and clocks
+     - +0.454 (sign-off, ss) / met
+     - 0
+     - +0.112 (sign-off, ff)
+     - 0
+     - 0 router
+     - not read
