@@ -105,14 +105,21 @@ def check_controller(rows, name, clock, period, errors, timed=False):
     scan_clk = changes(rows, "scan_clk")
 
     # With delays the output is unknown at the start, until its inputs have
-    # passed the cells, and must be known before scan_clk first rises.
+    # passed the cells, and must be known before scan_clk first rises. The
+    # start ends at the last unknown value before that rise: an output can be
+    # known for a while before its select is, as long as both mux inputs agree
+    # (run 21, where the clk_smp select settled 2.3 ns after the first fast
+    # clock edge reached the gate at ss).
     if timed:
-        known = [index for index, (_, values) in enumerate(rows) if values[name] in "01"]
-        if not known or rows[known[0]][0] >= edges(scan_clk, "1")[0]:
+        first_scan = edges(scan_clk, "1")[0]
+        unknown = [index for index, (time, values) in enumerate(rows)
+                   if values[name] not in "01" and time < first_scan]
+        start = unknown[-1] + 1 if unknown else 0
+        if start >= len(rows) or rows[start][0] >= first_scan:
             errors.append(f"{name}: output still unknown at the first rise of scan_clk")
             return []
-        print(f"occ: {name} known from {rows[known[0]][0]:.3f} ns")
-        rows = rows[known[0]:]
+        print(f"occ: {name} known from {rows[start][0]:.3f} ns")
+        rows = rows[start:]
     for time, values in rows:
         if values[name] not in "01":
             errors.append(f"{name}: output is {values[name]} at {time:.3f} ns")
