@@ -174,3 +174,13 @@ Runs
      - 0
      - 0 router
      - not read
+   * - :doc:`r21-first-release-try`
+     - a clean checkout of the first release commit: ``make signoff``;
+       SIGNOFF FAIL on the record check alone, hand-off controller
+       simulation failed at start-up
+     - +0.454 (sign-off, ss)
+     - 0
+     - +0.112 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.29 (the sign-off record's cell area)

@@ -53,5 +53,7 @@ east end. The clk_smp controller stays at x = 1998 um.
 
 The sign-off command's slack, electrical and clocks checks ran on this
 layout and passed: slack 66 of 66, with setup +0.454 ns at ss and hold
-+0.112 ns at ff at worst, electrical 28 of 28, and clocks 21 of 21, with 121.1 ps of clock-pin slew at tt at worst.
-This is the configuration of release 1.1, whose own run is run 21.
++0.112 ns at ff at worst, electrical 28 of 28, and clocks 21 of 21, with
+121.1 ps of clock-pin slew at tt at worst.
+This is the configuration of release 1.1. Its first whole sign-off is run
+21, and the release run is run 22.
