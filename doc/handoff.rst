@@ -63,50 +63,57 @@ Integration notes describes both. Each step has a target of its own:
 
    * - Target
      - What it does
-     - Time, run 17
+     - Time, run 21
    * - ``handoff_gds``
      - copies the GDS
      - 4 s
    * - ``handoff_lef``
      - writes the abstract and runs the LEF check
-     - 19 s
+     - 8 s
    * - ``handoff_spef``
      - extracts the three corners
-     - 60 s
+     - 38 s
    * - ``handoff_liberty``
      - writes the two Liberty views and compares their arcs
-     - 32 s
+     - 24 s
    * - ``handoff_netlist``
      - copies the netlist and writes the scan chain list
-     - 1 s
+     - under 1 s
    * - ``handoff_sdc``
      - writes and checks the constraints (Integration notes)
-     - 78 s
+     - 60 s
    * - ``handoff_occ_sim``
      - simulates the clock controllers (Integration notes)
-     - 29 s
+     - not given
    * - ``handoff_readme``
      - writes the README (``handoff`` does this last)
-     - 6 s
+     - not given
    * - ``handoff_bad_inputs``
      - sees the LEF check and the arc comparison fail on bad inputs
-     - 54 s
+     - 31 s
 
-The views of run 17 were made by ``make handoff`` inside ``make signoff``,
-on a machine that ran nothing else. The layout tool ran at four threads for
+The views of run 22 were made by ``make handoff`` inside ``make signoff``,
+on a machine that ran nothing else. The times in the table were read from
+the files of run 21, which built the same layout and the same views the
+same way. The layout tool ran at four threads for
 the abstract, the extractions and the Liberty views, and at one thread for
 the read-back sessions. The six constraint files were written three at a
 time at one thread each and checked at three threads, and the controller
-simulations ran at four threads. The views took about two minutes, and the
-whole of ``make handoff`` just under four. Each time is the interval between
-the last file that the target wrote and the last file of the target before
-it, so the first also includes the start of ``make handoff`` and its check
-of the feed points.
+simulations ran at four threads. The views took about 75 s and the
+constraints another minute. Each time is the interval between the last file
+that the target wrote and the last file of the target before it, so the
+first also includes the start of ``make handoff`` and its check of the feed
+points. The time of ``handoff_bad_inputs`` is counted from its own first
+file. The times of ``handoff_occ_sim`` and ``handoff_readme``, and so that
+of the whole of ``make handoff``, could not be read from the run's files and
+are not given.
 
 The README and the headers of ``arcs.txt`` and ``scan_chains.csv`` give the
-source of run 17's views as commit 63b35dd "with uncommitted changes". The
-only change in the checkout was the crossing report, which
-``make crossing_report`` had rewritten earlier in the same ``make signoff``.
+source of run 22's views as the routed database and the commit of the
+checkout, the commit titled Release 1.1. In run 17 they added "with
+uncommitted changes", because ``make crossing_report`` rewrote the committed
+crossing report earlier in the same ``make signoff``. It now writes into
+``build/ownchecks`` and leaves the checkout as it was.
 
 LEF abstract
 ------------
@@ -152,10 +159,10 @@ pass:
    * - Obstructions
      - met1 to met4 are closed over the whole outline.
 
-On the layout of run 17 every check passed: a 4997.21 x 1264.3 um outline,
+On the layout of run 22 every check passed: a 4997.21 x 1264.3 um outline,
 22 signal pin shapes on the west edge and 105 on the east edge, 309 labels
 of 129 pins, and 90 VDD and 92 VSS pin shapes at the strap ends.
-``make handoff_bad_inputs`` spoils three copies of the abstract. On run 17's
+``make handoff_bad_inputs`` spoils three copies of the abstract. On run 22's
 abstract the check failed on each of them for its reason:
 
 .. list-table::
@@ -163,7 +170,7 @@ abstract the check failed on each of them for its reason:
    :widths: 40 60
 
    * - Bad abstract
-     - Failure, run 17
+     - Failure, run 22
    * - ``host_tx_valid`` moved 10 um along the east edge
      - GDS labels: its shape is no pin shape of the GDS and holds no label,
        and its label lies on no pin shape
@@ -235,8 +242,8 @@ late and early clock-to-output delay at an output.
      - as above, on a chain of clk_sys
 
 A view passes when every arc is within 20 ps of the block's own, well under
-the 50 ps of hold uncertainty. On the layout of run 17 the worst difference
-was 6.5 ps:
+the 50 ps of hold uncertainty. On the layout of run 22 the worst difference
+was 6.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -250,99 +257,99 @@ was 6.5 ps:
      - View, ff (ns)
    * - ``host_tx_ready``
      - setup
-     - -0.265
-     - -0.265
-     - -0.242
-     - -0.242
+     - -0.776
+     - -0.776
+     - -0.393
+     - -0.393
    * - ``host_tx_ready``
      - hold
-     - 3.153
-     - 3.153
-     - 1.161
-     - 1.161
+     - 3.028
+     - 3.028
+     - 1.116
+     - 1.116
    * - ``host_rx_valid``
      - setup
-     - -0.265
-     - -0.265
-     - -0.159
-     - -0.159
+     - -0.912
+     - -0.912
+     - -0.483
+     - -0.483
    * - ``host_rx_valid``
      - hold
-     - 2.977
-     - 2.977
-     - 1.107
-     - 1.107
+     - 3.063
+     - 3.063
+     - 1.138
+     - 1.138
    * - ``smp_i[0]``
      - setup
-     - -2.700
-     - -2.700
-     - -1.088
-     - -1.088
+     - -1.838
+     - -1.838
+     - -0.767
+     - -0.767
    * - ``smp_i[0]``
      - hold
-     - 3.657
-     - 3.657
-     - 1.377
-     - 1.377
+     - 2.893
+     - 2.893
+     - 1.053
+     - 1.053
    * - ``host_tx_valid``
      - late
-     - 7.461
-     - 7.467
-     - 2.630
-     - 2.633
+     - 5.522
+     - 5.524
+     - 1.953
+     - 1.954
    * - ``host_tx_valid``
      - early
-     - 6.556
-     - 6.555
-     - 2.313
-     - 2.311
+     - 4.992
+     - 4.987
+     - 1.731
+     - 1.730
    * - ``host_rx_ready``
      - late
-     - 8.328
-     - 8.329
-     - 2.934
-     - 2.936
+     - 7.346
+     - 7.349
+     - 2.582
+     - 2.583
    * - ``host_rx_ready``
      - early
-     - 7.008
-     - 7.007
-     - 2.479
-     - 2.478
+     - 4.986
+     - 4.983
+     - 1.752
+     - 1.751
    * - ``scan_out[0]``
      - late
-     - 9.947
-     - 9.952
-     - 3.454
-     - 3.454
+     - 8.693
+     - 8.699
+     - 3.011
+     - 3.011
    * - ``scan_out[0]``
      - early
-     - 8.925
-     - 8.921
-     - 3.120
-     - 3.120
+     - 7.751
+     - 7.749
+     - 2.702
+     - 2.700
    * - ``scan_out[15]``
      - late
-     - 5.932
-     - 5.929
-     - 2.078
-     - 2.077
+     - 5.579
+     - 5.583
+     - 1.955
+     - 1.956
    * - ``scan_out[15]``
      - early
-     - 5.299
-     - 5.296
-     - 1.871
-     - 1.870
+     - 5.034
+     - 5.029
+     - 1.742
+     - 1.741
 
-The input arcs agree exactly because a view's check arcs are the block's own
-figures at zero slew, so for inputs the comparison shows that the view reads
-back as it was written. The output arcs pass through the view's load tables
-and the top's derate, and differ by up to 6.5 ps. The hold arcs and
-clock-to-output delays at ss contain the clock insertion of run 17, up to
-5.2 ns on clk_smp and 4.9 ns on clk_sys at ss on the hand-off SPEF, which
-misses the 4.5 ns budget and stays in the pending list.
+The input arcs agree to within 0.1 ps because a view's check arcs are the
+block's own figures at zero slew, so for inputs the comparison shows that
+the view reads back as it was written. The output arcs pass through the
+view's load tables and the top's derate, and differ by up to 6.4 ps. The
+hold arcs and clock-to-output delays at ss contain the clock insertion of
+run 22, up to 4.47 ns on clk_smp and 4.36 ns on clk_sys at ss on the
+hand-off SPEF (Integration notes, Insertion delays).
 ``make handoff_bad_inputs`` also compares the ss block's arcs with the ff
-view. On run 17 that comparison failed as it should, on every arc and by up
-to 6.5 ns.
+view. On run 22 that comparison failed as it should, on every arc and by up
+to 5.7 ns.
 
 Parasitics
 ----------
@@ -381,7 +388,7 @@ its timing and IR drop.
      - ``sky130_fd_sc_hd__nom.tlef``
 
 On run 6 the kit's via resistance added about 1% to the total resistance of
-the ss SPEF. That share was not measured again on run 17, whose database
+the ss SPEF. That share was not measured again on run 22, whose database
 also holds far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
 kit (3.41 and 0.38 ohm), as the extraction logs show.
 
@@ -394,7 +401,7 @@ position and register. Position 0 takes the chain's ``scan_in`` and the last
 position feeds its ``scan_out``. Register names are the netlist's instance
 names without Verilog's escape. The list is written only when every listed
 register is a scan flop of ``6_final.v`` and every scan flop of it is listed
-once. Run 17 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
+once. Run 22 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
 with 1,317 or 1,318 registers, and chains 14 and 15 on clk_sys with 930 and
 931.
 
@@ -415,7 +422,7 @@ Estimates and limits
   loads come from the views' tables and were not compared, nor were the
   views' pin capacitances and limits.
 - The SPEF files were not compared with sign-off's own extraction, not even
-  on run 17, where the sign-off command ran on the same layout. That
+  on run 22, where the sign-off command ran on the same layout. That
   sign-off takes the nominal via resistance at every corner is our reading
   of its description.
 - The abstract was read back by the layout tool, but no top was floorplanned

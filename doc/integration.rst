@@ -8,12 +8,13 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-The figures on this page come from run 17, ``make signoff`` on a clean
-checkout of commit 63b35dd. Its layout is run 14's placement, trees and
-routing, followed by the routed repair that aims at 0.45 ns of slew, fill
-and GDS, and the sign-off command gave SIGNOFF PASS on it. Power and IR drop
-come from the sign-off command's run within run 17, and the hand-off views
-were built in the same make run. Each table of figures names its run in its
+The figures on this page come from run 22, ``make signoff`` on a clean
+checkout of the commit titled Release 1.1. Its layout is release 1.1's, with
+the shallow clock trees balanced by delay and the host link pins level with
+the packet units' fence (Floorplan and clocking), and the sign-off command
+gave SIGNOFF PASS on it. Power and IR drop come
+from the sign-off command's run within run 22, and the hand-off views were
+built in the same make run. Each table of figures names its run in its
 title, so that the tables can be replaced from a later run as a whole.
 Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
@@ -32,13 +33,13 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The distances were read from the routed DEF of run 17, to the
+table shows. The distances were read from the routed DEF of run 22, to the
 edge of the metal, and for met5 to the strap's centre line. The LEF
 abstract closes every layer that the block uses over its whole outline, so
 the chip routes nothing across it and meets its supply only at the strap
 ends on the short edges.
 
-.. list-table:: Clearance along the long edges (run 17, routed DEF)
+.. list-table:: Clearance along the long edges (run 22, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -49,12 +50,12 @@ ends on the short edges.
    * - South
      - 10.9 um
      - 10.6 um
-     - 4.2 um (met3)
+     - 6.3 um (met3 and met4)
      - 24.5 um (VSS)
    * - North
      - 10.4 um
      - 10.1 um
-     - 9.2 um (met3)
+     - 10.8 um (met1)
      - 15.8 um (VSS)
 
 Pins
@@ -62,14 +63,16 @@ Pins
 
 All signal pins are on met3, with their centres 0.4 um inside the die edge.
 The clock pins (clk_smp on the west edge, clk_sys and scan_clk on the east
-edge) and ``scan_en`` stand at the middle of their edges, level with the
-clock trunks. The other 21 pins of the west edge are near its north end, and
-the other 102 pins of the east edge are spread along most of its length. The
-table gives the span of each group by its distance from the south edge, as
-drawn (N), read from the routed DEF of run 17. The groups on the east edge
-are interleaved, and the LEF abstract gives the position of every pin.
+edge), ``scan_en`` and ``rst_sys_n`` stand at the middle of their edges,
+level with the clock trunks. The sample pins are near the north end of the
+west edge and ``rst_smp_n`` near its south end. On the east edge the 68 host
+link pins stand level with the packet units' fence, with clk_sys, scan_clk,
+``scan_en`` and ``rst_sys_n`` among them, and the scan pins take the rest of
+the edge. The table gives the span of each group by its distance from the
+south edge, as drawn (N), read from the routed DEF of run 22. The two host
+link groups overlap, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 17, routed DEF)
+.. list-table:: Pin positions (run 22, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -79,35 +82,35 @@ are interleaved, and the LEF abstract gives the position of every pin.
    * - West
      - ``smp_i[9:0]``, ``smp_q[9:0]``
      - 20
-     - 1227.1 to 1254.3
+     - 1224.3 to 1251.5
    * - West
      - ``clk_smp``, ``rst_smp_n``
      - 2
-     - 632.1, 1228.4
+     - 632.1, 73.8
    * - East
      - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_rx_ready``
      - 34
-     - 43.9 to 670.8
+     - 502.2 to 756.5
    * - East
      - ``host_tx_data[31:0]``, ``host_tx_valid``, ``host_tx_ready``
      - 34
-     - 7.1 to 581.1
+     - 541.6 to 692.6
    * - East
      - ``scan_in[15:0]``
      - 16
-     - 18.0 to 515.8
+     - 13.9 to 145.9
    * - East
      - ``scan_out[15:0]``
      - 16
-     - 759.2 to 1251.5
+     - 789.1 to 1252.9
    * - East
-     - ``clk_sys``, ``scan_clk``, ``scan_en``
-     - 3
-     - 632.1, 636.1, 628.0
+     - ``clk_sys``, ``scan_clk``, ``scan_en``, ``rst_sys_n``
+     - 4
+     - 632.1, 636.1, 628.0, 623.9
    * - East
-     - ``scan_mode``, ``rst_sys_n``
-     - 2
-     - 1239.3, 1231.1
+     - ``scan_mode``
+     - 1
+     - 69.7
 
 Clocks
 ------
@@ -152,7 +155,7 @@ counted from the block's clock pin. Early and late include the 5% on-chip
 variation of the SDC, and the mean and latest are taken midway between the
 two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 17, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 22, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -165,42 +168,40 @@ two. The mean is what the port budgets count from.
    * - func, capture
      - clk_smp
      - 18,464
-     - 4.779 / 5.283
-     - 5.031 / 5.214
-     - 1.716 / 1.896
-     - 1.806 / 1.848
+     - 4.092 / 4.523
+     - 4.307 / 4.466
+     - 1.483 / 1.639
+     - 1.561 / 1.621
    * - func, capture
      - clk_sys
      - 1,880
-     - 4.493 / 4.966
-     - 4.729 / 4.859
-     - 1.598 / 1.767
-     - 1.682 / 1.730
+     - 3.979 / 4.397
+     - 4.188 / 4.361
+     - 1.433 / 1.584
+     - 1.509 / 1.578
    * - shift
      - scan_clk
      - 20,334
-     - 4.741 / 5.240
-     - 4.990 / 5.169
-     - 1.715 / 1.895
-     - 1.805 / 1.848
+     - 4.056 / 4.483
+     - 4.269 / 4.438
+     - 1.489 / 1.646
+     - 1.568 / 1.633
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
-domains through the controllers. The figures above are release 1.0's. The
-trees of release 1.1 meet the specification's insertion budget of 4.5 ns at
-ss in the own clock check (run 20), and its hand-off figures replace these
-once its release run has built the views. The chip should balance against
-the hand-off figures in either case.
-The skew at ss is within its 0.6 ns budget, 0.37 ns in clk_smp and 0.42 ns
-in clk_sys, and in shift the first and last registers of the 16 chains see
-scan_clk within 0.29 ns of each other (own clock check, run 17).
+domains through the controllers. The figures above are release 1.1's, whose
+trees meet the specification's insertion budget of 4.5 ns at ss in the own
+clock check (run 22). The chip should balance against the hand-off figures.
+The skew at ss is within its 0.6 ns budget, 0.396 ns in clk_smp and
+0.335 ns in clk_sys, and in shift the first and last registers of the 16
+chains see scan_clk within 0.392 ns of each other (own clock check, run 22).
 
-The own clock check of run 17 puts the latest register at 5.107 ns
-(clk_smp) and 4.693 ns (clk_sys) in func and at 5.005 ns and 4.982 ns in
-shift. It reads the flow's own extraction, while the table reads the
-hand-off SPEF of each corner, with the kit's rules and via resistance
+The own clock check of run 22 puts the latest register at 4.354 ns
+(clk_smp) and 4.209 ns (clk_sys) in func and capture and at 4.290 ns and
+4.152 ns in shift. It reads the flow's own extraction, while the table reads
+the hand-off SPEF of each corner, with the kit's rules and via resistance
 (Hand-off views, Parasitics). At ss the table's latest registers come out
-0.11 to 0.17 ns later than the check's.
+0.11 to 0.15 ns later than the check's.
 
 Port timing
 -----------
@@ -261,7 +262,7 @@ register nearest the mean arrival. Compared once on run 6 at ss in func
 mode, that register's arrival and the mean differed by less than 1 ps for
 both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 17, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 22, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -270,32 +271,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 9.283 / 4.779
-     - 5.896 / 1.716
+     - 8.523 / 4.092
+     - 5.639 / 1.483
    * - func, capture
      - host inputs
-     - 9.466 / 4.493
-     - 6.267 / 1.598
+     - 8.897 / 3.979
+     - 6.084 / 1.433
    * - func, capture
      - host outputs
-     - 0.034 / -4.493
-     - 3.233 / -1.598
+     - 0.603 / -3.979
+     - 3.416 / -1.433
    * - func, capture
      - ``scan_out[13:0]``
-     - -3.283 / -4.779
-     - 0.104 / -1.716
+     - -2.523 / -4.092
+     - 0.361 / -1.483
    * - func, capture
      - ``scan_out[15:14]``
-     - -2.966 / -4.493
-     - 0.233 / -1.598
+     - -2.397 / -3.979
+     - 0.416 / -1.433
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 21.240 / 4.741
-     - 17.895 / 1.715
+     - 20.483 / 4.056
+     - 17.646 / 1.489
    * - shift
      - every output
-     - 10.760 / -4.741
-     - 14.105 / -1.715
+     - 11.517 / -4.056
+     - 14.354 / -1.489
 
 Power-on and resets
 -------------------
@@ -371,7 +372,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 17, chain listing of the layout)
+.. list-table:: Scan chains (run 22, chain listing of the layout)
    :header-rows: 1
 
    * - Chains
@@ -412,10 +413,10 @@ in capture.
 The controller simulation of the routed netlist shows the capture with the
 delays of the layout. Each controller gives two full pulses in each of two
 captures and follows scan_clk in shift, at both corners. With delays, the
-first capture pulse leaves a controller 28.5 to 40.0 ns after ``scan_en``
+first capture pulse leaves a controller 28.4 to 39.5 ns after ``scan_en``
 falls at the pin, depending on the corner and the phase of the fast clock.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 17, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 22, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -425,24 +426,24 @@ falls at the pin, depending on the corner and the phase of the fast clock.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.552 of 8.928
-     - 2.063 / 2.151
-     - 1.864 / 1.919
+     - 4.666 of 8.928
+     - 1.605 / 1.807
+     - 1.589 / 1.724
    * - ``u_occ_sys``
      - ss
-     - 5.105 of 10.0
-     - 2.020 / 2.125
-     - 2.242 / 2.297
+     - 5.230 of 10.0
+     - 1.533 / 1.763
+     - 1.506 / 1.660
    * - ``u_occ_smp``
      - ff
-     - 4.520 of 8.928
-     - 0.704 / 0.760
-     - 0.656 / 0.681
+     - 4.545 of 8.928
+     - 0.560 / 0.641
+     - 0.572 / 0.618
    * - ``u_occ_sys``
      - ff
-     - 5.061 of 10.0
-     - 0.691 / 0.752
-     - 0.784 / 0.813
+     - 5.092 of 10.0
+     - 0.530 / 0.622
+     - 0.539 / 0.592
 
 Power
 -----
@@ -451,27 +452,28 @@ uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
 These are the feed points with which the block's IR drop is judged. The
-routed DEF of run 17 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+routed DEF of run 22 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come from the sign-off command's run within run 17.
+Power and IR drop come from the sign-off command's run within run 22.
 
-.. list-table:: Power (run 17, sign-off run)
+.. list-table:: Power (run 22, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power of one block (estimate)
-     - 281 mW
+     - 297 mW
    * - Static IR drop in the block (estimate)
-     - 1.72% of 1.8 V (31.0 mV) at worst on each rail, from the feed points
+     - 1.79% of 1.8 V (32.1 mV) at worst on VDD and 1.78% (32.1 mV) on VSS,
+       from the feed points
    * - Left to the chip's grid up to the feed points
-     - 1.28% of 1.8 V (23 mV) on each rail
+     - 1.21% of 1.8 V (21.8 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.72% taken inside the block, the chip's grid
+and of the block add. With 1.79% taken inside the block, the chip's grid
 must keep its own drop from the supply pads to the block's feed points within
-the remaining 1.28%, with both instances drawing their current. The block's
+the remaining 1.21%, with both instances drawing their current. The block's
 figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
@@ -479,10 +481,11 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
-alone. The hand-off figures on this page come from the views of run 17,
-which ``make signoff`` built with ``make handoff``, README included, after
-the sign-off command had passed the same layout. ``make handoff`` and
-``make handoff_bad_inputs`` passed.
+alone. The hand-off figures on this page come from the views of run 22,
+which ``make signoff`` built with ``make handoff`` after the sign-off
+command had run on the same layout. The LEF check, the arc comparison, the
+SDC check and the three controller simulations passed on them, and
+``make handoff_bad_inputs`` saw each of its bad inputs fail.
 
 On run 14, ``make handoff_occ_sim`` first failed as a whole although its
 three simulations (without delays and with the delays of ss and ff) passed.
@@ -493,9 +496,9 @@ pulse of either controller and writes the SDC and the SDF with the layout
 tool's timer, where the first views of run 14 used the standalone timer.
 Rerun so on the same layout, ``make handoff_sdc`` and
 ``make handoff_occ_sim`` passed, and the two timers gave insertion delays
-within 4 ps of each other (func, ss). On run 17 this bad input again failed
-as it should, with four errors and a pulse of 1.421 ns on the clk_sys
-controller.
+within 4 ps of each other (func, ss). On run 22 this bad input again failed
+as it should, with seven errors and two short pulses on the clk_smp
+controller, of 3.578 and 2.238 ns.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -534,14 +537,15 @@ controller.
      - ``make handoff_occ_sim``
    * - Crossing report
      - Each crossing's worst data arrival against its control bit, at ss
-       and ff (``runs/crossings.txt``)
+       and ff (``build/ownchecks/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 17 took their delays from the
-hand-off SPEF of their corner, ss or ff. The crossing report in the
-repository is run 15's. Run 17 wrote its own into the checkout, where every
-crossing passes and no figure differs from run 15's by more than 7 ps. That
-copy is not committed.
+The SDC and the controller simulation of run 22 took their delays from the
+hand-off SPEF of their corner, ss or ff. Run 22 wrote its crossing report
+into ``build/ownchecks``, where every crossing passes, with 4.467 ns of data
+slack at worst (I symbol FIFO, ss). ``make crossing_table`` copies a run's
+report into ``runs/crossings.txt``, and the copy there names the layout of
+release 1.0 (run 17).
 
 Estimates
 ---------
