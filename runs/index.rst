@@ -184,3 +184,12 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.29 (the sign-off record's cell area)
+   * - :doc:`r22-release`
+     - release 1.1 from a clean checkout: ``make signoff``, alone; SIGNOFF
+       PASS, every own step passing
+     - +0.454 (sign-off, func and capture at ss)
+     - 0
+     - +0.112 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.29 (the sign-off record's cell area)
