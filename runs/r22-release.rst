@@ -122,3 +122,13 @@ with the delays of ss and of ff, with the start-up rule mended after run 21,
 and the bad input with selects 30 ns late failed as it should. The crossing
 table (``runs/crossings.txt``) and the latest clock paths
 (``runs/clock-paths-r22.txt``) were copied from this run.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit 2492804, with an empty HOME and
+only PATH set, uninterrupted and alone on the machine after this run, and
+passed (exit 0) in 779 s (13 minutes). Its routed database is bit for bit
+this run's, and its placed and routed checks and the equivalence proof of
+the routed netlist passed. The lock check there compared nothing, since no
+locked limits stand beside that clone.
