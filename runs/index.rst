@@ -193,3 +193,12 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.29 (the sign-off record's cell area)
+   * - :doc:`r23-release-bars`
+     - release 1.1: the sign-off command with ``--release`` on run 22's
+       build, alone; SIGNOFF PASS, nothing open
+     - +0.454 (sign-off, func and capture at ss)
+     - 0
+     - +0.112 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.29 (the sign-off record's cell area)
