@@ -86,3 +86,10 @@ The notes that the run printed, as in run 22:
 
 The own checks of ``make signoff`` are not part of the release bars; they
 ran and passed in run 22 on the same build.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit e24b4cf (this record's first
+commit; documents only after 2492804), with an empty HOME and only PATH
+set, alone on the machine after this run, and passed (exit 0) in 737 s.
