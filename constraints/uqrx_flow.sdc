@@ -33,7 +33,7 @@ source constraints/ports.sdc
 # Scan pins
 # scan_mode is static and has no budget.
 set scan_clock [at_mean_arrival smp_shift]
-set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$scan_clock -max 16.0 $scan_inputs
 set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
 set_output_delay {*}$scan_clock -max 16.0 [get_ports scan_out*]
@@ -48,22 +48,31 @@ set_output_delay {*}$smp_chain_clock -min 0.0 -add_delay [get_ports $smp_scan_ou
 set_output_delay {*}$sys_chain_clock -max 2.0 -add_delay [get_ports $sys_scan_out]
 set_output_delay {*}$sys_chain_clock -min 0.0 -add_delay [get_ports $sys_scan_out]
 
-# scan_en into the controllers
-# Each controller samples scan_en on its free-running fast clock through a
-# synchronizer. The bound counts from the tester's edge, as the input delay
-# does, so it is that delay plus one fast period. Once the trees stand, the
-# input delay counts from the mean arrival of the shift clock, and the bound
-# takes that arrival in too.
-set corner_names [lmap corner [sta::corners] {$corner name}]
-set shift_arrival [mean_clock_arrival smp_shift [expr {"slow" in $corner_names ? "slow" : ""}]]
-set scan_en_sync [get_cells u_occ_smp.u_scan_en_sync.first_stage*]
-set_max_delay [expr {24.928 + $shift_arrival}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
-# Asynchronous input into a synchronizer.
-set_false_path -hold -from [get_ports scan_en] -to $scan_en_sync
-set scan_en_sync [get_cells u_occ_sys.u_scan_en_sync.first_stage*]
-set_max_delay [expr {26.0 + $shift_arrival}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_sync
-# Asynchronous input into a synchronizer.
-set_false_path -hold -from [get_ports scan_en] -to $scan_en_sync
+# scan_en
+# The window and its checks as in the shift and capture modes. Paths into
+# the shift clocks are timed, and those into the fast clocks and their
+# controllers' synchronizers bounded.
+source constraints/scan_enable.sdc
+set scan_enables [get_pins -quiet */SCE]
+if {[llength $scan_enables]} {
+    # The first shift edge after the window is the rise that it counts from.
+    set_multicycle_path 0 -setup -from [get_ports scan_en] -to $scan_enables
+    # Before the first capture pulse, as in capture mode.
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_smp clk_sys}]
+}
+set scan_en_syncs [get_cells {u_occ_smp.u_scan_en_sync.first_stage* u_occ_sys.u_scan_en_sync.first_stage*}]
+set_max_delay 8.928 -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_syncs
+# Asynchronous inputs into the synchronizers and the fast clocks' scan enables.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_smp_pin clk_sys_pin clk_smp clk_sys}]
+foreach mux {u_occ_smp.u_mux.u_cell u_occ_sys.u_mux.u_cell} {
+    # Settled before scan_clk rises at the mux
+    set_data_check -rise_from [get_pins $mux/A1] -to [get_pins $mux/S] -setup 0.1
+    # Changed only after scan_clk has fallen at the mux
+    set_data_check -fall_from [get_pins $mux/A1] -to [get_pins $mux/S] -hold 0.1
+}
+# A change in the window follows the scan_clk fall just before the rise that
+# the input delay counts from.
+set_multicycle_path -1 -hold -from [get_ports scan_en] -to [get_pins {u_occ_smp.u_mux.u_cell/S u_occ_sys.u_mux.u_cell/S}]
 
 source constraints/resets.sdc
 source constraints/crossings.sdc

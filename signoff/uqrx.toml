@@ -152,6 +152,15 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# The tester changes scan_en in scan_clk's low phase, from its
+# fall to 3.0 ns before its rise at the pin (Interface, Ports), so the input
+# delay counts back from the rise.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [-20.0, -3.0]
+against = "pin"
+
 # Outside shift each scan output is timed against its chain's clock, and
 # settles 2 ns before the end of its period (Interface, Ports).
 [[timing.port]]
