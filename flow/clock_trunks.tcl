@@ -12,9 +12,8 @@ source [file join [file dirname [info script]] cell_padding.tcl]
 
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set line_cell sky130_fd_sc_hd__clkinv_16
-set trunk_step 1200.0
+set trunk_step 1250.0
 set line_step 1500.0
-set scan_en_step 1000.0
 set tap_span 600.0
 set smallest_tap 16
 
@@ -25,9 +24,10 @@ set smallest_tap 16
 # extraction (run 18). A tap buffer
 # and a first-level buffer each drive at most about 0.25 pF at ss, which
 # keeps their slew near 0.4 ns under the 0.5 ns limit: three first-level
-# buffers of six leaves under a tap, and six tap buffers on a branch. Taps
+# buffers of six leaves under a tap, and five tap buffers on a branch. Taps
 # with five and six first-level buffers reached 0.50 and 0.55 ns of slew in
-# sign-off's extraction (run 18).
+# sign-off's extraction (run 18), and a branch of six taps spread over
+# 530 um north to south 0.55 ns at their inputs (run 24).
 set leaf_size 24
 set leaf_span 80.0
 set light_leaf 8
@@ -35,10 +35,14 @@ set light_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set group_size 6
 set group_span 400.0
 set tap_size 768
-set branch_taps 6
+set branch_taps 5
 set head_branches 6
 set tap_width 500.0
 set tap_groups 3
+
+# Buffers and inverters that repair puts on signal nets
+set buffer_pattern {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$}
+set inverter_pattern {__(clk)?inv_\d+$|__bufinv_\d+$}
 
 proc um {dbu} {
   ord::dbu_to_microns $dbu
@@ -380,7 +384,10 @@ proc local_tree {clock tap input place iterms} {
 # Trunk rule, double spacing
 # The SDC holds every net to 0.5 ns of slew. Trunk stages of 1.55 mm at double
 # width reached 0.57 to 0.68 ns at ss (run 11); at single width they carry
-# less capacitance, and stages of 1.2 mm stay within the limit.
+# less capacitance, and stages of 1.2 mm stay within the limit. Stages
+# of up to 1.25 mm let clk_sys's far west branch, whose taps reached 2.43 mm
+# from the mux in run 24, keep two stages: with a third, its latest register
+# came to 4.505 ns at ss, over the 4.5 ns budget.
 create_ndr -name clock_trunk -spacing *2
 
 # One domain: controller to the middle, trunk, padding and taps.
@@ -564,7 +571,7 @@ proc port_line {port target trunk_cell trunk_step {type CLOCK}} {
   }
   set points [list $start {*}[line_points $start $target $trunk_step]]
   set cells [list $trunk_cell]
-  if {$type eq "CLOCK" && [llength $points] % 2 == 1} {
+  if {[llength $points] % 2 == 1} {
     set cells [concat [lrepeat [expr {[llength $points] - 1}] $::line_cell] $trunk_cell]
   }
   set nets [buffer_chain ${port}_line $cells $net $points $type]
@@ -598,8 +605,9 @@ if {![llength $to_smp]} {
 # scan enable tree reached them only after twenty levels (0.4 ns over the
 # bound at global route). The controllers' scan_en pins leave the tree for a
 # line of their own from the pin, past the clk_sys controller to the clk_smp
-# one. Repair built the tree with inverters, so each pin comes with its
-# polarity.
+# one, built as scan_clk's line is, so that the mux selects follow scan_en
+# about as late as scan_clk reaches the muxes. Repair built the tree with
+# inverters, so each pin comes with its polarity.
 proc controller_loads {net members {parity 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -610,9 +618,9 @@ proc controller_loads {net members {parity 0}} {
     set master [[$inst getMaster] getName]
     if {[dict exists $members $inst]} {
       lappend loads [list $iterm $parity]
-    } elseif {[regexp {__(clk)?buf_\d+$} $master]} {
+    } elseif {[regexp $::buffer_pattern $master]} {
       lappend loads {*}[controller_loads [[$inst findITerm X] getNet] $members $parity]
-    } elseif {[regexp {__(clk)?inv_\d+$} $master]} {
+    } elseif {[regexp $::inverter_pattern $master]} {
       lappend loads {*}[controller_loads [[$inst findITerm Y] getNet] $members [expr {1 - $parity}]]
     }
   }
@@ -630,7 +638,7 @@ proc remove_unloaded {net} {
     return
   }
   set inst [[driver_iterm $net] getInst]
-  if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+  if {![regexp "$::buffer_pattern|$::inverter_pattern" [[$inst getMaster] getName]]} {
     error "net [$net getName] lost its loads, and its driver [$inst getName] is no buffer"
   }
   set input [[$inst findITerm A] getNet]
@@ -648,10 +656,10 @@ foreach inst [controller_cells u_occ_sys.] {
 }
 set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_en_loads [controller_loads $scan_en_net $members]
-set scan_en_line [port_line scan_en $sys_root $trunk_cell $scan_en_step SIGNAL]
+set scan_en_line [port_line scan_en $sys_root $trunk_cell $line_step SIGNAL]
 set scan_en_sys [lindex $scan_en_line end]
-set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [line_points $sys_root $smp_root $scan_en_step] SIGNAL]
-set scan_en_ends [dict create smp [lindex $scan_en_west end] sys $scan_en_sys]
+set scan_en_west [buffer_chain scan_en_west $trunk_cell $scan_en_sys [lrange [line_points $sys_root $smp_root $trunk_step] 0 end-1] SIGNAL]
+set scan_en_ends [dict create smp [expr {[llength $scan_en_west] ? [lindex $scan_en_west end] : $scan_en_sys}] sys $scan_en_sys]
 foreach entry $scan_en_loads {
   lassign $entry iterm parity
   set domain [dict get $members [$iterm getInst]]
@@ -673,6 +681,253 @@ foreach entry $scan_en_loads {
   $iterm connect [dict get $scan_en_ends [expr {$parity ? "${domain}_inverted" : $domain}]]
 }
 puts "scan_en: [llength $scan_en_loads] controller pins on a line of [expr {[llength $scan_en_line] + [llength $scan_en_west]}] buffers"
+
+# Mux selects
+# Synthesis shares one AND of scan_mode and scan_en between both muxes, and
+# repair hung its scan_en input at the end of the scan enable tree: on run
+# 22's layout the select changed 9.4 ns after scan_en at ss, and scan_clk
+# reached the mux after 1.4 ns. Each mux gets an AND of its own beside it,
+# fed from the scan_en line's end for its domain, so that its select follows
+# scan_en about as late as scan_clk arrives.
+proc traced_source {net {parity 0}} {
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    return [list [[lindex $bterms 0] getName] $parity $net]
+  }
+  set inst [[driver_iterm $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp $::buffer_pattern $master]} {
+    return [traced_source [[$inst findITerm A] getNet] $parity]
+  }
+  if {[regexp $::inverter_pattern $master]} {
+    return [traced_source [[$inst findITerm A] getNet] [expr {1 - $parity}]]
+  }
+  list "" $parity $net
+}
+
+set old_select ""
+foreach mux [list $smp_mux $sys_mux] {
+  lassign [traced_source [[$mux findITerm S] getNet]] port parity net
+  set gate [[driver_iterm $net] getInst]
+  if {$port ne "" || $parity || ![regexp {__and2_\d+$} [[$gate getMaster] getName]]} {
+    error "the select of [$mux getName] comes from [$gate getName], not from an AND gate"
+  }
+  if {$old_select ne "" && $gate ne $old_select} {
+    error "the muxes take their selects from different gates"
+  }
+  set old_select $gate
+}
+set mode_net ""
+set enable_net ""
+foreach pin {A B} {
+  set input [[$old_select findITerm $pin] getNet]
+  lassign [traced_source $input] port parity
+  if {$parity} {
+    error "[$old_select getName]/$pin takes $port inverted"
+  }
+  if {$port eq "scan_mode"} {
+    set mode_net $input
+  } elseif {$port eq "scan_en"} {
+    set enable_net $input
+  }
+}
+if {$mode_net eq "" || $enable_net eq ""} {
+  error "[$old_select getName] does not take both scan_mode and scan_en"
+}
+set and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_4]
+# Buffers and inverters between a select and the old gate, once unloaded
+proc remove_select_line {net gate} {
+  while {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set inst [[driver_iterm $net] getInst]
+    if {$inst eq $gate} {
+      return
+    }
+    if {![regexp "$::buffer_pattern|$::inverter_pattern" [[$inst getMaster] getName]]} {
+      error "[$inst getName] drives a mux select and is no buffer"
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    set net $input
+  }
+}
+
+foreach {domain mux} [list smp $smp_mux sys $sys_mux] {
+  set old_net [[$mux findITerm S] getNet]
+  [$mux findITerm S] disconnect
+  remove_select_line $old_net $old_select
+  set gate [odb::dbInst_create [ord::get_db_block] $and_master scan_select_${domain}_gate]
+  set box [$mux getBBox]
+  $gate setLocation [expr {[$box xMin] - [ord::microns_to_dbu 10.0]}] [expr {[$box yMin] + [ord::microns_to_dbu 5.44]}]
+  $gate setPlacementStatus PLACED
+  set select [odb::dbNet_create [ord::get_db_block] scan_select_$domain]
+  [$gate findITerm A] connect [dict get $scan_en_ends $domain]
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm X] connect $select
+  [$mux findITerm S] connect $select
+  $select setDoNotTouch 1
+  $gate setDoNotTouch 1
+}
+set old_output [[lindex [lmap iterm [$old_select getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+if {[llength [lmap iterm [$old_output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+  error "[$old_select getName] still drives other loads"
+}
+odb::dbNet_destroy $old_output
+odb::dbInst_destroy $old_select
+remove_unloaded $enable_net
+puts "scan_en: each mux select from an AND on the scan_en line"
+
+# Scan enable tree
+# Repair built scan_en's net to the scan enable pins as chains of up to forty
+# inverters, 10.7 ns from the pin to the last of them at ss (run 24). The
+# window in which the tester may change scan_en ends where the first shift
+# edge after it reaches the registers, so the tree is rebuilt like a clock
+# tree without balance: a spine of inverters from the pin along the middle
+# band, up to four buffers at each spine node, and groups and leaves among
+# the scan flops. Its cells stay as built, as the reset lines do.
+set enable_leaf_size 32
+set enable_leaf_span 100.0
+set enable_group_size 8
+set enable_group_span 400.0
+set enable_node_size 5
+set enable_step 750.0
+
+proc enable_loads {net {parity 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match scan_en_line_buffer_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp $::buffer_pattern $master]} {
+      set next $parity
+      set output [[$inst findITerm X] getNet]
+    } elseif {[regexp $::inverter_pattern $master]} {
+      set next [expr {1 - $parity}]
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$parity} {
+      lappend loads $iterm
+      continue
+    } else {
+      error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] ($master, [expr {$parity ? "inverted" : "true"}]), which is no scan enable"
+    }
+    if {$output ne "NULL"} {
+      lappend loads {*}[enable_loads $output $next]
+      foreach load [$output getITerms] {
+        $load disconnect
+      }
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+  }
+  return $loads
+}
+
+proc group_center {group} {
+  list [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}] \
+       [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+}
+
+set enable_pins [enable_loads $scan_en_net]
+set enable_nets {}
+set leaves {}
+set index 0
+foreach leaf [bisect [lmap iterm $enable_pins {list {*}[iterm_xy $iterm] $iterm}] $enable_leaf_size $enable_leaf_span] {
+  lassign [centroid [lmap item $leaf {lindex $item 2}]] x y
+  lappend leaves [list $x $y [lmap item $leaf {lindex $item 2}] $index]
+  incr index
+}
+set groups {}
+set index 0
+foreach group [bisect $leaves $enable_group_size $enable_group_span] {
+  lassign [group_center $group] x y
+  lappend groups [list $x $y $group $index]
+  incr index
+}
+
+# Spine from the pin westwards, of inverters a step apart as on the clock
+# lines, so every other node carries scan_en inverted. It runs 60 um north of
+# the band's middle, clear of the clock trunks and their tap buffers: 20 um
+# from them, a clk_sys trunk branch reached 0.52 ns of slew at ss in the
+# sign-off extraction (run 24).
+lassign [port_place scan_en] pin_x pin_y
+set west_x [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 0}]]
+set spine_y [expr {[band_middle $west_x $pin_x 10.0] + 60.0}]
+set start [list [expr {$pin_x - 15.0}] $pin_y]
+set spine_points [list $start {*}[line_points $start [list [expr {$pin_x - 15.0}] $spine_y] $enable_step]]
+lappend spine_points {*}[line_points [lindex $spine_points end] [list $west_x $spine_y] $enable_step]
+set spine [buffer_chain scan_en_spine $line_cell $scan_en_net $spine_points SIGNAL]
+lappend enable_nets {*}$spine
+
+# Each group hangs on the spine node nearest to it, through the node's tap
+# and a node buffer for up to five groups north or south of the band and east
+# or west of the node: a node buffer of eight groups left 0.50 ns of slew at
+# their inputs at ss (run 24). The tap keeps the spine's load light, and is an
+# inverter where it must undo the node's inversion. A node buffer stands
+# among its groups, so that few wires meet at the band: with the node
+# buffers at the spine, their wires met there and the global route
+# overflowed beside the clock trunks (run 24).
+set node_loads [dict create]
+foreach group $groups {
+  lassign $group x y
+  set node 1
+  set nearest Inf
+  for {set i 1} {$i < [llength $spine_points]} {incr i} {
+    set distance [expr {hypot([lindex $spine_points $i 0] - $x, [lindex $spine_points $i 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set node $i
+    }
+  }
+  lassign [lindex $spine_points $node] node_x node_y
+  set quarter [expr {$y >= $node_y ? "north" : "south"}][expr {$x >= $node_x ? "east" : "west"}]
+  dict lappend node_loads [list $node $quarter] $group
+}
+set taps [dict create]
+set node_buffers 0
+dict for {key node_groups} $node_loads {
+  lassign $key node quarter
+  if {![dict exists $taps $node]} {
+    lassign [lindex $spine_points $node] node_x node_y
+    set cell [expr {$node % 2 ? $trunk_cell : $line_cell}]
+    set tap_net [lindex [buffer_chain scan_en_tap_$node $cell [lindex $spine $node] [list [list $node_x [expr {$node_y + 10.0}]]] SIGNAL] end]
+    dict set taps $node $tap_net
+    lappend enable_nets $tap_net
+  }
+  set part 0
+  foreach chunk [bisect $node_groups $enable_node_size Inf] {
+    lassign [group_center $chunk] x y
+    set node_net [lindex [buffer_chain scan_en_node_${node}_${quarter}_$part $trunk_cell [dict get $taps $node] [list [list $x $y]] SIGNAL] end]
+    lappend enable_nets $node_net
+    incr node_buffers
+    incr part
+    foreach group $chunk {
+      lassign $group gx gy members group_index
+      set group_net [lindex [buffer_chain scan_en_group_$group_index $trunk_cell $node_net [list [list $gx $gy]] SIGNAL] end]
+      lappend enable_nets $group_net
+      foreach leaf $members {
+        lassign $leaf lx ly pins leaf_index
+        set leaf_net [lindex [buffer_chain scan_en_leaf_$leaf_index $trunk_cell $group_net [list [list $lx $ly]] SIGNAL] end]
+        lappend enable_nets $leaf_net
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+      }
+    }
+  }
+}
+$scan_en_net setDoNotTouch 1
+foreach net $enable_nets {
+  $net setDoNotTouch 1
+  [[driver_iterm $net] getInst] setDoNotTouch 1
+}
+puts [format "scan_en: %d scan enables in %d leaves, %d groups, %d node buffers on a spine of %d inverters" \
+  [llength $enable_pins] [llength $leaves] [llength $groups] $node_buffers [llength $spine]]
 global_connect
 
 # Trunk rule and hold

@@ -60,6 +60,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # held but for a net that misses the slew limit: all freed, they took two to
 # four buffers on each 650 um stage, none for a slew miss, and the joint
 # reset's release from rst_smp_n missed its one-period bound by 0.10 ns.
+# The scan enable tree and the mux selects stay held alike: freed, the
+# tree took a chain of three repair buffers on a spine branch (run 24).
 with_output_to_variable violators {report_check_types -max_slew -violators}
 set slow_nets {}
 foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
@@ -70,7 +72,8 @@ foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.
 }
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"
-      && (![regexp {^rst_(smp|sys)_n(_line_\d+)?$} [$net getName]] || [$net getName] in $slow_nets)} {
+      && (![regexp {^rst_(smp|sys)_n(_line_\d+)?$|^scan_en_(spine|tap|node|group|leaf)_|^scan_select_} [$net getName]]
+          || [$net getName] in $slow_nets)} {
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
