@@ -80,7 +80,8 @@ def check_kind(description, delay):
         return f"gating_{side}"
     if description.startswith("output port"):
         return f"output_{side}"
-    if "flip-flop" in description or "latch" in description or description == "internal path endpoint":
+    # A data check at a mux select ends at an internal pin, clocked by scan_clk.
+    if "flip-flop" in description or "latch" in description or description.startswith("internal path endpoint"):
         return side
     raise Failed(f"unknown endpoint kind: {description}")
 
