@@ -20,7 +20,7 @@ source constraints/scan_pins.sdc
 # Its fall must reach every scan enable before the first capture pulse. That
 # pulse leaves a controller at least three fast cycles after scan_en reached
 # the synchronizer's first stage, 26.8 ns after the change at the pin, which
-# is at least 7.8 ns after the scan_clk rise that ends the window. Each scan
+# is at least 6.8 ns after the scan_clk rise that ends the window. Each scan
 # enable is held to 5 ns after that rise, and each synchronizer to one
 # clk_smp period, as in shift mode.
 source constraints/scan_enable.sdc

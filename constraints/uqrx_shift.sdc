@@ -16,6 +16,14 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/environment.sdc
 
+# Controller muxes
+# While shifting each gate stays closed, so the fast clocks end at the muxes.
+set muxes [get_cells {u_occ_smp.u_mux.u_cell u_occ_sys.u_mux.u_cell}]
+set_disable_timing -from A0 -to X $muxes
+# The select is checked against scan_clk at the mux, and changes while
+# both inputs are low, so it sends no edge into the tree.
+set_disable_timing -from S -to X $muxes
+
 # Pin budgets on scan_clk
 # While shifting the flops take scan_in and ignore their D inputs. The
 # functional pins keep the scan ports' budget, so that no pin goes unclocked.
@@ -43,14 +51,6 @@ set scan_en_syncs [get_cells {u_occ_smp.u_scan_en_sync.first_stage* u_occ_sys.u_
 set_max_delay 8.928 -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_syncs
 # Asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports scan_en] -to $scan_en_syncs
-
-# Controller muxes
-# While shifting each gate stays closed, so the fast clocks end at the muxes.
-set muxes [get_cells {u_occ_smp.u_mux.u_cell u_occ_sys.u_mux.u_cell}]
-set_disable_timing -from A0 -to X $muxes
-# The select is checked below against scan_clk at the mux, and changes while
-# both inputs are low, so it sends no edge into the tree.
-set_disable_timing -from S -to X $muxes
 
 # Switch
 # At each mux the select must change only while scan_clk is low there.

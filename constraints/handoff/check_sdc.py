@@ -17,6 +17,15 @@ NAME = re.compile(r"uqrx_(?P<mode>\w+)_(?P<corner>ss|ff)\.sdc$")
 # Commands that would read or run another file
 OUTSIDE = re.compile(r"(^|[\[;{]\s*)(source|include_file|read_sdc|read_tcl|load|package|exec|open)\b")
 
+# The one warning that the scan_en window gives by design (Floorplan notes,
+# scan_en): the reader takes a mux select, which only data checks end at, as
+# no valid endpoint of the select's hold multicycle path. Each is listed in
+# the summary, not passed over.
+EXPECTED = [
+    re.compile(r"Warning 1551: .* 'u_occ_s(mp|ys)\.u_mux\.u_cell/S' is not a valid endpoint\.$"),
+]
+EXPECTED_SEEN = {}
+
 
 class Failed(Exception):
     pass
@@ -57,6 +66,7 @@ def read_alone(path, args):
     # Every line between the markers is a message of the read or of the setup check.
     section = None
     seen = set()
+    expected = []
     for line in result.stdout.splitlines():
         if line.startswith("check: "):
             word = line.split()[1]
@@ -72,6 +82,9 @@ def read_alone(path, args):
                     problems.append("no clock is defined")
             continue
         if section == "reading" and line.strip():
+            if any(pattern.search(line.strip()) for pattern in EXPECTED):
+                expected.append(line.strip())
+                continue
             problems.append(f"read: {line.strip()}")
         elif section == "setup" and line.strip():
             problems.append(f"setup check: {line.strip()}")
@@ -79,6 +92,7 @@ def read_alone(path, args):
         if marker not in seen:
             problems.append(f"the timer's log has no line 'check: {marker}', see {log}")
             break
+    EXPECTED_SEEN[path.name] = expected
     return problems
 
 
@@ -142,6 +156,10 @@ def main():
         if len(problems) > 20:
             print(f"handoff sdc: {path.name}: {len(problems) - 20} more")
     print("\n".join(lines))
+    warned = [f"{path.name:<24} {line}" for path in paths for line in EXPECTED_SEEN.get(path.name, [])]
+    if warned:
+        lines += ["", "Expected warnings of the scan_en window", *warned]
+        print("\n".join(lines[-len(warned) - 1:]))
 
     passed = all(not problems for problems in results.values())
     if args.bad_inputs:
