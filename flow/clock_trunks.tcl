@@ -784,9 +784,13 @@ puts "scan_en: each mux select from an AND on the scan_en line"
 # edge after it reaches the registers, so the tree is rebuilt like a clock
 # tree without balance: a spine of inverters from the pin along the middle
 # band, up to four buffers at each spine node, and groups and leaves among
-# the scan flops. Its cells stay as built, as the reset lines do.
-set enable_leaf_size 32
-set enable_leaf_span 100.0
+# the scan flops. Its cells stay as built, as the reset lines do. Leaves of
+# up to 24 scan enables take a clkbuf_8: leaves of 32 on clkbuf_16 stood
+# among the SRAM capture registers and pushed one 103 um from its read data
+# pin, over the 100 um that the pin's load limit allows (run 24).
+set enable_leaf_size 24
+set enable_leaf_span 80.0
+set enable_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set enable_group_size 8
 set enable_group_span 400.0
 set enable_node_size 5
@@ -851,9 +855,8 @@ foreach group [bisect $leaves $enable_group_size $enable_group_span] {
 
 # Spine from the pin westwards, of inverters a step apart as on the clock
 # lines, so every other node carries scan_en inverted. It runs 60 um north of
-# the band's middle, clear of the clock trunks and their tap buffers: 20 um
-# from them, a clk_sys trunk branch reached 0.52 ns of slew at ss in the
-# sign-off extraction (run 24).
+# the band's middle, clear of the clock trunks, whose tap buffers stand 5 um
+# off it, and of the reset lines 20 um south of it.
 lassign [port_place scan_en] pin_x pin_y
 set west_x [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 0}]]
 set spine_y [expr {[band_middle $west_x $pin_x 10.0] + 60.0}]
@@ -911,7 +914,7 @@ dict for {key node_groups} $node_loads {
       lappend enable_nets $group_net
       foreach leaf $members {
         lassign $leaf lx ly pins leaf_index
-        set leaf_net [lindex [buffer_chain scan_en_leaf_$leaf_index $trunk_cell $group_net [list [list $lx $ly]] SIGNAL] end]
+        set leaf_net [lindex [buffer_chain scan_en_leaf_$leaf_index $enable_leaf_cell $group_net [list [list $lx $ly]] SIGNAL] end]
         lappend enable_nets $leaf_net
         foreach iterm $pins {
           $iterm disconnect
