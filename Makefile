@@ -398,7 +398,7 @@ ci: tools_present bench coverage mutants place early check_placed final check_ro
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any of them did. The gate-level scan checks take the routed netlist.
 SIGNOFF_STEPS := final signoff_run early check_placed check_routed equiv equiv_routed \
-    clock_targets clock_paths crossing_report sram_distance outline own_checks_bad_inputs check_placed_bad_inputs \
+    clock_targets clock_paths scan_enable_paths crossing_report sram_distance outline own_checks_bad_inputs check_placed_bad_inputs \
     scan_sim occ_sim reset_sim verif_bad_inputs handoff handoff_bad_inputs
 
 .PHONY: signoff
@@ -644,6 +644,23 @@ clock_paths:
 	CHECK_FIGURES=$(CHECK_DIR)/clock_paths/$(mode)_slow.txt $(CHECK_SESSION) scripts/clock_paths.tcl \
 	    > $(CHECK_DIR)/clock_paths/$(mode)_slow.log 2>&1 || { tail -3 $(CHECK_DIR)/clock_paths/$(mode)_slow.log; exit 1; };)
 
+# scan_en and scan_clk from their pins to the mux selects and inputs and to
+# the scan enables and their clock pins, in shift mode at both corners. A
+# report for the integration notes: the window is timed at sign-off. The
+# eight scan flops of least margin at each corner also go to a list of their
+# own, which the controller simulation probes.
+.PHONY: scan_enable_paths
+
+scan_enable_paths:
+	rm -rf $(CHECK_DIR)/scan_enable_paths
+	mkdir -p $(CHECK_DIR)/scan_enable_paths
+	$(foreach corner,$(CHECK_CORNERS),\
+	CHECK_DB=$(CHECK_DB) CHECK_MODE=shift CHECK_CORNER=$(corner) \
+	CHECK_FIGURES=$(CHECK_DIR)/scan_enable_paths/$(corner).txt CHECK_FLOPS=$(CHECK_DIR)/scan_enable_paths/$(corner)_flops.txt \
+	$(CHECK_SESSION) scripts/scan_enable_paths.tcl \
+	    > $(CHECK_DIR)/scan_enable_paths/$(corner).log 2>&1 || { tail -3 $(CHECK_DIR)/scan_enable_paths/$(corner).log; exit 1; };)
+	cat $(CHECK_CORNERS:%=$(CHECK_DIR)/scan_enable_paths/%.txt)
+
 clock_targets:
 	rm -rf $(CHECK_DIR)/clock_targets
 	mkdir -p $(CHECK_DIR)/clock_targets
@@ -793,12 +810,20 @@ $(HANDOFF_SDC_DIR)/uqrx_%.sdc: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$(lastword $$
 
 # The controller simulation runs on the routed netlist three times: without
 # delays, and with the delays that the timer writes from the parasitics of
-# each corner. The result goes to the hand-off only when every run passes
-# and a copy whose mux selects arrive 30 ns late fails: one of its captures then
-# starts in the middle of a pulse.
+# each corner. scan_en changes at both edges of its window, which the bench
+# reads from constraints/scan_enable.sdc. The runs with delays also check the
+# scan enables of the flops that scan_enable_paths lists for their corner. The
+# result goes to the hand-off only when every run passes and every bad input
+# fails for its reason. The bad inputs are a copy whose mux selects arrive
+# 30 ns late, one whose listed scan enables arrive 50 ns late, and one run for
+# each change of HANDOFF_OCC_CASES, moved the given ns outside its edge of the
+# window at the corner named with it.
 HANDOFF_OCC_DIR := $(HANDOFF_DIR)/occ
 HANDOFF_OCC = python3 -B tests/occ/occ_sim.py --simulate '$(RUN_SIMULATION)' --netlist $(HANDOFF_NETLIST) \
     --name "routed netlist" --target handoff_occ_sim
+HANDOFF_OCC_CASES ?= rise_early:ff:1.0 rise_late:ss:2.0 fall_early:ff:1.0 fall_late:ss:2.0
+HANDOFF_OCC_FLOPS_ss ?= $(CHECK_DIR)/scan_enable_paths/slow_flops.txt
+HANDOFF_OCC_FLOPS_ff ?= $(CHECK_DIR)/scan_enable_paths/fast_flops.txt
 
 $(HANDOFF_OCC_DIR)/uqrx_%.sdf: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$*) $(call stamp,tests/occ/write_sdf.tcl)
 	mkdir -p $(dir $@)
@@ -810,20 +835,68 @@ $(HANDOFF_OCC_DIR)/uqrx_%.sdf: $(HANDOFF_NETLIST) $$(HANDOFF_SPEF_$$*) $(call st
 
 handoff_occ_sim:
 	$(MAKE) --no-print-directory -j $(HANDOFF_SDC_THREADS) $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/uqrx_%.sdf)
+	$(MAKE) --no-print-directory scan_enable_paths
 	rm -f $(HANDOFF_DIR)/occ_capture.txt $(HANDOFF_OCC_DIR)/*.txt
-	failed=""; \
+	failed=""; $(foreach corner,$(HANDOFF_SDC_CORNERS),flops_$(corner)=$(HANDOFF_OCC_FLOPS_$(corner));) \
 	$(HANDOFF_OCC) --out $(HANDOFF_OCC_DIR)/zero_delay --table $(HANDOFF_OCC_DIR)/zero_delay.txt || failed="$$failed zero_delay"; \
 	for corner in $(HANDOFF_SDC_CORNERS); do \
-	    $(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$$corner.sdf --out $(HANDOFF_OCC_DIR)/$$corner \
+	    eval flops=\$$flops_$$corner; \
+	    $(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$$corner.sdf --flops $$flops --out $(HANDOFF_OCC_DIR)/$$corner \
 	        --table $(HANDOFF_OCC_DIR)/$$corner.txt || failed="$$failed $$corner"; \
 	done; \
 	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(firstword $(HANDOFF_SDC_CORNERS)).sdf --late-select 30 \
+	    --flops $(HANDOFF_OCC_FLOPS_$(firstword $(HANDOFF_SDC_CORNERS))) \
 	    --out $(HANDOFF_OCC_DIR)/late_select > $(HANDOFF_OCC_DIR)/late_select.log 2>&1 && failed="$$failed late_select"; \
-	if grep -Eq '^occ: u_occ_s(mp|ys): high for .* under' $(HANDOFF_OCC_DIR)/late_select.log; then \
-	    echo "late mux select: failed as it should"; grep -E '^occ: u_occ_s(mp|ys): high for' $(HANDOFF_OCC_DIR)/late_select.log; \
+	if grep -Eq '^occ: u_occ_s(mp|ys): (high for .* under|extra edges|capture [0-9]+ has)' $(HANDOFF_OCC_DIR)/late_select.log; then \
+	    echo "late mux select: failed as it should"; grep -E '^occ: u_occ_s(mp|ys): (high for|extra edges|capture [0-9]+ has)' $(HANDOFF_OCC_DIR)/late_select.log; \
 	else \
 	    echo "late mux select: FAIL, not caught"; tail -5 $(HANDOFF_OCC_DIR)/late_select.log; failed="$$failed late_select"; \
 	fi; \
+	log=$(HANDOFF_OCC_DIR)/late_scan_enables.log; \
+	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(firstword $(HANDOFF_SDC_CORNERS)).sdf --late-scan-enables 50 \
+	    --flops $(HANDOFF_OCC_FLOPS_$(firstword $(HANDOFF_SDC_CORNERS))) \
+	    --out $(HANDOFF_OCC_DIR)/late_scan_enables > $$log 2>&1 && failed="$$failed late_scan_enables"; \
+	if grep -Eq '^occ: scan enable late at .*: scan_en rises' $$log && grep -Eq '^occ: scan enable late at .*: scan_en falls' $$log; then \
+	    echo "late scan enables: failed as it should"; grep -Em1 '^occ: scan enable late at .*: scan_en rises' $$log; \
+	    grep -Em1 '^occ: scan enable late at .*: scan_en falls' $$log; \
+	else \
+	    echo "late scan enables: FAIL, not caught"; tail -5 $$log; failed="$$failed late_scan_enables"; \
+	fi; \
+	for item in $(HANDOFF_OCC_CASES); do \
+	    name=$${item%%:*}; rest=$${item#*:}; corner=$${rest%%:*}; outside=$${rest#*:}; log=$(HANDOFF_OCC_DIR)/$$name.log; \
+	    eval flops=\$$flops_$$corner; \
+	    case $$name in \
+	        rise_early) hazard='extra edges';; \
+	        fall_late) hazard='extra edges|scan enable late';; \
+	        rise_late) hazard='short high phase|missing edges|scan enable late';; \
+	        fall_early) hazard='short high phase|missing edges';; \
+	        *) hazard='no hazard of its own';; \
+	    esac; \
+	    if ! $(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$$corner.sdf --flops $$flops --case $$name --outside $$outside \
+	            --out $(HANDOFF_OCC_DIR)/$$name > $$log 2>&1 && grep -Eq "^occ: $$name, .*($$hazard) \(" $$log; then \
+	        echo "scan_en $$name $$outside ns outside at $$corner: failed as it should"; grep -E "^occ: $$name, " $$log; \
+	    else \
+	        echo "scan_en $$name $$outside ns outside at $$corner: FAIL, not caught"; grep -E "^occ: $$name, |^clock controllers" $$log; \
+	        failed="$$failed $$name"; \
+	    fi; \
+	done; \
 	test -z "$$failed" || { echo "handoff_occ_sim: FAIL:$$failed"; exit 1; }
 	cat $(HANDOFF_OCC_DIR)/zero_delay.txt $(HANDOFF_SDC_CORNERS:%=$(HANDOFF_OCC_DIR)/%.txt) > $(HANDOFF_DIR)/occ_capture.txt
 	@echo "handoff_occ_sim: pass, written $(HANDOFF_DIR)/occ_capture.txt"
+
+# Sweep of one bad case for the records, on the SDF and the list of scan flops
+# that handoff_occ_sim wrote. The change moves outward from its edge of the
+# window in 0.1 ns steps until a run fails at it. Sweeps of different cases or
+# corners can run at once, each in its own folder.
+HANDOFF_OCC_SWEEP_CASE ?= rise_late
+HANDOFF_OCC_SWEEP_CORNER ?= ss
+HANDOFF_OCC_SWEEP_FROM ?= 0
+HANDOFF_OCC_SWEEP_TO ?= 10
+
+.PHONY: handoff_occ_sweep
+
+handoff_occ_sweep:
+	$(HANDOFF_OCC) --sdf $(HANDOFF_OCC_DIR)/uqrx_$(HANDOFF_OCC_SWEEP_CORNER).sdf --case $(HANDOFF_OCC_SWEEP_CASE) \
+	    --flops $(HANDOFF_OCC_FLOPS_$(HANDOFF_OCC_SWEEP_CORNER)) \
+	    --sweep-from $(HANDOFF_OCC_SWEEP_FROM) --sweep-to $(HANDOFF_OCC_SWEEP_TO) \
+	    --out $(HANDOFF_OCC_DIR)/sweep_$(HANDOFF_OCC_SWEEP_CASE)_$(HANDOFF_OCC_SWEEP_CORNER)

@@ -93,24 +93,41 @@ puts $out "little more than the mean of early and late arrival that the insertio
 
 set domains [dict create clk_smp u_occ_smp.u_mux.u_cell clk_sys u_occ_sys.u_mux.u_cell]
 dict for {domain mux} $domains {
-  set latest {}
-  set latest_time -1.0
+  set registers {}
   foreach pin [tree_registers $block $mux] {
     set found [arrival $pin]
-    if {[llength $found] && [lindex $found 1] > $latest_time} {
-      set latest_time [lindex $found 1]
-      set latest $pin
+    if {[llength $found]} {
+      lappend registers [list [lindex $found 1] $pin]
     }
   }
-  if {$latest eq ""} {
+  if {![llength $registers]} {
     error "no clocked register in $domain"
   }
-  set inst [$block findInst [string range $latest 0 [string last / $latest]-1]]
-  lassign [clock_stages [timed_pin $inst]] stages sink
+
+  # The latest register whose clock path a hold check shows. A synchronizer's
+  # first stage has none, since its data and reset inputs are cut for hold.
+  set skipped {}
+  set report ""
+  foreach entry [lrange [lsort -real -decreasing -index 0 $registers] 0 19] {
+    lassign $entry latest_time latest
+    set inst [$block findInst [string range $latest 0 [string last / $latest]-1]]
+    if {![catch {timed_pin $inst} report]} {
+      break
+    }
+    lappend skipped [format "%s at %.3f ns" $latest $latest_time]
+    set report ""
+  }
+  if {$report eq ""} {
+    error "no timed path ends at the 20 latest registers of $domain"
+  }
+  lassign [clock_stages $report] stages sink
   set origin [lindex $stages 0 6]
   set origin [expr {$origin - [lindex $stages 0 5]}]
 
   puts $out ""
+  foreach line $skipped {
+    puts $out "$domain: later, with no hold-timed input, so not shown: $line"
+  }
   puts $out [format "%s: latest register %s, arrival %.3f ns (mean of early and late)" $domain $latest $latest_time]
   puts $out [format "%-44s %-28s %6s %7s %7s %7s %7s %8s  %s" Driver Cell Fanout Load Delay Wire Slew Arrival "Wire by layer (um)"]
   foreach stage $stages {
