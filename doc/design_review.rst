@@ -221,16 +221,24 @@ each case.
        pulse short. Every mode fixes scan_en by case analysis, so no timing
        mode sees it.
      - Serious
-     - No change in this release, and the case stays open as a listed
-       weakness. scan_en reaches each controller on a line of its own from
-       the east pin beside the scan_clk line, so the two arrive late by
-       similar amounts, but no timing check bounds their difference. The
-       routed netlist's controller simulation, with the delays of ss and of
-       ff, fails on a runt at either controller and is seen to fail with
-       selects 30 ns late. A scan_en change at the edges of the tester's
-       window was not simulated.
-     - Controller simulation on the routed netlist (``make
-       handoff_occ_sim``), release run
+     - Release 1.1 left the case open. Reading its layout showed the
+       selects far later than thought: synthesis shares one AND of
+       scan_mode and scan_en between the muxes, and its scan_en input hung
+       at the end of the scan enable tree, 9.4 ns from the pin at ss. The
+       controller RTL is unchanged. The layout gives each mux an AND of its
+       own on a scan_en line built as scan_clk's, and the scan enables a
+       tree of their own (Floorplan, Scan enable). The tester changes
+       scan_en from scan_clk's fall to 3.0 ns before its rise at the pins
+       (Specification, Clock controllers), and timing sign-off checks the
+       selects against scan_clk at each mux with data checks, and scan_en
+       at every scan enable and into the synchronizers (Floorplan, scan_en).
+       On run 24's layout these checks pass at every corner, and the
+       controller simulation passes at both edges of the window and fails
+       outside them. The case stays open until a release is signed off with
+       them in its own run.
+     - Timing sign-off in shift and capture; controller simulation on the
+       routed netlist (``make handoff_occ_sim``); run 24, release run not
+       yet made
    * - U2
      - In shift, chain ends of the two domains are matched within half a
        delay cell, and each domain spreads by up to 0.6 ns, so flops of

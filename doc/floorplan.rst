@@ -313,6 +313,68 @@ Each crossing bound is written as ``set_max_delay -ignore_clock_latency``
 with ``set_false_path -hold`` on the named registers. No false path or clock
 group covers a whole clock pair.
 
+scan_en
+~~~~~~~
+
+func holds scan_en at 0. In shift and capture it is free, with the window of
+Specification, Clock controllers as its input delay. The delay counts back
+from the scan_clk rise R that ends the window: ``-max`` is -3.0 ns and
+``-min`` is -20.0 ns, so a change lies between the fall R - 20 ns and
+R - 3.0 ns at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Mode
+     - Endpoints
+     - Check
+   * - shift
+     - every scan enable (SCE)
+     - setup against R at the register, hold against the rise before it
+   * - shift
+     - each mux select (S)
+     - data checks against scan_clk at the mux input A1: settled 0.1 ns
+       before it rises, changed 0.1 ns after it falls
+   * - shift
+     - both synchronizers' first stages
+     - ``set_max_delay 8.928 -ignore_clock_latency`` from R, hold cut
+   * - capture
+     - every scan enable
+     - ``set_max_delay 5.0 -ignore_clock_latency`` from R, hold cut
+   * - capture
+     - both synchronizers' first stages
+     - as in shift
+
+In shift mode the fast clocks end at the muxes (``set_disable_timing`` from
+A0 to X), since each gate is closed while shifting, and the select's arc to
+the output is disabled, since the data checks hold it to scan_clk's low
+phase at the mux. In capture mode the selects are held at 0 by case
+analysis at the mux pins, and scan_en itself stays free.
+
+Two multicycle paths set the edges that the timer compares, and neither
+widens a check:
+
+- ``set_multicycle_path 0 -setup`` from scan_en to every scan enable. The
+  launch is R itself, and the register must see scan_en before R reaches
+  it, so setup is checked against R. By default the timer would check
+  against the next rise, R + 40 ns. Hold stays against R - 40 ns, the last
+  shift edge before the change, which the change must follow.
+- ``set_multicycle_path -1 -hold`` from scan_en to each mux select. The
+  hold data check compares the select with the fall of scan_clk at the mux.
+  The change follows the fall at R - 20 ns, and by default the timer would
+  take the fall a period earlier, R - 60 ns.
+
+The controller simulation of the routed netlist (Integration notes, Scan)
+asserts both: a change at either edge of the window passes, at the mux
+outputs and at the scan enables of the eight registers with the least
+margin, and a change moved outside an edge fails.
+
+The capture bound of 5.0 ns holds because the first capture pulse leaves a
+controller at least three fast cycles after its synchronizer's first stage
+takes the fall: 26.8 ns after a change at R - 20 ns, which is 6.8 ns after
+R, and later at each register by its insertion delay.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -582,3 +644,38 @@ the chains, and no chain ends on the first stage of a synchronizer. All chains
 start and end at the east pins. The port paths of the clk_smp chains therefore
 cross the clk_sys zone, well within the 16 ns scan port budget. The test
 protocol is in Integration notes, Scan.
+
+Scan enable
+~~~~~~~~~~~
+
+scan_en reaches three kinds of load, on two networks from the east pin. The tester changes it only in a window of scan_clk's low phase
+(Specification, Clock controllers), and each network is built so that the
+window can end 3.0 ns before scan_clk rises.
+
+- The two synchronizers and the two mux selects hang on a line built as
+  scan_clk's line is, with the same cells at the same points from the pin to
+  the clk_sys controller and on to the clk_smp one. Each mux has an AND of
+  scan_mode and scan_en beside it, fed from that line. Synthesis shares one
+  AND between both muxes, and repair had hung its scan_en input at the end
+  of the enable tree, so that on run 22's layout the selects changed 9.4 ns
+  after scan_en at ss while scan_clk reached the muxes after 1.4 ns.
+- The 20,307 scan enables get a tree like a clock tree without balance: a
+  spine of clock inverters every 750 um, 60 um north of the middle band,
+  from the pin westwards; a tap buffer at each spine node (an inverter where
+  it must undo the node's inversion); node buffers for up to five groups
+  north or south of the band and east or west of the node; groups of up to
+  eight leaves within 400 um; and leaves of up to 24 scan enables within
+  80 um. All are clkbuf_16 but for the leaves (clkbuf_8). A node buffer
+  stands among its groups, so that few wires meet at the band. In run 24,
+  node buffers at the spine overflowed the global route beside the clock
+  trunks, node buffers of eight groups left 0.50 ns of slew, and leaves of
+  32 on clkbuf_16 stood among the SRAM capture registers and pushed one
+  103 um from its pin. Repair had built the enables as chains of up to forty
+  inverters, 10.7 ns from the pin at ss on run 22's layout. The rebuilt tree
+  takes 5.44 ns to its latest enable at ss on run 24's.
+
+Both networks stay as built through the routed repair, as the reset lines
+do, unless a net of theirs misses the slew limit. Timing checks scan_en in
+shift mode against scan_clk at every scan enable and at each mux select, and
+bounds it in capture mode and into the synchronizers (Integration notes,
+Scan).

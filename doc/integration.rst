@@ -242,11 +242,15 @@ registers sees it.
      - ``rst_smp_n``, ``rst_sys_n``
      - none
      - asynchronous, at most one clk_smp period to the registers
-   * - Scan mode and enable
-     - ``scan_mode``, ``scan_en``
+   * - Scan mode
+     - ``scan_mode``
      - none
-     - constant within each mode. ``scan_en`` changes only while scan_clk is
-       low (Scan)
+     - constant within each mode
+   * - Scan enable, in shift and capture
+     - ``scan_en``
+     - scan_clk, at the pins
+     - changes from scan_clk's fall to 3.0 ns before its next rise, and
+       stays low for at least 80 ns after each fall (Scan)
 
 Each input is assumed to be driven by a sky130hd buf_4 cell, and each output
 to carry 20 fF. A scan input outside shift is asynchronous and reaches no
@@ -396,12 +400,57 @@ A test runs as follows:
    ``rst_sys_n`` directly.
 2. Keep clk_smp and clk_sys running at full rate.
 3. Shift with ``scan_en`` at 1 and scan_clk at 25 MHz.
-4. Change ``scan_en`` only while scan_clk is low.
+4. Change ``scan_en`` only inside its window: from the fall of scan_clk to
+   3.0 ns before its next rise, both at the block's pins. scan_clk may keep
+   running through a capture, since the muxes pass the fast clocks while
+   ``scan_en`` is low.
 5. Lower ``scan_en`` to capture. Each controller synchronizes the fall on its
    fast clock and gives its domain exactly two pulses of that clock at full
    rate. It then keeps the clock off until ``scan_en`` has risen and fallen
    again.
 6. Raise ``scan_en`` to shift the result out.
+
+The window of step 4 follows from the block's own delays at both corners.
+A change of ``scan_en`` must reach each mux select while scan_clk is low
+there, and every scan enable before the first shift edge after a capture
+reaches that register. The table gives the delays from the pins on run 24's
+layout (``make scan_enable_paths``, shift mode, the flow's extraction). The
+mux select follows scan_en 1.2 to 3.3 ns after its change, later than
+scan_clk's edges reach the muxes, so the window may open at scan_clk's fall.
+The latest scan enables set its end: at ss the last of them sees scan_en
+5.44 ns after the pin, while their registers' first shift edge arrives from
+3.60 ns after scan_clk's rise. With setup and clock uncertainty, timing
+sign-off leaves 0.57 ns of slack on the window's end at ss (run 24).
+
+.. list-table:: scan_en and scan_clk from the pins, in ns (run 24, ``make scan_enable_paths``)
+   :header-rows: 1
+
+   * - Corner
+     - scan_clk at the muxes, rise / fall
+     - scan_en at the mux selects
+     - scan_en at the 20,307 scan enables
+     - scan_clk at their registers
+   * - ss
+     - 1.280 to 1.423 / 1.151 to 1.281
+     - 2.893 to 3.321
+     - 1.661 to 5.439
+     - 3.600 to 4.438
+   * - ff
+     - 0.559 to 0.626 / 0.506 to 0.567
+     - 1.180 to 1.353
+     - 0.651 to 2.556
+     - 1.449 to 1.782
+
+The hand-off SDC of shift and capture carries the window as it stands at
+the pins: ``set_input_delay -clock scan_clk -max -3.0`` and ``-min -20.0``,
+counted back from the rise that ends it, with the data checks at the mux
+selects, the two multicycle paths and the bounds of the project's SDC
+(Floorplan and clocking, scan_en). Read with the block's netlist and
+parasitics, it times the chip's test controller against the same window.
+OpenSTA reads the multicycle path of the selects' hold data checks with a
+warning that a select is no valid endpoint, and then leaves that check at
+its default edges, where it can't fail. The block's sign-off times it at
+the intended edges.
 
 The two synchronizer stages and the two pulses take about six fast cycles, or
 60 ns in clk_sys. We keep ``scan_en`` low for at least two scan_clk periods
@@ -411,7 +460,9 @@ pattern generation should treat a register fed across a crossing as unknown
 in capture.
 
 The controller simulation of the routed netlist shows the capture with the
-delays of the layout. Each controller gives two full pulses in each of two
+delays of the layout. On run 24's layout it passes with scan_en at both
+edges of its window and fails with a change moved outside them (tests,
+Clock controllers). The figures below are release 1.1's. Each controller gives two full pulses in each of two
 captures and follows scan_clk in shift, at both corners. With delays, the
 first capture pulse leaves a controller 28.4 to 39.5 ns after ``scan_en``
 falls at the pin, depending on the corner and the phase of the fast clock.

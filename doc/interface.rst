@@ -73,7 +73,9 @@ Ports
    * - ``scan_en``
      - in
      - scan_clk
-     - 1 in scan shift, 0 in capture
+     - 1 in scan shift, 0 in capture. Changes only from 0.0 ns after
+       scan_clk falls to 3.0 ns before it rises at the pins, and stays low
+       for at least 80 ns after each fall
    * - ``scan_in[15:0]``
      - in
      - scan_clk

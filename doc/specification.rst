@@ -111,12 +111,25 @@ clock followed by a clock mux whose other input is scan_clk.
 In test mode the controller passes scan_en through a two-stage synchronizer
 on the free-running fast clock. When the synchronized scan_en falls, a
 counter opens the gate (a latch-based clock gate) for exactly two fast
-cycles, and closes it until scan_en has risen and fallen again. The tester
-changes scan_en only while scan_clk is low, and the gate is closed whenever
-scan_en changes, so the mux select changes only while both of its inputs are
-low and the output carries no runt pulse. The same cells stand in the clock
-path in every mode. The controller's own flops run on the raw fast clock and
-are kept out of the scan chains.
+cycles, and closes it until scan_en has risen and fallen again. The same
+cells stand in the clock path in every mode. The controller's own flops run
+on the raw fast clock and are kept out of the scan chains.
+
+The mux select follows scan_en, so it must change only while scan_clk is low
+at the mux and the gate is closed. Otherwise the domain gets an extra short
+shift pulse when scan_en rises, or a shift pulse cut short when it falls.
+The tester therefore changes scan_en only inside a window of the low phase
+of scan_clk at the pins, from 0.0 ns after scan_clk falls to 3.0 ns before
+it rises. The window's end leaves room for scan_en to reach every scan
+enable before the first shift edge, and for the select to settle before
+scan_clk rises at the mux, at both corners. Its start is the fall itself,
+because the select follows scan_en later than scan_clk reaches the mux at
+both corners. After a fall, scan_en stays low for at least two scan_clk
+periods (80 ns), so that both domains have taken their two pulses before
+the muxes switch back to scan_clk. The window is timed at sign-off in the
+shift and capture modes, and the controller simulation moves scan_en to
+both of its edges, with the shortest capture of 80 ns (Integration notes,
+Scan).
 
 The chains are stitched in the layout. Until then ``scan_out`` is low, and in
 shift every register of both domains takes its functional input on scan_clk.

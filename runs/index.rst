@@ -202,3 +202,14 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.29 (the sign-off record's cell area)
+   * - :doc:`r24-scan-enable-window`
+     - scan_en timed at sign-off, mux selects and scan enables rebuilt:
+       ``make final`` and the own steps, the sign-off command's timing
+       groups; every own step passes, sdc fails on scan_en's budget alone
+       (pending, locked limits)
+     - +0.412 (sign-off, func and capture at ss)
+     - 0
+     - +0.100 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck not run
+     - not recorded
