@@ -190,3 +190,12 @@ What failed or went unchecked
 - The worst setup at ss fell from +0.454 to +0.412 ns, and the recovery of
   ``rst_smp_n`` in shift and capture stands at +0.192 ns. Both are met.
 - clk_sys insertion at ss rose from 4.209 to 4.372 ns, within its 4.5 ns.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 6437b23, with an empty HOME and the
+machine's PATH only, passed in 630 s. It built the layout from the RTL, and
+its routed database came out bit for bit as this run's (sha256 of
+``6_final.odb`` 06447f6f6cf11dbb...). Its early sign-off gave the sdc check
+as open on the pending row.
