@@ -58,6 +58,16 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# scan_en steers both clock controllers' switches, so the chip's test
+# controller drives it from scan_clk's fall: at the block's pins it changes
+# from that fall to 3.0 ns before the next rise (17 ns, against the scan
+# ports' 16 ns), counted back from that rise at the pin.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [-20.0, -3.0]
+against = "pin"
+
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"

@@ -152,17 +152,6 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# The tester changes scan_en in scan_clk's low phase, from its fall to
-# 3.0 ns before its rise at the pin (Interface, Ports), so the SDC counts the
-# input delay back from the rise at the pin: -20.0 to -3.0 ns. The budget
-# below counts from the mean clock arrival at the registers, which is 0 with
-# ideal clocks and 1.6 ns (ff) to 4.3 ns (ss) after the pin on run 24's
-# layout, so the window covers it at every corner and before the trees.
-[[timing.port]]
-name = "scan_en"
-modes = ["shift", "capture"]
-input_ns = [-20.0, -7.5]
-
 # Outside shift each scan output is timed against its chain's clock, and
 # settles 2 ns before the end of its period (Interface, Ports).
 [[timing.port]]
