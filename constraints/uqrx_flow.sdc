@@ -71,8 +71,8 @@ foreach mux {u_occ_smp.u_mux.u_cell u_occ_sys.u_mux.u_cell} {
     set_data_check -fall_from [get_pins $mux/A1] -to [get_pins $mux/S] -hold 0.1
 }
 # A change in the window follows the scan_clk fall just before the rise that
-# the input delay counts from.
-set_multicycle_path -1 -hold -from [get_ports scan_en] -to [get_pins {u_occ_smp.u_mux.u_cell/S u_occ_sys.u_mux.u_cell/S}]
+# the input delay counts from, as in shift mode.
+set_multicycle_path -1 -hold -from [get_ports scan_en] -fall_to [get_clocks scan_clk]
 
 source constraints/resets.sdc
 source constraints/crossings.sdc

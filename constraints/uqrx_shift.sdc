@@ -61,8 +61,12 @@ foreach mux {u_occ_smp.u_mux.u_cell u_occ_sys.u_mux.u_cell} {
     set_data_check -fall_from [get_pins $mux/A1] -to [get_pins $mux/S] -hold 0.1
 }
 # A change in the window follows the scan_clk fall just before the rise that
-# the input delay counts from. The timer would take the fall a period earlier.
-set_multicycle_path -1 -hold -from [get_ports scan_en] -to [get_pins {u_occ_smp.u_mux.u_cell/S u_occ_sys.u_mux.u_cell/S}]
+# the input delay counts from. The timer would check the hold side against the
+# fall a period earlier, where it can't fail. These two checks are the only
+# ones from scan_en that end on a fall of scan_clk, since no register that it
+# reaches is clocked on that edge, so the exception names the edge and no
+# pin: the timer reads it without a warning.
+set_multicycle_path -1 -hold -from [get_ports scan_en] -fall_to [get_clocks scan_clk]
 
 # Resets
 # While shifting, both domains run on scan_clk and the crossings carry no
