@@ -792,6 +792,7 @@ handoff_sdc:
 	cat $(HANDOFF_SDC_FILES:.sdc=.insertion) > $(HANDOFF_SDC_DIR)/insertion.txt
 	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_SDC_READER) \
 	    --netlist $(HANDOFF_NETLIST) --sram-views $(FLOW_DIR)/macros --threads $(HANDOFF_SDC_THREADS) \
+	    --spef ss $(HANDOFF_SPEF_ss) --spef ff $(HANDOFF_SPEF_ff) \
 	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt --bad-inputs
 
 # The SRAM views are read where the flow left them, and are no prerequisite,
