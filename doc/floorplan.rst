@@ -360,10 +360,15 @@ widens a check:
   it, so setup is checked against R. By default the timer would check
   against the next rise, R + 40 ns. Hold stays against R - 40 ns, the last
   shift edge before the change, which the change must follow.
-- ``set_multicycle_path -1 -hold`` from scan_en to each mux select. The
-  hold data check compares the select with the fall of scan_clk at the mux.
-  The change follows the fall at R - 20 ns, and by default the timer would
-  take the fall a period earlier, R - 60 ns.
+- ``set_multicycle_path -1 -hold`` from scan_en to scan_clk's falling edge.
+  The hold data check compares the select with the fall of scan_clk at the
+  mux. The change follows the fall at R - 20 ns, and by default the timer
+  would take the fall a period earlier, R - 60 ns, where the check can't
+  fail. The two selects' hold checks are the only paths from scan_en that
+  end on a fall of scan_clk, since no register is clocked on that edge, so
+  the exception names the edge and no pin. Written to the select pins
+  instead, it held as well, but both timers warned that a select is no
+  valid endpoint.
 
 The controller simulation of the routed netlist (Integration notes, Scan)
 asserts both: a change at either edge of the window passes, at the mux
@@ -541,6 +546,44 @@ while the insertion check takes the latest register, so a delayed tap whose
 registers spread more than others can hold the latest one. Whether these
 taps also came out later on average than the latest tap without delay cells
 was not measured.
+
+Since release 1.1 the latest clk_sys register has come 0.16 ns later at ss
+(4.372 ns on run 24's layout against 4.209 ns on run 22's). Reading both
+layouts stage by stage shows where:
+
+.. list-table:: clk_sys at ss, func mode, late arrival (ns)
+   :header-rows: 1
+
+   * - Point
+     - Run 22
+     - Run 24
+   * - Mux output
+     - 1.906
+     - 2.003
+   * - Earliest tap input, no delay cell (trunk end)
+     - 3.058
+     - 3.160
+   * - Latest register's clock pin
+     - 4.419 (sys_status[50])
+     - 4.590 (read_data[4] of the Q buffer's bank 0)
+
+About 0.1 ns arises before the mux. The clk_sys line's first inverter
+stood at the east pin in run 22, and in run 24 legalizing pushed it 19 um
+south among the first stages of the scan_clk and scan_en lines, the east tap
+and the host interface's registers; its wire took a 253 um detour on met4
+and its delay rose from 0.331 to 0.362 ns. The controller also stands 60 um
+further west, since the flow's placement changed once its SDC timed scan_en,
+and the gate and mux each drive a little more wire. From the mux on the tree
+adds what it did in run 22, so the five-tap branches cost nothing here (the
+east head buffer drives five branches and is 17 ps faster), and the scan
+enable tree does not touch the clock nets. The rest is the balance: each tap
+is padded to the latest tap within one delay cell (0.2 ns or more), and the
+latest register now sits behind a padded tap near the SRAMs.
+
+A trial that started the scan_en line 45 um further in from the pin, to
+leave the clock line's spot free, overflowed global routing by 7 gcell
+edges among the prefetch registers at x = 4860 um and was not taken. The
+latest clk_sys register keeps 0.128 ns of the 4.5 ns budget at ss.
 
 Timing budgets
 --------------
