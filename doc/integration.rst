@@ -447,10 +447,11 @@ counted back from the rise that ends it, with the data checks at the mux
 selects, the two multicycle paths and the bounds of the project's SDC
 (Floorplan and clocking, scan_en). Read with the block's netlist and
 parasitics, it times the chip's test controller against the same window.
-OpenSTA reads the multicycle path of the selects' hold data checks with a
-warning that a select is no valid endpoint, and then leaves that check at
-its default edges, where it can't fail. The block's sign-off times it at
-the intended edges.
+The selects' hold multicycle path names scan_clk's falling edge, which
+OpenSTA reads without a warning, and the hold data checks then end on the
+fall just before the rise that the window counts from. ``make
+handoff_sdc`` reads each file back with the hand-off SPEF and fails unless
+all four select checks are met at those edges.
 
 The two synchronizer stages and the two pulses take about six fast cycles, or
 60 ns in clk_sys. We keep ``scan_en`` low for at least two scan_clk periods
