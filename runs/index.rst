@@ -213,3 +213,14 @@ Runs
      - 0
      - 0 router; KLayout deck not run
      - not recorded
+   * - :doc:`r25-select-checks`
+     - run 24's layout rebuilt unchanged with the locked scan_en budget:
+       the sign-off command's timing groups (all pass, sdc included), its
+       slack check with a bad select hold margin (fails as it should), a
+       recording run; one layout trial stopped at global route
+     - +0.192 (sign-off, recovery in shift and capture at ss); setup +0.412
+     - 0
+     - +0.100 (sign-off, ff)
+     - 0; the trial 7 gcell edges
+     - 0 router; KLayout deck not run
+     - 1.31 (the sign-off record's cell area)
