@@ -184,6 +184,37 @@ from = ["rst_smp_n", "rst_sys_n"]
 modes = ["shift", "capture"]
 reason = "In test mode the reset synchronizers are bypassed, so that the tester drives each domain's reset directly"
 
+# The crossing check holds scan_en at 0 in every mode, which in shift mode
+# selects the fast clocks at both controllers. While shifting, scan_en is
+# high and every register runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["host_rx_data", "host_rx_valid", "host_tx_ready", "smp_i", "smp_q"]
+modes = ["shift"]
+reason = "While shifting, every register takes its scan input on scan_clk and ignores its data input, so these functional pins, which shift mode times on scan_clk with the scan ports' budget, feed no register (Interface, Ports)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bin[0].u_logic.group[1].hypothesis[10].u_correlator.dump_i[20]",
+        "u_bin[0].u_logic.group[2].hypothesis[5].u_correlator.dump_q[21]",
+        "u_bin[1].u_logic.group[1].hypothesis[10].u_correlator.dump_i[11]",
+        "u_bin[1].u_logic.group[2].hypothesis[2].u_correlator.sum_i[21]",
+        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.sum_i[11]",
+        "u_bin[2].u_logic.group[2].hypothesis[5].u_correlator.dump_i[15]",
+        "u_bin[2].u_logic.group[2].hypothesis[6].u_correlator.sum_q[16]",
+        "u_bin[3].u_logic.group[1].hypothesis[11].u_correlator.sum_q[15]",
+        "u_bin[3].u_logic.group[1].hypothesis[4].u_correlator.dump_q[21]",
+        "u_bin[3].u_logic.group[2].hypothesis[1].u_correlator.dump_q[10]",
+        "u_bin[3].u_logic.group[2].hypothesis[6].u_correlator.dump_q[9]",
+        "u_buffer_q.prefetch_word[2][21]", "u_carrier_loop.cross_product[0][19]", "u_cfg_bundle.shadow[131]",
+        "u_derotator.pin_i[3]", "u_derotator.pin_q[0]",
+        "u_packet_tx.host_tx_data", "u_packet_tx.host_tx_valid",
+        "u_cfg_bundle.request_toggle", "u_cfg_bundle.u_acknowledge_sync.second_stage",
+        "u_cfg_bundle.u_alive_sync.second_stage", "u_packet_rx.config_send", "u_packet_rx.enabled"]
+to = ["scan_out", "host_tx_data", "host_tx_valid", "host_rx_ready"]
+modes = ["shift"]
+reason = "While shifting, the last register of each chain and the host link's output registers run on scan_clk, against which shift mode times these outputs. The chain ends are those of the routed layout's chains (scan chain listing of the hand-off)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bundle.request_toggle", "u_cfg_bundle.request_seen", "u_cfg_bundle.smp_out_of_reset",
