@@ -224,3 +224,13 @@ Runs
      - 0; the trial 7 gcell edges
      - 0 router; KLayout deck not run
      - 1.31 (the sign-off record's cell area)
+   * - :doc:`r26-first-release-try`
+     - release 1.2's first commit (9b6f518) from a clean checkout: ``make
+       signoff``, alone; every own step passes, SIGNOFF FAIL on crossings
+       in shift mode alone (mended by two shift-mode crossing entries)
+     - +0.192 (sign-off, recovery in shift and capture at ss); setup +0.412
+     - 0
+     - +0.100 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.31 (the sign-off record's cell area)
