@@ -232,13 +232,11 @@ each case.
        (Specification, Clock controllers), and timing sign-off checks the
        selects against scan_clk at each mux with data checks, and scan_en
        at every scan enable and into the synchronizers (Floorplan, scan_en).
-       On run 24's layout these checks pass at every corner, and the
-       controller simulation passes at both edges of the window and fails
-       outside them. The case stays open until a release is signed off with
-       them in its own run.
+       Release 1.2's own run (run 27) gave SIGNOFF PASS with these checks
+       at every corner, and its controller simulation passed at both edges
+       of the window and failed outside them. Closed.
      - Timing sign-off in shift and capture; controller simulation on the
-       routed netlist (``make handoff_occ_sim``); run 24, release run not
-       yet made
+       routed netlist (``make handoff_occ_sim``); run 27, release 1.2
    * - U2
      - In shift, chain ends of the two domains are matched within half a
        delay cell, and each domain spreads by up to 0.6 ns, so flops of
@@ -257,8 +255,12 @@ each case.
        of run 20 keeps 0.146 ns, less than one cell.
      - Minor
      - No change. Run 20 gives 0.396 and 0.335 ns of skew at ss. A finer
-       step, and balance on each tap's latest register, are left open.
-     - Own clock check, run 20 and release run
+       step, and balance on each tap's latest register, are left open. In
+       release 1.2 (run 27) the own check puts clk_sys's latest register
+       at 4.372 ns, while the hand-off SPEF puts it at 4.560 ns, over the
+       4.5 ns budget on those parasitics; left open.
+     - Own clock check, run 20 and release run; hand-off SDC insertion,
+       run 27
    * - U4
      - Taps are balanced at ss alone. Near taps are delayed by cells, far
        ones by trunk wire, and cells shrink more than wire at ff, so padded

@@ -8,15 +8,15 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-The figures on this page come from run 22, ``make signoff`` on a clean
-checkout of the commit titled Release 1.1. Its layout is release 1.1's, with
-the shallow clock trees balanced by delay and the host link pins level with
-the packet units' fence (Floorplan and clocking), and the sign-off command
-gave SIGNOFF PASS on it. Power and IR drop come
-from the sign-off command's run within run 22, and the hand-off views were
-built in the same make run. Each table of figures names its run in its
-title, so that the tables can be replaced from a later run as a whole.
-Figures that rest on the SRAMs' typical-only models are marked as estimates.
+The figures on this page come from run 27, ``make signoff`` on a clean
+checkout of the commit titled Release 1.2 (3293f21), on which the sign-off
+command gave SIGNOFF PASS. Its layout is release 1.2's, with the scan_en
+line, the two select ANDs and the scan enable tree around the clock
+controllers (Floorplan and clocking). Power and IR drop come from the
+sign-off command's run within run 27, and the hand-off views were built in
+the same make run. Each table of figures names its run in its title, so
+that the tables can be replaced from a later run as a whole. Figures that
+rest on the SRAMs' typical-only models are marked as estimates.
 
 Placement
 ---------
@@ -33,13 +33,15 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The distances were read from the routed DEF of run 22, to the
-edge of the metal, and for met5 to the strap's centre line. The LEF
-abstract closes every layer that the block uses over its whole outline, so
-the chip routes nothing across it and meets its supply only at the strap
-ends on the short edges.
+table shows. The distances were read from the routed DEF of run 27, to the
+edge of the metal, and for met5 to the strap's centre line. On the north
+edge the nearest wires are the sample pins' own, which run in from their
+pins on met3 and drop to met2 within 112 um of the west edge. Further east,
+signal wires keep 12.1 um clear. The LEF abstract closes every layer that
+the block uses over its whole outline, so the chip routes nothing across it
+and meets its supply only at the strap ends on the short edges.
 
-.. list-table:: Clearance along the long edges (run 22, routed DEF)
+.. list-table:: Clearance along the long edges (run 27, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -50,12 +52,12 @@ ends on the short edges.
    * - South
      - 10.9 um
      - 10.6 um
-     - 6.3 um (met3 and met4)
+     - 4.2 um (met2 and met3)
      - 24.5 um (VSS)
    * - North
      - 10.4 um
      - 10.1 um
-     - 10.8 um (met1)
+     - 8.5 um (met2 and met3)
      - 15.8 um (VSS)
 
 Pins
@@ -69,10 +71,10 @@ west edge and ``rst_smp_n`` near its south end. On the east edge the 68 host
 link pins stand level with the packet units' fence, with clk_sys, scan_clk,
 ``scan_en`` and ``rst_sys_n`` among them, and the scan pins take the rest of
 the edge. The table gives the span of each group by its distance from the
-south edge, as drawn (N), read from the routed DEF of run 22. The two host
+south edge, as drawn (N), read from the routed DEF of run 27. The two host
 link groups overlap, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 22, routed DEF)
+.. list-table:: Pin positions (run 27, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -82,27 +84,27 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - West
      - ``smp_i[9:0]``, ``smp_q[9:0]``
      - 20
-     - 1224.3 to 1251.5
+     - 1229.8 to 1255.6
    * - West
      - ``clk_smp``, ``rst_smp_n``
      - 2
-     - 632.1, 73.8
+     - 632.1, 43.9
    * - East
      - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_rx_ready``
      - 34
-     - 502.2 to 756.5
+     - 500.8 to 733.4
    * - East
      - ``host_tx_data[31:0]``, ``host_tx_valid``, ``host_tx_ready``
      - 34
-     - 541.6 to 692.6
+     - 564.7 to 714.3
    * - East
      - ``scan_in[15:0]``
      - 16
-     - 13.9 to 145.9
+     - 15.3 to 133.6
    * - East
      - ``scan_out[15:0]``
      - 16
-     - 789.1 to 1252.9
+     - 798.7 to 1250.2
    * - East
      - ``clk_sys``, ``scan_clk``, ``scan_en``, ``rst_sys_n``
      - 4
@@ -110,7 +112,7 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - East
      - ``scan_mode``
      - 1
-     - 69.7
+     - 73.8
 
 Clocks
 ------
@@ -155,7 +157,7 @@ counted from the block's clock pin. Early and late include the 5% on-chip
 variation of the SDC, and the mean and latest are taken midway between the
 two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 22, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 27, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -168,40 +170,41 @@ two. The mean is what the port budgets count from.
    * - func, capture
      - clk_smp
      - 18,464
-     - 4.092 / 4.523
-     - 4.307 / 4.466
-     - 1.483 / 1.639
-     - 1.561 / 1.621
+     - 3.947 / 4.363
+     - 4.155 / 4.334
+     - 1.433 / 1.584
+     - 1.509 / 1.577
    * - func, capture
      - clk_sys
      - 1,880
-     - 3.979 / 4.397
-     - 4.188 / 4.361
-     - 1.433 / 1.584
-     - 1.509 / 1.578
+     - 4.114 / 4.547
+     - 4.330 / 4.560
+     - 1.477 / 1.632
+     - 1.555 / 1.624
    * - shift
      - scan_clk
      - 20,334
-     - 4.056 / 4.483
-     - 4.269 / 4.438
-     - 1.489 / 1.646
-     - 1.568 / 1.633
+     - 3.953 / 4.369
+     - 4.161 / 4.416
+     - 1.452 / 1.605
+     - 1.528 / 1.596
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
-domains through the controllers. The figures above are release 1.1's, whose
-trees meet the specification's insertion budget of 4.5 ns at ss in the own
-clock check (run 22). The chip should balance against the hand-off figures.
-The skew at ss is within its 0.6 ns budget, 0.396 ns in clk_smp and
-0.335 ns in clk_sys, and in shift the first and last registers of the 16
-chains see scan_clk within 0.392 ns of each other (own clock check, run 22).
+domains through the controllers. The trees of release 1.2 meet the
+specification's insertion budget of 4.5 ns at ss in the own clock check
+(run 27). The chip should balance against the hand-off figures. The skew at
+ss is within its 0.6 ns budget, 0.337 ns in clk_smp and 0.371 ns in
+clk_sys, and in shift the first and last registers of the 16 chains see
+scan_clk within 0.216 ns of each other (own clock check, run 27).
 
-The own clock check of run 22 puts the latest register at 4.354 ns
-(clk_smp) and 4.209 ns (clk_sys) in func and capture and at 4.290 ns and
-4.152 ns in shift. It reads the flow's own extraction, while the table reads
+The own clock check of run 27 puts the latest register at 4.185 ns
+(clk_smp) and 4.372 ns (clk_sys) in func and capture and at 4.127 ns and
+4.227 ns in shift. It reads the flow's own extraction, while the table reads
 the hand-off SPEF of each corner, with the kit's rules and via resistance
 (Hand-off views, Parasitics). At ss the table's latest registers come out
-0.11 to 0.15 ns later than the check's.
+0.15 to 0.19 ns later than the check's, and clk_sys's, at 4.560 ns, lies
+above the 4.5 ns budget that the check applies.
 
 Port timing
 -----------
@@ -266,7 +269,7 @@ register nearest the mean arrival. Compared once on run 6 at ss in func
 mode, that register's arrival and the mean differed by less than 1 ps for
 both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 22, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 27, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -275,32 +278,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 8.523 / 4.092
-     - 5.639 / 1.483
+     - 8.363 / 3.947
+     - 5.584 / 1.433
    * - func, capture
      - host inputs
-     - 8.897 / 3.979
-     - 6.084 / 1.433
+     - 9.047 / 4.114
+     - 6.132 / 1.477
    * - func, capture
      - host outputs
-     - 0.603 / -3.979
-     - 3.416 / -1.433
+     - 0.453 / -4.114
+     - 3.368 / -1.477
    * - func, capture
      - ``scan_out[13:0]``
-     - -2.523 / -4.092
-     - 0.361 / -1.483
+     - -2.363 / -3.947
+     - 0.416 / -1.433
    * - func, capture
      - ``scan_out[15:14]``
-     - -2.397 / -3.979
-     - 0.416 / -1.433
+     - -2.547 / -4.114
+     - 0.368 / -1.477
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 20.483 / 4.056
-     - 17.646 / 1.489
+     - 20.369 / 3.953
+     - 17.605 / 1.452
    * - shift
      - every output
-     - 11.517 / -4.056
-     - 14.354 / -1.489
+     - 11.631 / -3.953
+     - 14.395 / -1.452
 
 Power-on and resets
 -------------------
@@ -376,7 +379,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 22, chain listing of the layout)
+.. list-table:: Scan chains (run 27, chain listing of the layout)
    :header-rows: 1
 
    * - Chains
@@ -413,16 +416,16 @@ A test runs as follows:
 The window of step 4 follows from the block's own delays at both corners.
 A change of ``scan_en`` must reach each mux select while scan_clk is low
 there, and every scan enable before the first shift edge after a capture
-reaches that register. The table gives the delays from the pins on run 24's
-layout (``make scan_enable_paths``, shift mode, the flow's extraction). The
+reaches that register. The table gives the delays from the pins in run 27
+(``make scan_enable_paths``, shift mode, the flow's extraction). The
 mux select follows scan_en 1.2 to 3.3 ns after its change, later than
 scan_clk's edges reach the muxes, so the window may open at scan_clk's fall.
 The latest scan enables set its end: at ss the last of them sees scan_en
 5.44 ns after the pin, while their registers' first shift edge arrives from
 3.60 ns after scan_clk's rise. With setup and clock uncertainty, timing
-sign-off leaves 0.57 ns of slack on the window's end at ss (run 24).
+sign-off leaves 0.57 ns of slack on the window's end at ss (run 27).
 
-.. list-table:: scan_en and scan_clk from the pins, in ns (run 24, ``make scan_enable_paths``)
+.. list-table:: scan_en and scan_clk from the pins, in ns (run 27, ``make scan_enable_paths``)
    :header-rows: 1
 
    * - Corner
@@ -461,14 +464,15 @@ pattern generation should treat a register fed across a crossing as unknown
 in capture.
 
 The controller simulation of the routed netlist shows the capture with the
-delays of the layout. On run 24's layout it passes with scan_en at both
-edges of its window and fails with a change moved outside them (tests,
-Clock controllers). The figures below are release 1.1's. Each controller gives two full pulses in each of two
-captures and follows scan_clk in shift, at both corners. With delays, the
-first capture pulse leaves a controller 28.4 to 39.5 ns after ``scan_en``
-falls at the pin, depending on the corner and the phase of the fast clock.
+delays of the layout. In run 27 it passes with scan_en at both edges of
+its window and fails with a change moved outside them (tests, Clock
+controllers). The figures below are run 27's. Each controller gives two
+full pulses in each of two captures and follows scan_clk in shift, at both
+corners. With delays, the first capture pulse leaves a controller 34.4 to
+39.6 ns after ``scan_en`` falls at the pin, depending on the corner, the
+phase of the fast clock and where in its window ``scan_en`` falls.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 22, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 27, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -478,24 +482,24 @@ falls at the pin, depending on the corner and the phase of the fast clock.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.666 of 8.928
-     - 1.605 / 1.807
-     - 1.589 / 1.724
+     - 4.677 of 8.928
+     - 1.583 / 1.796
+     - 1.586 / 1.726
    * - ``u_occ_sys``
      - ss
-     - 5.230 of 10.0
-     - 1.533 / 1.763
-     - 1.506 / 1.660
+     - 5.214 of 10.0
+     - 1.644 / 1.858
+     - 1.521 / 1.672
    * - ``u_occ_smp``
      - ff
-     - 4.545 of 8.928
-     - 0.560 / 0.641
-     - 0.572 / 0.618
+     - 4.550 of 8.928
+     - 0.549 / 0.635
+     - 0.569 / 0.616
    * - ``u_occ_sys``
      - ff
-     - 5.092 of 10.0
-     - 0.530 / 0.622
-     - 0.539 / 0.592
+     - 5.090 of 10.0
+     - 0.568 / 0.658
+     - 0.541 / 0.593
 
 Power
 -----
@@ -504,28 +508,28 @@ uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
 These are the feed points with which the block's IR drop is judged. The
-routed DEF of run 22 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+routed DEF of run 27 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come from the sign-off command's run within run 22.
+Power and IR drop come from the sign-off command's run within run 27.
 
-.. list-table:: Power (run 22, sign-off run)
+.. list-table:: Power (run 27, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power of one block (estimate)
-     - 297 mW
+     - 295 mW
    * - Static IR drop in the block (estimate)
-     - 1.79% of 1.8 V (32.1 mV) at worst on VDD and 1.78% (32.1 mV) on VSS,
+     - 1.78% of 1.8 V (32.1 mV) at worst on VDD and 1.78% (32.0 mV) on VSS,
        from the feed points
    * - Left to the chip's grid up to the feed points
-     - 1.21% of 1.8 V (21.8 mV) on each rail
+     - 1.22% of 1.8 V (21.9 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.79% taken inside the block, the chip's grid
+and of the block add. With 1.78% taken inside the block, the chip's grid
 must keep its own drop from the supply pads to the block's feed points within
-the remaining 1.21%, with both instances drawing their current. The block's
+the remaining 1.22%, with both instances drawing their current. The block's
 figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
@@ -533,11 +537,14 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
-alone. The hand-off figures on this page come from the views of run 22,
+alone. The hand-off figures on this page come from the views of run 27,
 which ``make signoff`` built with ``make handoff`` after the sign-off
 command had run on the same layout. The LEF check, the arc comparison, the
 SDC check and the three controller simulations passed on them, and
-``make handoff_bad_inputs`` saw each of its bad inputs fail.
+``make handoff_bad_inputs`` saw each of its bad inputs fail. The SDC check
+reads the shift files with the hand-off SPEF, whose read gives 568 (ss) and
+540 (ff) warnings on antenna diodes that the netlist leaves out. The check
+counts and lists them and fails on any other warning.
 
 On run 14, ``make handoff_occ_sim`` first failed as a whole although its
 three simulations (without delays and with the delays of ss and ff) passed.
@@ -548,9 +555,11 @@ pulse of either controller and writes the SDC and the SDF with the layout
 tool's timer, where the first views of run 14 used the standalone timer.
 Rerun so on the same layout, ``make handoff_sdc`` and
 ``make handoff_occ_sim`` passed, and the two timers gave insertion delays
-within 4 ps of each other (func, ss). On run 22 this bad input again failed
-as it should, with seven errors and two short pulses on the clk_smp
-controller, of 3.578 and 2.238 ns.
+within 4 ps of each other (func, ss). In run 27 this bad input failed as it
+should, with 14 errors, seven on each controller. Since scan_clk now runs
+through each capture, the late selects let a scan_clk pulse through both
+controllers in both captures, high for 12.0 to 20.2 ns, and each controller
+also gave a short phase and missed a shift edge.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -579,8 +588,8 @@ controller, of 3.578 and 2.238 ns.
    * - SDC
      - Constraints of func, shift and capture at ss and ff, six files
        ``sdc/uqrx_MODE_CORNER.sdc`` that source nothing and carry the
-       insertion delays above, each read alone on the netlist without a
-       warning (``sdc/check.txt``)
+       insertion delays above, each read alone on the netlist with no
+       warning from the SDC (``sdc/check.txt``)
      - ``make handoff_sdc``
    * - Controller simulation
      - Both controllers from shift to capture and back on the routed
@@ -592,12 +601,11 @@ controller, of 3.578 and 2.238 ns.
        and ff (``build/ownchecks/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 22 took their delays from the
-hand-off SPEF of their corner, ss or ff. Run 22 wrote its crossing report
-into ``build/ownchecks``, where every crossing passes, with 4.467 ns of data
+The SDC and the controller simulation of run 27 took their delays from the
+hand-off SPEF of their corner, ss or ff. Run 27 wrote its crossing report
+into ``build/ownchecks``, where every crossing passes, with 5.013 ns of data
 slack at worst (I symbol FIFO, ss). ``make crossing_table`` copies a run's
-report into ``runs/crossings.txt``, and the copy there names the layout of
-release 1.0 (run 17).
+report into ``runs/crossings.txt``, and the copy there is run 27's.
 
 Estimates
 ---------

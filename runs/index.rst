@@ -234,3 +234,21 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.31 (the sign-off record's cell area)
+   * - :doc:`r27-release`
+     - release 1.2 (3293f21) from a clean checkout: ``make signoff``, alone;
+       SIGNOFF PASS, every own step passing
+     - +0.412 (sign-off, func and capture at ss); recovery +0.192
+     - 0
+     - +0.100 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.31 (the sign-off record's cell area)
+   * - :doc:`r28-release-bars`
+     - release 1.2: the sign-off command with ``--release`` on run 27's
+       build, alone; SIGNOFF PASS, nothing open
+     - +0.412 (sign-off, func and capture at ss); recovery +0.192
+     - 0
+     - +0.100 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.31 (the sign-off record's cell area)

@@ -1,5 +1,5 @@
 Run 25: select hold checks, the locked scan_en budget and clk_sys insertion
-==========================================================================
+===========================================================================
 
 The locked limits now give scan_en its window as a budget counted from the
 pin (-20.0 to -3.0 ns in shift and capture), so the project's own entry and
