@@ -890,21 +890,27 @@ foreach group $groups {
   set quarter [expr {$y >= $node_y ? "north" : "south"}][expr {$x >= $node_x ? "east" : "west"}]
   dict lappend node_loads [list $node $quarter] $group
 }
+# Each node has a tap for its north half and one for its south half. One tap
+# for nine node buffers over 920 um came to 0.494 ns of slew at the farthest
+# at ss in sign-off's extraction (run 27), against the 0.5 ns limit.
 set taps [dict create]
 set node_buffers 0
 dict for {key node_groups} $node_loads {
   lassign $key node quarter
-  if {![dict exists $taps $node]} {
+  set half [string range $quarter 0 4]
+  if {![dict exists $taps $node $half]} {
     lassign [lindex $spine_points $node] node_x node_y
     set cell [expr {$node % 2 ? $trunk_cell : $line_cell}]
-    set tap_net [lindex [buffer_chain scan_en_tap_$node $cell [lindex $spine $node] [list [list $node_x [expr {$node_y + 10.0}]]] SIGNAL] end]
-    dict set taps $node $tap_net
+    set offset [expr {$half eq "north" ? 10.0 : -10.0}]
+    set tap_net [lindex [buffer_chain scan_en_tap_${node}_$half $cell [lindex $spine $node] \
+      [list [list $node_x [expr {$node_y + $offset}]]] SIGNAL] end]
+    dict set taps $node $half $tap_net
     lappend enable_nets $tap_net
   }
   set part 0
   foreach chunk [bisect $node_groups $enable_node_size Inf] {
     lassign [group_center $chunk] x y
-    set node_net [lindex [buffer_chain scan_en_node_${node}_${quarter}_$part $trunk_cell [dict get $taps $node] [list [list $x $y]] SIGNAL] end]
+    set node_net [lindex [buffer_chain scan_en_node_${node}_${quarter}_$part $trunk_cell [dict get $taps $node $half] [list [list $x $y]] SIGNAL] end]
     lappend enable_nets $node_net
     incr node_buffers
     incr part
