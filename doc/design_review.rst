@@ -258,7 +258,9 @@ each case.
        step, and balance on each tap's latest register, are left open. In
        release 1.2 (run 27) the own check puts clk_sys's latest register
        at 4.372 ns, while the hand-off SPEF puts it at 4.560 ns, over the
-       4.5 ns budget on those parasitics; left open.
+       4.5 ns budget on those parasitics. Main after the release holds the
+       clock lines' first stages at the east pins, and run 29's layout has
+       4.421 ns there, with no whole sign-off yet; left open.
      - Own clock check, run 20 and release run; hand-off SDC insertion,
        run 27
    * - U4

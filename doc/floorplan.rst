@@ -582,8 +582,17 @@ latest register now sits behind a padded tap near the SRAMs.
 
 A trial that started the scan_en line 45 um further in from the pin, to
 leave the clock line's spot free, overflowed global routing by 7 gcell
-edges among the prefetch registers at x = 4860 um and was not taken. The
-latest clk_sys register keeps 0.128 ns of the 4.5 ns budget at ss.
+edges among the prefetch registers at x = 4860 um and was not taken. In
+release 1.2 the latest clk_sys register keeps 0.128 ns of the 4.5 ns budget
+at ss, and on the hand-off SPEF it lies 0.060 ns over it.
+
+After release 1.2 the flow sets the first stages of the clk_sys and
+scan_clk lines on free legal sites of their pins' rows, in the rows'
+orientation and three sites clear of the fixed cells, and holds them there
+while the trees are legalized and repaired. On run 29's layout the latest
+clk_sys register came to 4.237 ns in the own check and 4.421 ns on the
+hand-off SPEF, and worst setup in func to +0.280 ns (release 1.2: +0.412
+ns), since the clk_smp tree came out of the balance with more skew.
 
 Timing budgets
 --------------
@@ -705,7 +714,9 @@ window can end 3.0 ns before scan_clk rises.
 - The 20,307 scan enables get a tree like a clock tree without balance: a
   spine of clock inverters every 750 um, 60 um north of the middle band,
   from the pin westwards; a tap buffer at each spine node (an inverter where
-  it must undo the node's inversion); node buffers for up to five groups
+  it must undo the node's inversion), and after release 1.2 one for each
+  half of the node, since one tap for nine node buffers over 920 um left
+  6.5 ps of slew margin at sign-off in run 27; node buffers for up to five groups
   north or south of the band and east or west of the node; groups of up to
   eight leaves within 400 um; and leaves of up to 24 scan enables within
   80 um. All are clkbuf_16 but for the leaves (clkbuf_8). A node buffer

@@ -252,3 +252,14 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.31 (the sign-off record's cell area)
+   * - :doc:`r29-east-first-stages`
+     - after release 1.2: clock line first stages held at the east pins,
+       two scan enable taps a spine node; ``make final``, own checks, the
+       hand-off SDC and the sign-off command's timing groups pass; whole
+       sign-off not run
+     - +0.280 (sign-off, func and capture at ss); recovery +0.251
+     - 0
+     - +0.120 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck not run
+     - not recorded
