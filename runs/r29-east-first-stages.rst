@@ -118,3 +118,11 @@ and reset simulations, equivalence of the routed netlist (CI runs it), the
 hand-off views but the SDC, and the release bars. Main from this run's
 commit on is not signed off, and release 1.2 (3293f21) stays the
 signed-off release until a release run is made on it.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit b5af006, with an empty HOME and
+only PATH set, uninterrupted, and passed (exit 0) in 635 s. Its routed
+database is bit for bit this run's last layout, and its placed and routed
+checks and the equivalence proof of the routed netlist passed.
