@@ -627,6 +627,46 @@ CROSSING_DB ?= $(FLOW_RESULTS)/6_final.odb
 CROSSING_TABLE ?= $(CHECK_DIR)/crossings.txt
 LAYOUT_SOURCE ?= commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
+# Parasitics of each corner
+# A routed layout is extracted once per corner as sign-off and the hand-off
+# SPEF extract it (Parasitics above): maximum RC at slow, minimum at fast, and
+# the kit's via resistance. The SPEF is named by the database's path, so that
+# two layouts checked into one folder never share one, and it is made again
+# when the database is newer. Layouts of the stages before detailed routing
+# are estimated in the session instead. CROSSING_SPEF names one SPEF that the
+# crossing report reads at both corners in place of the extraction.
+CHECK_LIB_slow := ss_100C_1v60
+CHECK_LIB_fast := ff_n40C_1v95
+CHECK_SPEF_DIR = $(CHECK_DIR)/parasitics
+CHECK_SPEF = $(CHECK_SPEF_DIR)/$(notdir $(basename $(1)))_$(shell echo $(abspath $(1)) | sha256sum | cut -c1-8)_$(2).spef
+CHECK_UNROUTED := 1_% 2_% 3_% 4_% 5_1_%
+check_routed = $(if $(filter $(CHECK_UNROUTED),$(notdir $(1))),,yes)
+CHECK_EXTRACT = $(if $(call check_routed,$(1)),\
+    $(MAKE) --no-print-directory -j $(words $(CHECK_CORNERS)) $(foreach corner,$(CHECK_CORNERS),$(call CHECK_SPEF,$(1),$(corner))))
+CHECK_SPEF_ENV = $(if $(call check_routed,$(1)),CHECK_SPEF=$(call CHECK_SPEF,$(1),$(2)))
+CROSSING_SPEF ?=
+
+define CHECK_EXTRACTION
+$(call CHECK_SPEF,$(1),$(2)): $(wildcard $(1)) $(call stamp,handoff/extract.tcl)
+	@test -f $(1) || { echo "FAIL: no layout database $(1)"; exit 1; }
+	mkdir -p $$(dir $$@)
+	rm -f $$@ $$@.part
+	start=$$$$(date +%s); \
+	HANDOFF_DB=$(1) HANDOFF_RC_RULES=$(call HANDOFF_RC_RULES,$(CHECK_LIB_$(2))) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
+	HANDOFF_SPEF=$$@.part PDK_ROOT=$(PDK_ROOT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) handoff/extract.tcl \
+	    > $$(@:.spef=.log) 2>&1 || { rm -f $$@.part; tail -20 $$(@:.spef=.log); echo "FAIL: extraction of $(1) at $(2)"; exit 1; }; \
+	echo "extracted $(1) at $(2) in $$$$(( $$$$(date +%s) - start )) s: $$@"
+	mv $$@.part $$@
+endef
+
+$(foreach database,$(sort $(CHECK_DB) $(CROSSING_DB)),$(foreach corner,$(CHECK_CORNERS),\
+    $(eval $(call CHECK_EXTRACTION,$(database),$(corner)))))
+
+.PHONY: check_parasitics
+
+check_parasitics:
+	$(call CHECK_EXTRACT,$(CHECK_DB))
+
 .PHONY: own_checks clock_targets crossing_report crossing_table sram_distance outline own_checks_bad_inputs \
         check_placed_bad_inputs
 
@@ -637,10 +677,11 @@ own_checks: clock_targets crossing_report sram_distance outline
 .PHONY: clock_paths
 
 clock_paths:
+	$(call CHECK_EXTRACT,$(CHECK_DB))
 	rm -rf $(CHECK_DIR)/clock_paths
 	mkdir -p $(CHECK_DIR)/clock_paths
 	$(foreach mode,func shift,\
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode) CHECK_CORNER=slow \
+	CHECK_DB=$(CHECK_DB) $(call CHECK_SPEF_ENV,$(CHECK_DB),slow) CHECK_MODE=$(mode) CHECK_CORNER=slow \
 	CHECK_FIGURES=$(CHECK_DIR)/clock_paths/$(mode)_slow.txt $(CHECK_SESSION) scripts/clock_paths.tcl \
 	    > $(CHECK_DIR)/clock_paths/$(mode)_slow.log 2>&1 || { tail -3 $(CHECK_DIR)/clock_paths/$(mode)_slow.log; exit 1; };)
 
@@ -652,30 +693,45 @@ clock_paths:
 .PHONY: scan_enable_paths
 
 scan_enable_paths:
+	$(call CHECK_EXTRACT,$(CHECK_DB))
 	rm -rf $(CHECK_DIR)/scan_enable_paths
 	mkdir -p $(CHECK_DIR)/scan_enable_paths
 	$(foreach corner,$(CHECK_CORNERS),\
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=shift CHECK_CORNER=$(corner) \
+	CHECK_DB=$(CHECK_DB) $(call CHECK_SPEF_ENV,$(CHECK_DB),$(corner)) CHECK_MODE=shift CHECK_CORNER=$(corner) \
 	CHECK_FIGURES=$(CHECK_DIR)/scan_enable_paths/$(corner).txt CHECK_FLOPS=$(CHECK_DIR)/scan_enable_paths/$(corner)_flops.txt \
 	$(CHECK_SESSION) scripts/scan_enable_paths.tcl \
 	    > $(CHECK_DIR)/scan_enable_paths/$(corner).log 2>&1 || { tail -3 $(CHECK_DIR)/scan_enable_paths/$(corner).log; exit 1; };)
 	cat $(CHECK_CORNERS:%=$(CHECK_DIR)/scan_enable_paths/%.txt)
 
+# Clock targets
+# Two sessions of a mode and corner run at once. A session that fails leaves
+# no figures, which the judge then fails on. A miss is pending when its key,
+# such as clock_insertion_clk_sys_shift_slow or scan_port_spread_slow,
+# matches a row of PENDING whose key has no colon, and such a row with
+# nothing failing under it fails. The tap listing goes to taps.txt.
+CLOCK_TARGET_FIGURES = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_targets/$(mode)_$(corner).txt))
+
+$(CHECK_DIR)/clock_targets/%.txt:
+	CHECK_DB=$(CHECK_DB) $(call CHECK_SPEF_ENV,$(CHECK_DB),$(lastword $(subst _, ,$*))) \
+	CHECK_MODE=$(firstword $(subst _, ,$*)) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+	CHECK_FIGURES=$@ $(CHECK_SESSION) scripts/clock_targets.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
+
 clock_targets:
+	$(call CHECK_EXTRACT,$(CHECK_DB))
 	rm -rf $(CHECK_DIR)/clock_targets
 	mkdir -p $(CHECK_DIR)/clock_targets
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-	CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
-	CHECK_FIGURES=$(CHECK_DIR)/clock_targets/$(mode)_$(corner).txt $(CHECK_SESSION) scripts/clock_targets.tcl \
-	    > $(CHECK_DIR)/clock_targets/$(mode)_$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/clock_targets/$(mode)_$(corner).log;))
+	-$(MAKE) --no-print-directory -k -j 2 $(CLOCK_TARGET_FIGURES)
 	python3 -B scripts/own_checks.py --target $@ --out $(CHECK_DIR)/clock_targets.txt clock_targets \
-	    --figures $(CHECK_DIR)/clock_targets --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
+	    --figures $(CHECK_DIR)/clock_targets --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) --pending $(PENDING) \
+	    --taps $(CHECK_DIR)/clock_targets/taps.txt
 
 crossing_report:
+	$(if $(CROSSING_SPEF),,$(call CHECK_EXTRACT,$(CROSSING_DB)))
 	rm -rf $(CHECK_DIR)/crossings
 	mkdir -p $(CHECK_DIR)/crossings
 	$(foreach corner,$(CHECK_CORNERS),\
-	CHECK_DB=$(CROSSING_DB) CHECK_MODE=func CHECK_CORNER=$(corner) \
+	CHECK_DB=$(CROSSING_DB) $(if $(CROSSING_SPEF),CHECK_SPEF=$(CROSSING_SPEF),$(call CHECK_SPEF_ENV,$(CROSSING_DB),$(corner))) \
+	CHECK_MODE=func CHECK_CORNER=$(corner) \
 	CHECK_FIGURES=$(CHECK_DIR)/crossings/$(corner).txt $(CHECK_SESSION) scripts/crossings.tcl \
 	    > $(CHECK_DIR)/crossings/$(corner).log 2>&1 || tail -3 $(CHECK_DIR)/crossings/$(corner).log;)
 	python3 -B scripts/own_checks.py --target $@ --out $(CROSSING_TABLE) crossing_report \
@@ -711,7 +767,12 @@ outline:
 # routed layout whose wires have 2,000 times their resistance (a hundred times
 # was not enough on the layout of run 5). Moving
 # cells of a routed layout leaves its wires, and so its timing, as they were,
-# which is why the crossing report gets the resistive one. The routed check
+# which is why the crossing report gets the resistive one, with its SPEF named
+# in place of the extraction. The clock targets also get a layout in which
+# one clk_sys tap's delay cell is swapped for the slowest one (about 0.5 ns
+# more at ss), extracted as any other, which must miss insertion with that
+# tap the latest, and a pending list with a row under which nothing fails.
+# The routed check
 # gets copies of the flow's reports with one router violation, with hold
 # missed in every path group, without the finish report, and with that report
 # cut short.
@@ -726,12 +787,25 @@ own_checks_bad_inputs:
 	    > $(CHECK_BAD_DIR)/moved_layout.log 2>&1
 	CHECK_BAD=outline CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_BAD_DB=$(CHECK_BAD_DIR)/outline.odb $(CHECK_SESSION) \
 	    scripts/bad_layouts.tcl > $(CHECK_BAD_DIR)/outline_layout.log 2>&1
+	CHECK_BAD=tap CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECK_BAD_DIR)/tap.odb $(CHECK_SESSION) scripts/bad_layouts.tcl \
+	    > $(CHECK_BAD_DIR)/tap_layout.log 2>&1
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_BAD_DIR)/missing.odb,clock_targets_missing)
 	$(call EXPECT_FAIL,clock_targets CHECK_DB=$(CHECK_FLOORPLAN_DB),clock_targets_floorplan)
 	ln -s $(abspath $(CROSSING_DB)) $(CHECK_BAD_DIR)/resistive.odb
 	awk '/^\*RES/ { inside = 1 } /^\*END/ { inside = 0 } inside && NF == 4 { $$4 *= 2000 } { print }' \
 	    $(basename $(CROSSING_DB)).spef > $(CHECK_BAD_DIR)/resistive.spef
-	$(call EXPECT_FAIL,crossing_report CROSSING_DB=$(CHECK_BAD_DIR)/resistive.odb CROSSING_TABLE=$(CHECK_BAD_DIR)/crossings.txt,crossing_report_resistive)
+	$(call EXPECT_FAIL,crossing_report CROSSING_DB=$(CHECK_BAD_DIR)/resistive.odb CROSSING_SPEF=$(CHECK_BAD_DIR)/resistive.spef \
+	    CROSSING_TABLE=$(CHECK_BAD_DIR)/crossings.txt,crossing_report_resistive)
+	tap=$$(sed -n 's/^delayed tap //p' $(CHECK_BAD_DIR)/tap_layout.log); log=$(CHECK_BAD_DIR)/clock_targets_tap.log; \
+	test -n "$$tap" && ! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) clock_targets CHECK_DB=$(CHECK_BAD_DIR)/tap.odb \
+	    > $$log 2>&1 && grep '^FAIL: clock_insertion_clk_sys_func_slow: ' $$log && \
+	grep -E "^func +slow +clk_sys +[0-9]+ +[0-9]+ +[0-9]+ +[0-9.]+ +\S+ +[0-9.]+ +$$tap " $$log && \
+	echo "clock_targets_tap, clk_sys tap $$tap delayed: failed as it should"
+	printf 'clock_insertion_clk_smp_func_fast  A row under which nothing fails.\n' > $(CHECK_BAD_DIR)/pending_stale
+	log=$(CHECK_BAD_DIR)/clock_targets_stale.log; \
+	! $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_BAD_DIR) clock_targets PENDING=$(CHECK_BAD_DIR)/pending_stale > $$log 2>&1 && \
+	grep '^FAIL: pending row clock_insertion_clk_smp_func_fast .*: nothing fails under it' $$log && \
+	echo "clock_targets_stale, pending row with nothing under it: failed as it should"
 	$(call EXPECT_FAIL,sram_distance CHECK_DB=$(CHECK_BAD_DIR)/moved.odb,sram_distance_moved)
 	$(call EXPECT_FAIL,outline CHECK_DB=$(CHECK_BAD_DIR)/outline.odb CHECK_FLOORPLAN_DB=$(CHECK_BAD_DIR)/outline.odb,outline_wide)
 	for case in marker hold missing cut; do \

@@ -88,8 +88,8 @@ proc clock_stages {text} {
 set out [open $::env(CHECK_FIGURES) w]
 puts $out "database $layout_db"
 puts $out "mode $mode, corner $corner, parasitics $parasitics"
-puts $out "Stage delays are late ones, from the clock path of a hold check at the register, so they add up to a"
-puts $out "little more than the mean of early and late arrival that the insertion check takes."
+puts $out "Stage delays are late ones, from the clock path of a hold check at the register, and the latest register"
+puts $out "is the one of latest late arrival, which the insertion check takes."
 
 set domains [dict create clk_smp u_occ_smp.u_mux.u_cell clk_sys u_occ_sys.u_mux.u_cell]
 dict for {domain mux} $domains {
@@ -97,7 +97,7 @@ dict for {domain mux} $domains {
   foreach pin [tree_registers $block $mux] {
     set found [arrival $pin]
     if {[llength $found]} {
-      lappend registers [list [lindex $found 1] $pin]
+      lappend registers [list [lindex $found 2] $pin]
     }
   }
   if {![llength $registers]} {
@@ -128,7 +128,7 @@ dict for {domain mux} $domains {
   foreach line $skipped {
     puts $out "$domain: later, with no hold-timed input, so not shown: $line"
   }
-  puts $out [format "%s: latest register %s, arrival %.3f ns (mean of early and late)" $domain $latest $latest_time]
+  puts $out [format "%s: latest register %s, late arrival %.3f ns" $domain $latest $latest_time]
   puts $out [format "%-44s %-28s %6s %7s %7s %7s %7s %8s  %s" Driver Cell Fanout Load Delay Wire Slew Arrival "Wire by layer (um)"]
   foreach stage $stages {
     lassign $stage pin cell fanout load slew delay time wire

@@ -141,7 +141,7 @@ proc chain_tails {block} {
   return $tails
 }
 
-# Arrival of the rising edge at a clock pin, midway between early and late
+# Early and late arrival of the rising edge at a clock pin
 # A pin that no clock reaches, or that two clocks reach, gives no figure.
 proc arrival {pin} {
   with_output_to_variable text {report_arrival -digits 6 [get_pins $pin]}
@@ -150,6 +150,6 @@ proc arrival {pin} {
     return {}
   }
   lassign $found -> clock early late
-  list $clock [expr {($early + $late) / 2}]
+  list $clock $early $late
 }
 

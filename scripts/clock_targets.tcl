@@ -1,13 +1,16 @@
-# Clock arrival by domain and at the scan port registers
+# Clock arrival by domain and tap, and at the scan port registers
 
 source scripts/load_layout.tcl
 
 source scripts/clock_procs.tcl
 
 # Figures of a group of clock pins
+# Min is the earliest early arrival and max the latest late one, so that max
+# is the insertion and max minus min the skew. Mean is that of late arrivals.
 proc spread {pins} {
   set clocks {}
-  set times {}
+  set early {}
+  set late {}
   set unclocked 0
   foreach pin $pins {
     set found [arrival $pin]
@@ -16,18 +19,24 @@ proc spread {pins} {
       continue
     }
     dict set clocks [lindex $found 0] 1
-    lappend times [list [lindex $found 1] $pin]
+    lappend early [list [lindex $found 1] $pin]
+    lappend late [list [lindex $found 2] $pin]
   }
   set names [expr {[dict size $clocks] ? [join [dict keys $clocks] ,] : "none"}]
   set line "registers [llength $pins] unclocked $unclocked clocks $names"
-  if {[llength $times]} {
-    set times [lsort -real -index 0 $times]
-    set values [lmap entry $times {lindex $entry 0}]
+  if {[llength $late]} {
+    set early [lsort -real -index 0 $early]
+    set late [lsort -real -index 0 $late]
+    set values [lmap entry $late {lindex $entry 0}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     append line [format " min %.4f mean %.4f max %.4f earliest %s latest %s" \
-      [lindex $values 0] $mean [lindex $values end] [lindex $times 0 1] [lindex $times end 1]]
+      [lindex $early 0 0] $mean [lindex $late end 0] [lindex $early 0 1] [lindex $late end 1]]
   }
   return $line
+}
+
+proc instance_of {pin} {
+  string range $pin 0 [string last / $pin]-1
 }
 
 set lines [list "database $layout_db" "mode $mode" "corner $corner" "parasitics $parasitics"]
@@ -41,6 +50,76 @@ dict for {domain mux} $domains {
     dict set members $pin $domain
   }
   lappend lines "domain $domain [spread $pins]"
+}
+
+# Taps
+# A tap is the subtree under its buffer, named ${clock}_tap_${tap}_buffer_1
+# by the clock tree step. Its figures are those of its own registers.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_smp|clk_sys)_tap_(\w+)_buffer_1$} [$inst getName] -> domain tap]} {
+    dict set taps $domain $tap [tree_registers $block [$inst getName]]
+  }
+}
+dict for {domain mux} $domains {
+  if {![dict exists $taps $domain]} {
+    lappend lines "taps $domain count 0 registers 0 foreign 0"
+    continue
+  }
+  set under 0
+  set foreign 0
+  dict for {tap pins} [dict get $taps $domain] {
+    incr under [llength $pins]
+    foreach pin $pins {
+      if {![dict exists $members $pin] || [dict get $members $pin] ne $domain} {
+        incr foreign
+      }
+    }
+    lappend lines "tap $domain $tap [spread $pins]"
+  }
+  lappend lines "taps $domain count [dict size [dict get $taps $domain]] registers $under foreign $foreign"
+}
+
+# Hold between taps
+# At the fast corner, the worst hold path into each tap's registers from the
+# registers of the other taps of its domain. One search per tap, since the
+# worst path into a register mostly starts under its own tap.
+if {$corner eq "fast"} {
+  dict for {domain entries} $taps {
+    set cells {}
+    dict for {tap pins} $entries {
+      dict set cells $tap [lsort -unique [lmap pin $pins {instance_of $pin}]]
+    }
+    set worst {}
+    set searched 0
+    dict for {tap own} $cells {
+      set others {}
+      dict for {other names} $cells {
+        if {$other ne $tap} {
+          lappend others {*}$names
+        }
+      }
+      if {![llength $own] || ![llength $others]} {
+        continue
+      }
+      incr searched
+      set ends [find_timing_paths -from [get_cells $others] -to [get_cells $own] -path_delay min \
+        -group_path_count 1 -endpoint_path_count 1]
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+          set source [get_full_name [get_property [get_property $end startpoint] instance]]
+          set capture [get_full_name [get_property [get_property $end endpoint] instance]]
+          set worst [list $slack $source $capture $tap]
+        }
+      }
+    }
+    set line "cross_tap_hold $domain searched $searched"
+    if {[llength $worst]} {
+      append line [format " slack %.4f from %s to %s tap %s" {*}$worst]
+    }
+    lappend lines $line
+  }
 }
 
 # Scan port registers in shift

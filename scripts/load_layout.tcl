@@ -27,8 +27,10 @@ read_sdc constraints/uqrx_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A SPEF written beside the database wins. A routed database without one is
-# extracted here, a globally routed one is estimated from its routes, and a
+# A routed database is timed on the SPEF of its corner, extracted with the
+# kit's rules of that corner and named by CHECK_SPEF. A routed database without
+# one fails, since the flow's own SPEF beside it is one nominal extraction for
+# every corner. A globally routed database is estimated from its routes, and a
 # placed one from its placement.
 set routed 0
 set guided 0
@@ -41,13 +43,16 @@ foreach net [$block getNets] {
     set guided 1
   }
 }
-set spef [file rootname $layout_db].spef
-if {[file exists $spef]} {
+if {$routed} {
+  if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+    error "routed database $layout_db and no SPEF of corner $corner (CHECK_SPEF)"
+  }
+  set spef $::env(CHECK_SPEF)
+  if {![file exists $spef]} {
+    error "no SPEF $spef for the routed database $layout_db at corner $corner"
+  }
   read_spef $spef
-  set parasitics "SPEF [file tail $spef]"
-} elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  set parasitics "extracted from the routed wires"
+  set parasitics "SPEF $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   if {$guided} {

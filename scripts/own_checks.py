@@ -2,6 +2,7 @@
 """Judges the figures that the layout scripts write, and prints them as tables."""
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import sys
@@ -77,10 +78,53 @@ def table(header, rows):
     return lines
 
 
+# Pending list
+# Rows of the sign-off command have NAME:CHECK keys. A project row has a key
+# without a colon, an fnmatch pattern of the keys that a check names its
+# misses by, such as clock_insertion_clk_sys_shift_slow.
+def project_rows(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Missing(f"missing pending list {path}")
+    rows = []
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key = line.split()[0]
+        if ":" not in key:
+            rows.append(key)
+    return rows
+
+
+def settle(keyed, universe, pending_path, misses):
+    """Misses under a row of the pending list are pending; a row of this check with no miss under it fails."""
+    rows = [row for row in project_rows(pending_path) if any(fnmatch.fnmatchcase(key, row) for key in universe)]
+    lines = []
+    for key, text in keyed:
+        matched = [row for row in rows if fnmatch.fnmatchcase(key, row)]
+        if matched:
+            lines.append(f"PENDING: {key}: {text} (row {matched[0]})")
+        else:
+            misses.append(f"{key}: {text}")
+    for row in rows:
+        if not any(fnmatch.fnmatchcase(key, row) for key, _ in keyed):
+            misses.append(f"pending row {row} of {pending_path}: nothing fails under it")
+    return lines
+
+
 def clock_targets(args, misses):
     lines = []
-    rows, port_rows = [], []
+    rows, port_rows, tap_rows, hold_rows = [], [], [], []
+    taps = {}
+    keyed, universe = [], []
     databases, parasitics = set(), set()
+
+    def judge(key, failed, text):
+        universe.append(key)
+        if failed:
+            keyed.append((key, text))
+        return "FAIL" if failed else "pass"
+
     for mode in args.modes:
         for corner in args.corners:
             path = Path(args.figures) / f"{mode}_{corner}.txt"
@@ -88,8 +132,11 @@ def clock_targets(args, misses):
             databases.add(single(found, "database", path))
             parasitics.add(single(found, "parasitics", path))
             domains = {line.split()[1]: pairs(line, 2) for line in found.get("domain", [])}
+            tap_sets = {line.split()[1]: pairs(line, 2) for line in found.get("taps", [])}
+            holds = {line.split()[1]: pairs(line, 2) for line in found.get("cross_tap_hold", [])}
             for domain in ("clk_smp", "clk_sys"):
                 where = f"{mode} {corner} {domain}"
+                suffix = f"{domain}_{mode}_{corner}"
                 if domain not in domains:
                     raise Missing(f"{path}: no figures for {domain}")
                 entry = domains[domain]
@@ -98,21 +145,65 @@ def clock_targets(args, misses):
                 expected = DOMAIN_CLOCKS[mode] or domain
                 if registers == 0:
                     raise Missing(f"{where}: no registers found under the controller")
+                problems = []
                 if unclocked:
-                    misses.append(f"{where}: {unclocked} of {registers} registers get no single clock")
+                    problems.append(f"{unclocked} of {registers} registers get no single clock")
                 if entry.get("clocks") != expected:
-                    misses.append(f"{where}: clocked by {entry.get('clocks')}, not {expected}")
+                    problems.append(f"clocked by {entry.get('clocks')}, not {expected}")
+                judge(f"clock_registers_{suffix}", bool(problems), f"{where}: {', '.join(problems)}")
                 low, mean, high = (number(entry, key, where) for key in ("min", "mean", "max"))
                 skew = high - low
-                verdict = "pass"
-                if skew > SKEW_NS:
-                    misses.append(f"{where}: skew {skew:.3f} ns over {SKEW_NS} ns")
-                    verdict = "FAIL"
-                if high > INSERTION_NS:
-                    misses.append(f"{where}: insertion {high:.3f} ns over {INSERTION_NS} ns at {show(entry['latest'])}")
-                    verdict = "FAIL"
+                verdicts = [
+                    judge(f"clock_skew_{suffix}", skew > SKEW_NS, f"{where}: skew {skew:.3f} ns over {SKEW_NS} ns, "
+                          f"from {show(entry['earliest'])} to {show(entry['latest'])}"),
+                    judge(f"clock_insertion_{suffix}", high > INSERTION_NS,
+                          f"{where}: insertion {high:.3f} ns over {INSERTION_NS} ns at {show(entry['latest'])}"),
+                ]
+                verdict = "FAIL" if "FAIL" in verdicts else "pass"
                 rows.append([mode, corner, domain, entry["clocks"], registers, f"{low:.3f}", f"{mean:.3f}",
                              f"{high:.3f}", f"{skew:.3f}", verdict])
+
+                # Taps of the domain
+                if domain not in tap_sets:
+                    raise Missing(f"{path}: no tap figures for {domain}")
+                summary = tap_sets[domain]
+                count = int(number(summary, "count", where))
+                if count == 0:
+                    raise Missing(f"{where}: no tap buffers found")
+                under = int(number(summary, "registers", where))
+                foreign = int(number(summary, "foreign", where))
+                judge(f"clock_tap_registers_{suffix}", foreign > 0,
+                      f"{where}: {foreign} registers under its taps belong to no or another domain")
+                latest = {}
+                for line in found.get("tap", []):
+                    words = line.split()
+                    if words[1] != domain:
+                        continue
+                    tap = words[2]
+                    figures = pairs(line, 3)
+                    if int(number(figures, "registers", f"{where} tap {tap}")) == 0:
+                        raise Missing(f"{where}: tap {tap} drives no register")
+                    latest[tap] = number(figures, "max", f"{where} tap {tap}")
+                    taps.setdefault((mode, domain, tap), {})[corner] = (
+                        int(figures["registers"]), number(figures, "min", where), latest[tap])
+                if len(latest) != count:
+                    raise Missing(f"{where}: {len(latest)} tap lines for {count} taps")
+                first, last = min(latest, key=latest.get), max(latest, key=latest.get)
+                tap_rows.append([mode, corner, domain, count, under, registers - under, f"{latest[first]:.3f}", first,
+                                 f"{latest[last]:.3f}", last, f"{latest[last] - latest[first]:.3f}"])
+
+                # Hold between taps at the fast corner
+                if corner != "fast":
+                    continue
+                if domain not in holds or "slack" not in holds[domain]:
+                    raise Missing(f"{path}: no hold path between the taps of {domain}")
+                hold = holds[domain]
+                slack = number(hold, "slack", where)
+                verdict = judge(f"cross_tap_hold_{domain}_{mode}", slack < 0,
+                                f"{where}: hold slack {slack:.3f} ns between taps, {show(hold['from'])} to {show(hold['to'])}")
+                hold_rows.append([mode, domain, int(number(hold, "searched", where)), f"{slack:.3f}", verdict,
+                                  show(hold["from"]), show(hold["to"])])
+
             if mode != "shift":
                 continue
             if "ports" not in found:
@@ -122,23 +213,65 @@ def clock_targets(args, misses):
             heads, tails = int(number(entry, "heads", where)), int(number(entry, "tails", where))
             if heads != CHAINS or tails != CHAINS:
                 raise Missing(f"{where}: {heads} chain heads and {tails} chain tails, not {CHAINS} each")
-            if int(number(entry, "unclocked", where)) or int(number(entry, "outside_domains", where)):
-                misses.append(f"{where}: registers outside the domain trees or without one clock")
+            judge(f"scan_port_registers_{corner}",
+                  bool(int(number(entry, "unclocked", where)) or int(number(entry, "outside_domains", where))),
+                  f"{where}: registers outside the domain trees or without one clock")
             low, high = number(entry, "min", where), number(entry, "max", where)
-            verdict = "pass" if high - low <= PORT_SPREAD_NS else "FAIL"
-            if verdict == "FAIL":
-                misses.append(f"{where}: arrival spread {high - low:.3f} ns over {PORT_SPREAD_NS} ns")
+            verdict = judge(f"scan_port_spread_{corner}", high - low > PORT_SPREAD_NS,
+                            f"{where}: arrival spread {high - low:.3f} ns over {PORT_SPREAD_NS} ns")
             port_rows.append([corner, int(number(entry, "registers", where)), f"{low:.3f}", f"{high:.3f}",
                               f"{high - low:.3f}", verdict, show(entry["earliest"]), show(entry["latest"])])
+
     lines.append(f"Database: {', '.join(sorted(databases))}")
     lines.append(f"Parasitics: {', '.join(sorted(parasitics))}")
     lines.append("")
-    lines.append(f"Clock arrival at the registers of each domain (ns, from the clock port, mean of early and late); "
-                 f"skew at most {SKEW_NS}, insertion at most {INSERTION_NS}")
+    lines.append(f"Clock arrival at the registers of each domain (ns, from the clock port). Min is the earliest early "
+                 f"arrival, Mean the mean late arrival and Max the latest late arrival, which is the insertion; skew is "
+                 f"Max minus Min. Skew at most {SKEW_NS}, insertion at most {INSERTION_NS}")
     lines += table(["Mode", "Corner", "Domain", "Clock", "Registers", "Min", "Mean", "Max", "Skew", "Result"], rows)
     lines.append("")
-    lines.append(f"Shift mode, scan_in first and scan_out last registers of the {CHAINS} chains (ns); spread at most {PORT_SPREAD_NS}")
+    lines.append(f"Shift mode, scan_in first and scan_out last registers of the {CHAINS} chains (ns). Min is the earliest "
+                 f"early arrival, Max the latest late one; spread at most {PORT_SPREAD_NS}")
     lines += table(["Corner", "Registers", "Min", "Max", "Spread", "Result", "Earliest", "Latest"], port_rows)
+    lines.append("")
+    lines.append("Taps of each domain, by the latest late arrival among each tap's registers (ns); a report, not a target")
+    lines += table(["Mode", "Corner", "Domain", "Taps", "Registers", "Outside taps", "Earliest", "Tap",
+                    "Latest", "Tap", "Spread"], tap_rows)
+    lines.append("")
+    lines.append("Worst hold slack at the fast corner between registers under different taps of one domain (ns); "
+                 "none may be negative")
+    lines += table(["Mode", "Domain", "Taps", "Slack", "Result", "From", "To"], hold_rows)
+    lines.append("")
+    lines.append("Misses are keyed clock_insertion_DOMAIN_MODE_CORNER, clock_skew_DOMAIN_MODE_CORNER, "
+                 "clock_registers_DOMAIN_MODE_CORNER, clock_tap_registers_DOMAIN_MODE_CORNER, cross_tap_hold_DOMAIN_MODE, "
+                 "scan_port_registers_CORNER and scan_port_spread_CORNER. A row of the pending list whose key, without a "
+                 "colon, matches one (fnmatch) makes that miss pending.")
+    pending = settle(keyed, universe, args.pending, misses)
+    if pending:
+        lines.append("")
+        lines += pending
+        args.met = f"No miss outside the pending list, {len(pending)} pending."
+
+    # Listing of every tap
+    listing = [f"Generated by scripts/own_checks.py (make {args.target}) from the layout scripts' figures", "",
+               f"Database: {', '.join(sorted(databases))}", f"Parasitics: {', '.join(sorted(parasitics))}", "",
+               "Registers under each tap, with the earliest early and the latest late arrival among them (ns)"]
+    header = ["Mode", "Domain", "Tap", "Registers"]
+    for corner in args.corners:
+        header += [f"Min {corner}", f"Max {corner}"]
+    listing_rows = []
+    for (mode, domain, tap), by_corner in sorted(taps.items()):
+        row = [mode, domain, tap, by_corner[args.corners[0]][0]]
+        for corner in args.corners:
+            if corner not in by_corner:
+                raise Missing(f"{mode} {domain} tap {tap}: no figures at {corner}")
+            row += [f"{by_corner[corner][1]:.3f}", f"{by_corner[corner][2]:.3f}"]
+        listing_rows.append(row)
+    listing += table(header, listing_rows)
+    Path(args.taps).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.taps).write_text("\n".join(listing) + "\n")
+    lines.append("")
+    lines.append(f"Tap listing: {args.taps}")
     return lines
 
 
@@ -303,6 +436,8 @@ def main():
     command.add_argument("--figures", required=True)
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--pending", required=True, help="pending list, whose project rows are read")
+    command.add_argument("--taps", required=True, help="listing of every tap to write")
     command = commands.add_parser("crossing_report")
     command.add_argument("--figures", required=True)
     command.add_argument("--corners", nargs="+", required=True)
@@ -325,7 +460,7 @@ def main():
         return 1
     lines = [f"Generated by scripts/own_checks.py (make {args.target}) from the layout scripts' figures", ""] + lines
     lines.append("")
-    lines += [f"FAIL: {miss}" for miss in misses] or ["All targets met."]
+    lines += [f"FAIL: {miss}" for miss in misses] or [getattr(args, "met", "All targets met.")]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
