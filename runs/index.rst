@@ -263,3 +263,13 @@ Runs
      - 0
      - 0 router; KLayout deck not run
      - not recorded
+   * - :doc:`r30-corner-extraction-checks`
+     - own clock checks on each corner's own extraction, late arrival,
+       on release 1.2's and run 29's layouts rebuilt; both miss insertion
+       and skew at ss, listed pending for main
+     - not timed (no layout change)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
