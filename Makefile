@@ -429,7 +429,7 @@ HANDOFF_SESSION = PDK_ROOT=$(PDK_ROOT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SRAM_VIE
 HANDOFF_SOURCE = layout $(HANDOFF_DB), commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
 .PHONY: handoff handoff_views handoff_gds handoff_lef handoff_lef_check handoff_spef handoff_liberty handoff_netlist \
-        handoff_readme handoff_bad_inputs
+        handoff_netlist_check handoff_readme handoff_bad_inputs
 
 # The constraints of the three modes and the clock controller simulation have
 # targets of their own. From a clean checkout the flow runs first.
@@ -534,14 +534,40 @@ $(HANDOFF_WORK)/view_arcs_%.txt: $(HANDOFF_DIR)/uqrx_$(HANDOFF_MODE)_%.lib $(HAN
 	test -f $@
 
 # Netlist and scan chains
-handoff_netlist: $(HANDOFF_DIR)/uqrx.v $(HANDOFF_DIR)/scan_chains.csv
+# The netlist is written from the database with every cell that has a signal
+# connection, the antenna diodes included, which the flow's 6_final.v leaves
+# out. The check holds it to 6_final.v, to the database's own list of cells
+# and diodes, and to every instance pin of the three SPEF files.
+# HANDOFF_NETLIST_CHECKED names another netlist to check.
+HANDOFF_CELLS := $(HANDOFF_WORK)/cells.txt
+HANDOFF_NETLIST_CHECKED ?= $(HANDOFF_DIR)/uqrx.v
+HANDOFF_NETLIST_CHECK ?= $(HANDOFF_DIR)/netlist_check.txt
 
-$(HANDOFF_DIR)/uqrx.v: $(HANDOFF_RESULTS)/6_final.v
-	mkdir -p $(dir $@)
-	cp $< $@
+handoff_netlist: handoff_netlist_check $(HANDOFF_DIR)/scan_chains.csv
 
-$(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_RESULTS)/6_final.v $(call stamp,handoff/scan_chains.py)
-	python3 -B handoff/scan_chains.py $< --netlist $(HANDOFF_RESULTS)/6_final.v --source "$(HANDOFF_SOURCE)" $@
+$(HANDOFF_DIR)/uqrx.v: $(HANDOFF_DB) $(call stamp,handoff/netlist.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_NETLIST=$@ $(HANDOFF_SESSION) handoff/netlist.tcl \
+	    > $(HANDOFF_WORK)/netlist.log 2>&1 || (rm -f $@; tail -20 $(HANDOFF_WORK)/netlist.log; exit 1)
+	test -f $@
+	grep -E '^(left out|written):' $(HANDOFF_WORK)/netlist.log
+
+$(HANDOFF_CELLS): $(HANDOFF_DB) $(call stamp,handoff/list_cells.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_CELLS=$@ $(HANDOFF_SESSION) handoff/list_cells.tcl \
+	    > $(HANDOFF_WORK)/list_cells.log 2>&1 || (tail -20 $(HANDOFF_WORK)/list_cells.log; exit 1)
+	test -f $@
+
+handoff_netlist_check: $(HANDOFF_NETLIST_CHECKED) $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_CELLS) \
+                       $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/uqrx_%.spef) $(call stamp,handoff/check_netlist.py)
+	python3 -B handoff/check_netlist.py --netlist $(HANDOFF_NETLIST_CHECKED) --flow-netlist $(HANDOFF_RESULTS)/6_final.v \
+	    --cells $(HANDOFF_CELLS) $(HANDOFF_CORNERS:%=--spef $(HANDOFF_DIR)/uqrx_%.spef) \
+	    --source "$(HANDOFF_SOURCE)" --out $(HANDOFF_NETLIST_CHECK)
+
+$(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/uqrx.v $(call stamp,handoff/scan_chains.py)
+	python3 -B handoff/scan_chains.py $< --netlist $(HANDOFF_DIR)/uqrx.v --source "$(HANDOFF_SOURCE)" $@
 
 # Notes
 HANDOFF_README = python3 -B handoff/readme.py --dir $(HANDOFF_DIR) --source "$(HANDOFF_SOURCE)" \
@@ -555,15 +581,29 @@ handoff_readme:
 
 # The LEF check must fail on an abstract with a signal pin moved 10 um along
 # its edge, with a pin left out and with one supply pin shape left out, and
-# the arc comparison on the slow block's arcs against the fast view.
+# the arc comparison on the slow block's arcs against the fast view. The
+# netlist check must fail on a copy of the netlist without one antenna diode
+# and on one with that diode on another diode's net, both against the
+# database and against the SPEF.
 HANDOFF_BAD_DIR := $(HANDOFF_WORK)/bad
 HANDOFF_EXPECT_FAIL = ! $(MAKE) --no-print-directory handoff_lef_check HANDOFF_LEF=$(HANDOFF_BAD_DIR)/$(1).lef \
     HANDOFF_LEF_CHECK=$(HANDOFF_BAD_DIR)/$(1).txt HANDOFF_LEF_READBACK=$(HANDOFF_BAD_DIR)/$(1)_readback \
     > $(HANDOFF_BAD_DIR)/$(1).log 2>&1 && \
     grep -q '^FAIL $(2)' $(HANDOFF_BAD_DIR)/$(1).txt && echo "LEF check, $(1): failed as it should"
 
-handoff_bad_inputs: $(HANDOFF_DIR)/uqrx.lef $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt)
+HANDOFF_NETLIST_EXPECT_FAIL = ! $(MAKE) --no-print-directory handoff_netlist_check \
+    HANDOFF_NETLIST_CHECKED=$(HANDOFF_BAD_DIR)/$(1).v HANDOFF_NETLIST_CHECK=$(HANDOFF_BAD_DIR)/$(1).txt \
+    > $(HANDOFF_BAD_DIR)/$(1)_check.log 2>&1 && \
+    grep -A1 '^FAIL diodes' $(HANDOFF_BAD_DIR)/$(1).txt | grep -Eq '$(2)' && \
+    grep -A1 '^FAIL spef' $(HANDOFF_BAD_DIR)/$(1).txt | grep -Eq '$(3)' && \
+    echo "netlist check, $(1): failed as it should" && grep -A1 '^FAIL' $(HANDOFF_BAD_DIR)/$(1).txt
+
+handoff_bad_inputs: $(HANDOFF_DIR)/uqrx.lef $(HANDOFF_MODEL_CORNERS:%=$(HANDOFF_WORK)/view_arcs_%.txt) \
+                    $(HANDOFF_DIR)/uqrx.v $(HANDOFF_CELLS) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/uqrx_%.spef)
 	rm -rf $(HANDOFF_BAD_DIR)
+	python3 -B handoff/bad_netlists.py $(HANDOFF_DIR)/uqrx.v $(HANDOFF_BAD_DIR)
+	$(call HANDOFF_NETLIST_EXPECT_FAIL,diode_dropped,is not added to the netlist,is not in the netlist)
+	$(call HANDOFF_NETLIST_EXPECT_FAIL,diode_moved,diode_2 .* in the netlist,is on net .* in the SPEF)
 	python3 -B handoff/bad_lefs.py $< $(HANDOFF_BAD_DIR)
 	$(call HANDOFF_EXPECT_FAIL,shifted,GDS labels)
 	$(call HANDOFF_EXPECT_FAIL,dropped,GDS labels)

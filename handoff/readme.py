@@ -63,7 +63,12 @@ def main():
                       f"derates, and delay arcs include none, so the top applies its own to them."))
     views.append(("arcs.txt", "Port arcs of each Liberty view read back into the timer against the block's own "
                               "timing of the same layout at the same corner, with the tolerance."))
-    views.append(("uqrx.v", "Routed netlist with the scan chains stitched, copied."))
+    views.append(("uqrx.v", "Routed netlist with the scan chains stitched, written from the routed database with "
+                            "every cell that has a signal connection, the antenna diodes included. Fill and tap "
+                            "cells are left out."))
+    views.append(("netlist_check.txt", "Check of the netlist: the same instances, masters and connections as the "
+                                       "flow's netlist, plus exactly the database's antenna diodes on their nets, "
+                                       "and every instance pin of the three SPEF files on its net."))
     views.append(("scan_chains.csv", "Scan chains: chain, clock, scan ports, length and each register in shift "
                                      "order, from the flow's chain listing and checked against the netlist."))
     for corner, rules in args.spef:
