@@ -808,11 +808,13 @@ check_placed_bad_inputs: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_1_floorpl
 # Hand-off constraints and controller simulation
 # Each mode and corner gets an SDC that stands alone at the chip. It is
 # written from the project's SDC with the insertion delays of the routed
-# layout as numbers, and is then read alone on the block's netlist. The
+# layout as numbers, and is then read alone on the hand-off netlist. The
 # parasitics of a corner, named by HANDOFF_SPEF_ss and HANDOFF_SPEF_ff, are the
-# hand-off SPEF of that corner, extracted as sign-off does.
+# hand-off SPEF of that corner, extracted as sign-off does. Any message of the
+# read fails the check, and so the flow's netlist, which leaves out the
+# antenna diodes that the SPEF names, is one of its bad inputs.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_NETLIST ?= $(HANDOFF_DIR)/uqrx.v
 HANDOFF_SPEF_ss ?= $(HANDOFF_DIR)/uqrx_ss_100C_1v60.spef
 HANDOFF_SPEF_ff ?= $(HANDOFF_DIR)/uqrx_ff_n40C_1v95.spef
 HANDOFF_SDC_MODES := func shift capture
@@ -833,7 +835,8 @@ handoff_sdc:
 	PDK_ROOT=$(PDK_ROOT) python3 -B constraints/handoff/check_sdc.py $(HANDOFF_SDC_FILES) --timer $(HANDOFF_SDC_READER) \
 	    --netlist $(HANDOFF_NETLIST) --sram-views $(FLOW_DIR)/macros --threads $(HANDOFF_SDC_THREADS) \
 	    --spef ss $(HANDOFF_SPEF_ss) --spef ff $(HANDOFF_SPEF_ff) \
-	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt --bad-inputs
+	    --out $(HANDOFF_SDC_DIR)/check --summary $(HANDOFF_SDC_DIR)/check.txt \
+	    --bad-inputs --bad-netlist $(HANDOFF_RESULTS)/6_final.v
 
 # The SRAM views are read where the flow left them, and are no prerequisite,
 # since remaking them would make the whole flow out of date.

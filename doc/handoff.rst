@@ -36,9 +36,9 @@ Views
      - port arcs against the block's own timing, ``arcs.txt``
    * - Netlist
      - ``uqrx.v``
-     - ``6_final.v``, copied
-     - equivalence with the RTL (``make equiv_routed``) and the scan shift
-       simulation, which read the same netlist
+     - ``write_verilog`` on ``6_final.odb``, with the antenna diodes
+     - the netlist check, ``netlist_check.txt``, against ``6_final.v``, the
+       database and the SPEF
    * - Scan chains
      - ``scan_chains.csv``
      - the flow's chain listing ``scan_chains.txt``
@@ -77,7 +77,7 @@ Integration notes describes both. Each step has a target of its own:
      - writes the two Liberty views and compares their arcs
      - 24 s
    * - ``handoff_netlist``
-     - copies the netlist and writes the scan chain list
+     - writes and checks the netlist and writes the scan chain list
      - under 1 s
    * - ``handoff_sdc``
      - writes and checks the constraints (Integration notes)
@@ -392,6 +392,44 @@ the ss SPEF. That share was not measured again on run 22, whose database
 also holds far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
 kit (3.41 and 0.38 ohm), as the extraction logs show.
 
+Netlist
+-------
+
+``uqrx.v`` is written from ``6_final.odb`` by ``write_verilog``, without
+supply pins, as the flow's ``6_final.v`` is. The flow leaves out every master
+of a physical-only LEF class, and the kit's ``sky130_fd_sc_hd__diode_2`` is
+of class CORE ANTENNACELL, so the diodes of the flow's antenna repair go as
+well, although each sits on a signal net that the SPEF and the GDS carry. A chip timer would then drop their SPEF nodes with a warning each, and
+the chip's LVS would find cells that the netlist lacks. The hand-off writer
+leaves out only the masters of which no instance has a signal connection,
+which are the fill and tap cells (and decaps, where a layout has them).
+
+``make handoff_netlist`` checks the netlist in three ways, and writes
+``netlist_check.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Against
+     - Must hold
+   * - ``6_final.v``
+     - the same ports, wires, instances, masters and connections, and no
+       other added instance than the antenna diodes
+   * - the database
+     - exactly the cells that have a signal connection there, and each
+       diode on the net that the database gives its pin, read in a session
+       of its own (``list_cells.tcl``)
+   * - the SPEF, all three corners
+     - every net of a ``*D_NET`` is a net of the netlist, and every
+       instance pin of its ``*CONN`` is on that net in the netlist
+
+Equivalence with the RTL (``make equiv_routed``) and the scan shift
+simulation still read ``6_final.v``. The check shows that the two netlists
+differ only by the diodes, whose single pin is an input without a function,
+so they were not run again on ``uqrx.v``. The hand-off SDC and its check,
+the SDF and the controller simulation read ``uqrx.v``.
+
 Scan chains
 -----------
 
@@ -400,7 +438,7 @@ the columns chain, clock, scan_in port, scan_out port, chain length,
 position and register. Position 0 takes the chain's ``scan_in`` and the last
 position feeds its ``scan_out``. Register names are the netlist's instance
 names without Verilog's escape. The list is written only when every listed
-register is a scan flop of ``6_final.v`` and every scan flop of it is listed
+register is a scan flop of ``uqrx.v`` and every scan flop of it is listed
 once. Run 22 has 16 chains and 20,307 registers: chains 0 to 13 on clk_smp
 with 1,317 or 1,318 registers, and chains 14 and 15 on clk_sys with 930 and
 931.

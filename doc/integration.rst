@@ -542,9 +542,10 @@ which ``make signoff`` built with ``make handoff`` after the sign-off
 command had run on the same layout. The LEF check, the arc comparison, the
 SDC check and the three controller simulations passed on them, and
 ``make handoff_bad_inputs`` saw each of its bad inputs fail. The SDC check
-reads the shift files with the hand-off SPEF, whose read gives 568 (ss) and
-540 (ff) warnings on antenna diodes that the netlist leaves out. The check
-counts and lists them and fails on any other warning.
+reads every file on the hand-off netlist, which contains the antenna diodes,
+and the shift files with the hand-off SPEF as well. Any warning of these
+reads fails the check. The flow's netlist, which leaves out the diodes that
+the SPEF names, is one of its bad inputs.
 
 On run 14, ``make handoff_occ_sim`` first failed as a whole although its
 three simulations (without delays and with the delays of ss and ff) passed.

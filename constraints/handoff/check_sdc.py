@@ -20,12 +20,6 @@ OUTSIDE = re.compile(r"(^|[\[;{]\s*)(source|include_file|read_sdc|read_tcl|load|
 # Sections of the timer's log, each opened by its own marker
 SECTIONS = {"reading": "read", "setup": "setup check", "spef": "parasitics", "selects": "select checks"}
 
-# The routed netlist has no antenna diodes, but the SPEF still names them on
-# their nets. The timer drops those nodes, so the diodes' small load is left
-# out. These warnings are counted in the summary, and any other message of
-# the parasitics fails.
-DIODE = re.compile(r"^Warning 16(48|50): .* line \d+, (instance ANTENNA_\d+:DIODE|net ANTENNA_\d+) not found\.$")
-
 # Select checks
 MUXES = ("u_occ_smp.u_mux.u_cell", "u_occ_sys.u_mux.u_cell")
 SIDES = ("setup", "hold")
@@ -91,9 +85,9 @@ def judge_selects(selects, clock):
     return problems
 
 
-def read_alone(path, args):
-    """Problems, select checks and dropped diode nodes of one SDC read in a session of its own."""
-    result = {"problems": [], "selects": [], "diodes": 0, "shift": False}
+def read_alone(path, args, netlist=None):
+    """Problems and select checks of one SDC read in a session of its own, on the given or the block's netlist."""
+    result = {"problems": [], "selects": [], "shift": False}
     problems = result["problems"]
     match = NAME.search(path.name)
     if not match:
@@ -101,7 +95,7 @@ def read_alone(path, args):
         return result
     problems += scan_text(path)
     environment = dict(os.environ, CHECK_CORNER=match["corner"], CHECK_SDC=str(path.resolve()),
-                       CHECK_NETLIST=str(Path(args.netlist).resolve()),
+                       CHECK_NETLIST=str(Path(netlist or args.netlist).resolve()),
                        CHECK_SRAM_VIEWS=str(Path(args.sram_views).resolve()))
     environment.pop("CHECK_SPEF", None)
 
@@ -162,9 +156,7 @@ def read_alone(path, args):
                 if len(line.split()) < 3:
                     problems.append("no clock is defined")
             continue
-        if section == "spef" and DIODE.match(line.strip()):
-            result["diodes"] += 1
-        elif section and line.strip():
+        if section and line.strip():
             problems.append(f"{SECTIONS[section]}: {line.strip()}")
 
     markers = ["reading", "read", "clocks", "setup", "end"]
@@ -181,9 +173,10 @@ def read_alone(path, args):
     return result
 
 
-def check_all(paths, args):
+def check_all(paths, args, netlists=None):
+    netlists = netlists or {}
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        found = list(pool.map(lambda path: read_alone(path, args), paths))
+        found = list(pool.map(lambda path: read_alone(path, args, netlists.get(path)), paths))
     return dict(zip(paths, found))
 
 
@@ -203,7 +196,8 @@ def drop_hold_multicycle(text):
 
 
 def bad_inputs(paths, args):
-    """Bad copies of the first SDC and of the ff shift SDC, each of which must fail for its own reason alone."""
+    """Bad copies of the first SDC and of the ff shift SDC, each of which must fail for its own reason alone.
+    With --bad-netlist the ff shift SDC is also read, with its SPEF, on that netlist."""
     shift = [path for path in paths
              if (match := NAME.search(path.name)) and match["mode"] == "shift" and match["corner"] == "ff"]
     if not shift:
@@ -218,6 +212,8 @@ def bad_inputs(paths, args):
         "scan_en_early": (shift[0], move_scan_en_min, slack),
         "no_hold_multicycle": (shift[0], drop_hold_multicycle, capture),
     }
+    if args.bad_netlist:
+        cases["bad_netlist"] = (shift[0], lambda text: text, [r"^parasitics: Warning \d+: .* not found\.$"])
 
     folder = Path(args.out) / "bad"
     folder.mkdir(parents=True, exist_ok=True)
@@ -234,17 +230,20 @@ def bad_inputs(paths, args):
         path.write_text(text)
         copies[case] = path
 
-    results = check_all(list(copies.values()), args)
+    netlists = {copies["bad_netlist"]: args.bad_netlist} if "bad_netlist" in copies else {}
+    results = check_all(list(copies.values()), args, netlists)
     for case, path in copies.items():
         expected = cases[case][2]
         problems = results[path]["problems"]
         missing = [pattern for pattern in expected if not any(re.search(pattern, problem) for problem in problems)]
         other = [problem for problem in problems if not any(re.search(pattern, problem) for pattern in expected)]
         if not missing and not other:
-            print(f"handoff sdc: bad input {case} fails as it should:")
-            for problem in problems:
+            print(f"handoff sdc: bad input {case} fails as it should, with {len(problems)} problems:")
+            for problem in problems[:6]:
                 print(f"    {problem}")
-            caught.append(f"{path.name:<40} fails as it should")
+            if len(problems) > 6:
+                print(f"    {len(problems) - 6} more")
+            caught.append(f"{path.name:<40} fails as it should, {len(problems)} problems")
         else:
             print(f"handoff sdc: FAIL, bad input {case} does not fail as it should: "
                   f"missing {missing or 'none'}, other problems {other or 'none'}")
@@ -277,6 +276,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3, help="timer sessions at a time")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a session")
     parser.add_argument("--bad-inputs", action="store_true", help="also check that bad copies fail")
+    parser.add_argument("--bad-netlist", help="with --bad-inputs, a netlist that the SPEF does not match")
     args = parser.parse_args()
     Path(args.out).mkdir(parents=True, exist_ok=True)
     paths = [Path(path) for path in args.sdc]
@@ -291,10 +291,12 @@ def main():
             raise Failed(f"missing file {name}")
         spef[corner] = Path(name)
     args.spef = spef
+    if args.bad_netlist and not Path(args.bad_netlist).is_file():
+        raise Failed(f"missing file {args.bad_netlist}")
 
     results = check_all(paths, args)
-    lines = [f"{'file':<24} result", *(f"{path.name:<24} {'pass' if not result['problems'] else 'FAIL'}"
-                                        for path, result in results.items())]
+    lines = [f"{'file':<24} {'result':<7} problems", *(f"{path.name:<24} {'pass' if not result['problems'] else 'FAIL':<7} "
+                                                        f"{len(result['problems'])}" for path, result in results.items())]
     for path, result in results.items():
         problems = result["problems"]
         for problem in problems[:20]:
@@ -312,9 +314,6 @@ def main():
     if others:
         lines += ["", f"Files of {' and '.join(others)} mode get no select check, since there the selects are held "
                       "by case analysis."]
-    diodes = [f"{path.name:<24} {result['diodes']}" for path, result in shift.items()]
-    lines += ["", "Warnings on antenna diodes that the SPEF names and the netlist leaves out, passed over:",
-              *diodes]
     print("\n".join(lines))
 
     passed = bool(shift) and all(not result["problems"] for result in results.values())
