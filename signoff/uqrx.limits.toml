@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 180000
+cells = 90000
 
 [limits]
 ir_drop_pct = 3

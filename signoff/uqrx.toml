@@ -172,11 +172,46 @@ to = ["u_rst_smp.first_stage", "u_rst_sys.first_stage"]
 modes = ["func"]
 reason = "Each domain's reset synchronizer takes its own reset pin as data, so that a lone reset asserts and releases on that domain's clock"
 
+# The joint reset (both pins low together) reaches only the reset
+# synchronizers' second stages and the crossing state that it clears, and
+# each raw pin also reaches its own clock controller's flops.
 [[crossing]]
 scheme = "other"
-from = ["rst_smp_n", "rst_sys_n"]
+from = ["rst_smp_n"]
+to = ["u_occ_smp.pulses_left*", "u_occ_smp.scan_en_last", "u_occ_smp.u_scan_en_sync.*",
+    "u_rst_smp.second_stage", "u_rst_sys.second_stage",
+    "u_cfg_bundle.shadow*", "u_cfg_bundle.request_toggle", "u_cfg_bundle.request_seen",
+    "u_cfg_bundle.applied*", "u_cfg_bundle.start_count*",
+    "u_cfg_bundle.u_request_sync.*", "u_cfg_bundle.u_acknowledge_sync.*",
+    "u_status_bundle.request_toggle", "u_status_bundle.request_seen", "u_status_bundle.acknowledge_seen",
+    "u_status_bundle.u_request_sync.*", "u_status_bundle.u_acknowledge_sync.*",
+    "u_sym_cdc_*.wr_binary*", "u_sym_cdc_*.wr_gray*", "u_sym_cdc_*.rd_binary*", "u_sym_cdc_*.rd_gray*",
+    "u_sym_cdc_*.rd_valid", "u_sym_cdc_*.u_wr_gray_sync.*", "u_sym_cdc_*.u_rd_gray_sync.*",
+    "u_buffer_*.write_pointer*", "u_buffer_*.commit_pointer*", "u_buffer_*.read_pointer*",
+    "u_buffer_*.fetch_pointer*", "u_buffer_*.ram_write_enable*",
+    "u_buffer_*.mark_count*", "u_buffer_*.mark_head*", "u_buffer_*.mark_pending",
+    "u_searcher.start_seen*"]
 modes = ["func"]
-reason = "A raw reset pin also clears its clock controller's own flops, and both pins low together clear the synchronizers and all crossing state at once without a clock (Specification, Resets)"
+reason = "rst_smp_n clears its clock controller's own flops, and with rst_sys_n low too it clears the reset synchronizers, the bundles' shadow, applied registers, start counts and toggles, the symbol FIFO pointers and the symbol buffer pointers and marks at once without a clock (Specification, Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sys_n"]
+to = ["u_occ_sys.pulses_left*", "u_occ_sys.scan_en_last", "u_occ_sys.u_scan_en_sync.*",
+    "u_rst_smp.second_stage", "u_rst_sys.second_stage",
+    "u_cfg_bundle.shadow*", "u_cfg_bundle.request_toggle", "u_cfg_bundle.request_seen",
+    "u_cfg_bundle.applied*", "u_cfg_bundle.start_count*",
+    "u_cfg_bundle.u_request_sync.*", "u_cfg_bundle.u_acknowledge_sync.*",
+    "u_status_bundle.request_toggle", "u_status_bundle.request_seen", "u_status_bundle.acknowledge_seen",
+    "u_status_bundle.u_request_sync.*", "u_status_bundle.u_acknowledge_sync.*",
+    "u_sym_cdc_*.wr_binary*", "u_sym_cdc_*.wr_gray*", "u_sym_cdc_*.rd_binary*", "u_sym_cdc_*.rd_gray*",
+    "u_sym_cdc_*.rd_valid", "u_sym_cdc_*.u_wr_gray_sync.*", "u_sym_cdc_*.u_rd_gray_sync.*",
+    "u_buffer_*.write_pointer*", "u_buffer_*.commit_pointer*", "u_buffer_*.read_pointer*",
+    "u_buffer_*.fetch_pointer*", "u_buffer_*.ram_write_enable*",
+    "u_buffer_*.mark_count*", "u_buffer_*.mark_head*", "u_buffer_*.mark_pending",
+    "u_searcher.start_seen*"]
+modes = ["func"]
+reason = "rst_sys_n clears its clock controller's own flops, and with rst_smp_n low too it clears the reset synchronizers, the bundles' shadow, applied registers, start counts and toggles, the symbol FIFO pointers and the symbol buffer pointers and marks at once without a clock (Specification, Resets)"
 
 [[crossing]]
 scheme = "other"
