@@ -359,8 +359,12 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
 
+# SIGNOFF_RUN_FLAGS reaches the whole run alone, for --record or --release,
+# which the early check refuses.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff_run:
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_DIR)/full
 
 # Routed layout
 # Router violations and slack of the finished layout, against the pending list
