@@ -247,11 +247,15 @@ module carrier_loop (
         end
     end
 
-    // Update latency, where a search start in between drops the update
+    // Update latency, where a search start or a reset in between drops the
+    // update. disable iff covers only the cycles in which the reset is low,
+    // so the look-back needs the reset high in each of its cycles as well.
     property update_after_dump;
         @(posedge clk) disable iff (!rst_n)
         $past(accept, 7) && !$past(search_start, 1) && !$past(search_start, 2) && !$past(search_start, 3)
             && !$past(search_start, 4) && !$past(search_start, 5) && !$past(search_start, 6)
+            && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+            && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7)
             |-> word_update;
     endproperty
 

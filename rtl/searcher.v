@@ -63,6 +63,7 @@ module searcher #(
     output               [17:0] ho_index,
     output                      ho_half,
     output               [15:0] ho_symbol,
+    output               [15:0] ho_size,
     output                      ho_prompt,
     output                      ho_late,
     output               [15:0] ho_low,
@@ -112,8 +113,8 @@ module searcher #(
     reg        searched_q;
     reg        retain;
     reg        transfer_seen;
-    reg [15:0] start_seen;
-    reg [15:0] start_taken;
+    reg        start_parity;
+    reg        start_pending;
 
     reg  [5:0] strobe_count;
     reg [11:0] sample_count;
@@ -134,13 +135,23 @@ module searcher #(
     reg  [1:0] best_bin;
     reg  [7:0] best_address;
 
+    reg [17:0] replica_taps_a;
+    reg [17:0] replica_taps_b;
+    reg        replica_gold;
+    reg [17:0] replica_seed_a;
+    reg [17:0] replica_seed_b;
+    reg [17:0] replica_length;
+    reg [31:0] replica_rate;
+
     wire strobe;
     wire chip;
 
-    wire start_new = (start_count != start_seen);
+    wire start_loaded = (start_count[0] != start_parity);
+    wire start_new = start_pending || start_loaded;
+    wire rate_zero = (replica_rate == 32'd0);
     wire strobe_last = (strobe_count == HYPOTHESES - 1);
     wire dwell_end = (sample_count == dwell_limit);
-    wire found = (best_energy >= threshold_used);
+    wire found = (best_energy >= threshold_used) && !rate_zero;
     wire scan_busy = scan_read || (scan_valid != 4'd0) || pair_valid || candidate_valid;
 
     // Replica control
@@ -155,14 +166,22 @@ module searcher #(
             transfer_seen <= config_loaded;
     end
 
-    // The start count last acted on is crossing state and survives a lone
-    // clk_smp reset. We take the count in IDLE but store it only in LOAD, so
-    // a start that a lone reset cuts off in between begins after the reset.
+    // Waiting start
+    // A start transfer raises the start count by exactly one, so a change of
+    // its lowest bit marks one. The flag is crossing state and survives a
+    // lone clk_smp reset. It clears only in the LOAD that follows IDLE, so a
+    // start that a lone reset cuts off in between begins after the reset.
+    wire second_load = (acq_state == SECOND_SEARCH) && fresh;
+    wire start_begun = (phase == LOAD) && !second_load;
+
     always @(posedge clk or negedge both_rst_n) begin
-        if (!both_rst_n)
-            start_seen <= 16'd0;
-        else if (phase == LOAD)
-            start_seen <= start_taken;
+        if (!both_rst_n) begin
+            start_parity <= 1'b0;
+            start_pending <= 1'b0;
+        end else begin
+            start_parity <= start_count[0];
+            start_pending <= start_loaded || (start_pending && !start_begun);
+        end
     end
 
     // Retention of a missed search
@@ -182,7 +201,6 @@ module searcher #(
             acq_state <= ACQ_IDLE;
             fresh <= 1'b0;
             searched_q <= 1'b0;
-            start_taken <= 16'd0;
             strobe_count <= 6'd0;
             sample_count <= 12'd0;
             dwell_index <= 8'd0;
@@ -191,7 +209,6 @@ module searcher #(
             case (phase)
                 IDLE: begin
                     if (start_new) begin
-                        start_taken <= start_count;
                         phase <= LOAD;
 
                         if (retain) begin
@@ -209,12 +226,14 @@ module searcher #(
                     phase <= START;
                 end
 
+                // A search at rate 0 would wait for strobes forever, so it
+                // ends at once as missed.
                 START: begin
                     strobe_count <= 6'd0;
                     sample_count <= 12'd0;
                     dwell_index <= 8'd0;
                     pass_index <= 4'd0;
-                    phase <= FILL;
+                    phase <= rate_zero ? DECIDE : FILL;
                 end
 
                 // A repeated search fills too: the replica runs freely here,
@@ -333,16 +352,8 @@ module searcher #(
         end
     end
 
-    // Replica code, taken only when a search loads the replica afresh
-    reg [17:0] replica_taps_a;
-    reg [17:0] replica_taps_b;
-    reg        replica_gold;
-    reg [17:0] replica_seed_a;
-    reg [17:0] replica_seed_b;
-    reg [17:0] replica_length;
-    reg [31:0] replica_rate;
-    reg [15:0] replica_symbol;
-
+    // Replica code, taken only when a search loads the replica afresh. The
+    // symbol size follows the channel's live value, as in the channel.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             replica_taps_a <= 18'd0;
@@ -352,7 +363,6 @@ module searcher #(
             replica_seed_b <= 18'd0;
             replica_length <= 18'd0;
             replica_rate <= 32'd0;
-            replica_symbol <= 16'd0;
         end else if (phase == LOAD && fresh) begin
             replica_taps_a <= searched_q ? taps_a_q : taps_a_i;
             replica_taps_b <= searched_q ? taps_b_q : taps_b_i;
@@ -361,7 +371,6 @@ module searcher #(
             replica_seed_b <= searched_q ? seed_b_q : seed_b_i;
             replica_length <= searched_q ? code_length_q : code_length_i;
             replica_rate <= searched_q ? rate_q : rate_i;
-            replica_symbol <= searched_q ? chips_per_symbol_q : chips_per_symbol_i;
         end
     end
 
@@ -395,18 +404,21 @@ module searcher #(
         .seed_a           (replica_seed_a),
         .seed_b           (replica_seed_b),
         .code_length      (replica_length),
-        .chips_per_symbol (replica_symbol),
+        .chips_per_symbol (searched_q ? chips_per_symbol_q : chips_per_symbol_i),
         .load             (1'b0),
         .load_a           (18'd0),
         .load_b           (18'd0),
         .load_index       (18'd0),
         .load_half        (1'b0),
         .load_symbol      (16'd0),
+        .load_size        (16'd0),
         .state_a          (ho_state_a),
         .state_b          (ho_state_b),
         .index            (ho_index),
         .half             (ho_half),
         .symbol_count     (ho_symbol),
+        .symbol_size      (ho_size),
+        .symbol_first     (),
         .chip             (chip)
     );
 
@@ -541,7 +553,7 @@ module searcher #(
             best_bin <= 2'd0;
             best_address <= 8'd0;
             scan_item <= 8'd0;
-        end else if (phase == DRAIN) begin
+        end else if (phase == START || phase == DRAIN) begin
             best_energy <= 32'd0;
             best_bin <= 2'd0;
             best_address <= 8'd0;

@@ -33,6 +33,7 @@ module track_channel #(
     input      [17:0] ho_index,
     input             ho_half,
     input      [15:0] ho_symbol,
+    input      [15:0] ho_size,
     input             ho_prompt,
     input             ho_late,
     input      [15:0] ho_low,
@@ -178,7 +179,7 @@ module track_channel #(
     // Code generator and early, prompt and late chips
     wire        step = strobe || extra_step;
     wire        half;
-    wire [15:0] symbol_count;
+    wire        symbol_first;
     wire        early;
     reg         prompt;
     reg         late;
@@ -201,11 +202,14 @@ module track_channel #(
         .load_index       (ho_index),
         .load_half        (ho_half),
         .load_symbol      (ho_symbol),
+        .load_size        (ho_size),
         .state_a          (),
         .state_b          (),
         .index            (),
         .half             (half),
-        .symbol_count     (symbol_count),
+        .symbol_count     (),
+        .symbol_size      (),
+        .symbol_first     (symbol_first),
         .chip             (early)
     );
 
@@ -224,7 +228,7 @@ module track_channel #(
 
     // The prompt chip enters a new symbol at the step that leaves the first
     // half of the early chip at a symbol start.
-    wire boundary = step && (symbol_count == 16'd0) && !half;
+    wire boundary = step && symbol_first && !half;
 
     // Symbol start after tracking begins
     reg started;
@@ -238,7 +242,9 @@ module track_channel #(
             started <= 1'b1;
     end
 
-    wire dump_now = boundary && tracking && started;
+    // A stop takes effect in its own cycle. Dumps loaded before it still
+    // give their symbols and code loop updates.
+    wire dump_now = boundary && tracking && started && !stop;
 
     // Correlators
     // The early and late correlators take the data axis alone, which is all
@@ -310,13 +316,14 @@ module track_channel #(
             symbol_valid <= 1'b0;
             symbol <= 8'd0;
         end else begin
-            symbol_valid <= dump && !stop && !handoff;
+            symbol_valid <= dump;
             if (dump)
                 symbol <= symbol_value;
         end
     end
 
     // Lock indicator
+    // Symbols that finish after a stop leave the cleared lock state alone.
     reg  [3:0] lock_count;
     wire [7:0] magnitude = symbol[7] ? 8'd0 - symbol : symbol;
     wire       above_threshold = (magnitude >= lock_threshold);
@@ -329,7 +336,7 @@ module track_channel #(
         end else if (stop || handoff) begin
             lock_count <= 4'd0;
             locked <= 1'b0;
-        end else if (symbol_valid) begin
+        end else if (symbol_valid && tracking) begin
             lock_count <= lock_next;
             if (lock_next == 4'd15)
                 locked <= 1'b1;
@@ -356,8 +363,6 @@ module track_channel #(
     reg [11:0] scaled_prompt;
     reg [11:0] scaled_late;
 
-    wire flush = stop || handoff;
-
     wire [11:0] early_value = shift_saturate12(dump_early, dll_shift);
     wire [11:0] prompt_value = shift_saturate12(data_axis, dll_shift);
     wire [11:0] late_value = shift_saturate12(dump_late, dll_shift);
@@ -369,7 +374,7 @@ module track_channel #(
             scaled_prompt <= 12'd0;
             scaled_late <= 12'd0;
         end else begin
-            scaled_valid <= dump && !flush;
+            scaled_valid <= dump;
             if (dump) begin
                 scaled_early <= early_value;
                 scaled_prompt <= prompt_value;
@@ -389,7 +394,7 @@ module track_channel #(
             difference <= 13'd0;
             factor <= 12'd0;
         end else begin
-            difference_valid <= scaled_valid && !flush;
+            difference_valid <= scaled_valid;
             if (scaled_valid) begin
                 difference <= $signed({scaled_early[11], scaled_early}) - $signed({scaled_late[11], scaled_late});
                 factor <= scaled_prompt;
@@ -408,7 +413,7 @@ module track_channel #(
             partial_low <= 20'd0;
             partial_high <= 19'd0;
         end else begin
-            partial_valid <= difference_valid && !flush;
+            partial_valid <= difference_valid;
             if (difference_valid) begin
                 partial_low <= difference * $signed({1'b0, factor[5:0]});
                 partial_high <= difference * $signed(factor[11:6]);
@@ -425,7 +430,7 @@ module track_channel #(
             product_valid <= 1'b0;
             product <= 25'd0;
         end else begin
-            product_valid <= partial_valid && !flush;
+            product_valid <= partial_valid;
             if (partial_valid)
                 product <= $signed({partial_high, 6'd0}) + {{5{partial_low[19]}}, partial_low};
         end
@@ -442,7 +447,7 @@ module track_channel #(
             error_valid <= 1'b0;
             code_error <= 25'd0;
         end else begin
-            error_valid <= product_valid && !flush;
+            error_valid <= product_valid;
             if (product_valid)
                 code_error <= product;
         end

@@ -190,6 +190,7 @@ module uqrx #(
     wire     [17:0] ho_index;
     wire            ho_half;
     wire     [15:0] ho_symbol;
+    wire     [15:0] ho_size;
     wire            ho_prompt;
     wire            ho_late;
     wire     [15:0] ho_low;
@@ -270,6 +271,7 @@ module uqrx #(
         .ho_index(ho_index),
         .ho_half(ho_half),
         .ho_symbol(ho_symbol),
+        .ho_size(ho_size),
         .ho_prompt(ho_prompt),
         .ho_late(ho_late),
         .ho_low(ho_low),
@@ -386,6 +388,7 @@ module uqrx #(
         .ho_index(ho_index),
         .ho_half(ho_half),
         .ho_symbol(ho_symbol),
+        .ho_size(ho_size),
         .ho_prompt(ho_prompt),
         .ho_late(ho_late),
         .ho_low(ho_low),
@@ -433,6 +436,7 @@ module uqrx #(
         .ho_index(ho_index),
         .ho_half(ho_half),
         .ho_symbol(ho_symbol),
+        .ho_size(ho_size),
         .ho_prompt(ho_prompt),
         .ho_late(ho_late),
         .ho_low(ho_low),

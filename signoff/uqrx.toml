@@ -190,7 +190,7 @@ to = ["u_occ_smp.pulses_left*", "u_occ_smp.scan_en_last", "u_occ_smp.u_scan_en_s
     "u_buffer_*.write_pointer*", "u_buffer_*.commit_pointer*", "u_buffer_*.read_pointer*",
     "u_buffer_*.fetch_pointer*", "u_buffer_*.ram_write_enable*",
     "u_buffer_*.mark_count*", "u_buffer_*.mark_head*", "u_buffer_*.mark_pending",
-    "u_searcher.start_seen*"]
+    "u_searcher.start_parity", "u_searcher.start_pending"]
 modes = ["func"]
 reason = "rst_smp_n clears its clock controller's own flops, and with rst_sys_n low too it clears the reset synchronizers, the bundles' shadow, applied registers, start counts and toggles, the symbol FIFO pointers and the symbol buffer pointers and marks at once without a clock (Specification, Resets)"
 
@@ -209,7 +209,7 @@ to = ["u_occ_sys.pulses_left*", "u_occ_sys.scan_en_last", "u_occ_sys.u_scan_en_s
     "u_buffer_*.write_pointer*", "u_buffer_*.commit_pointer*", "u_buffer_*.read_pointer*",
     "u_buffer_*.fetch_pointer*", "u_buffer_*.ram_write_enable*",
     "u_buffer_*.mark_count*", "u_buffer_*.mark_head*", "u_buffer_*.mark_pending",
-    "u_searcher.start_seen*"]
+    "u_searcher.start_parity", "u_searcher.start_pending"]
 modes = ["func"]
 reason = "rst_sys_n clears its clock controller's own flops, and with rst_smp_n low too it clears the reset synchronizers, the bundles' shadow, applied registers, start counts and toggles, the symbol FIFO pointers and the symbol buffer pointers and marks at once without a clock (Specification, Resets)"
 
@@ -230,19 +230,19 @@ reason = "While shifting, every register takes its scan input on scan_clk and ig
 
 [[crossing]]
 scheme = "other"
-from = ["u_bin[0].u_logic.group[1].hypothesis[10].u_correlator.dump_i[20]",
-        "u_bin[0].u_logic.group[2].hypothesis[5].u_correlator.dump_q[21]",
-        "u_bin[1].u_logic.group[1].hypothesis[10].u_correlator.dump_i[11]",
-        "u_bin[1].u_logic.group[2].hypothesis[2].u_correlator.sum_i[21]",
-        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.sum_i[11]",
-        "u_bin[2].u_logic.group[2].hypothesis[5].u_correlator.dump_i[15]",
-        "u_bin[2].u_logic.group[2].hypothesis[6].u_correlator.sum_q[16]",
-        "u_bin[3].u_logic.group[1].hypothesis[11].u_correlator.sum_q[15]",
-        "u_bin[3].u_logic.group[1].hypothesis[4].u_correlator.dump_q[21]",
-        "u_bin[3].u_logic.group[2].hypothesis[1].u_correlator.dump_q[10]",
-        "u_bin[3].u_logic.group[2].hypothesis[6].u_correlator.dump_q[9]",
-        "u_buffer_q.prefetch_word[2][21]", "u_carrier_loop.cross_product[0][19]", "u_cfg_bundle.shadow[131]",
-        "u_derotator.pin_i[3]", "u_derotator.pin_q[0]",
+from = ["u_bin[0].u_logic.group[2].hypothesis[4].u_correlator.dump_i[21]",
+        "u_bin[0].u_logic.group[2].hypothesis[6].u_correlator.sum_q[11]",
+        "u_bin[1].u_logic.group[1].hypothesis[11].u_correlator.dump_q[10]",
+        "u_bin[1].u_logic.group[2].hypothesis[2].u_correlator.dump_q[12]",
+        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.dump_q[10]",
+        "u_bin[2].u_logic.group[2].hypothesis[3].u_correlator.dump_q[20]",
+        "u_bin[2].u_logic.group[2].hypothesis[3].u_correlator.dump_q[21]",
+        "u_bin[3].u_logic.group[1].hypothesis[11].u_correlator.dump_q[19]",
+        "u_bin[3].u_logic.group[2].hypothesis[3].u_correlator.dump_q[10]",
+        "u_bin[3].u_logic.group[2].hypothesis[5].u_correlator.dump_i[12]",
+        "u_bin[3].u_logic.group[2].hypothesis[5].u_correlator.dump_q[11]", "u_buffer_i.drops[9]",
+        "u_buffer_q.u_bank[3].u_ram.read_data[27]", "u_carrier_loop.weight_low[22]",
+        "u_derotator.pin_i[8]", "u_derotator.pin_q[9]",
         "u_packet_tx.host_tx_data", "u_packet_tx.host_tx_valid",
         "u_cfg_bundle.request_toggle", "u_cfg_bundle.u_acknowledge_sync.second_stage",
         "u_cfg_bundle.u_alive_sync.second_stage", "u_packet_rx.config_send", "u_packet_rx.enabled"]
