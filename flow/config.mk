@@ -27,9 +27,11 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION      = 55
-export CORE_ASPECT_RATIO     = 0.25
-export CORE_MARGIN           = 10
+# The outline is the one fixed at RTL freeze, where it gave 55% starting
+# utilization at 4:1, so that later RTL changes keep the die.
+export DIE_AREA              = 0 0 4997.21 1264.3
+export CORE_AREA             = 10 10 4987.21 1254.3
+export UTILIZATION_TARGET    = 55
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4

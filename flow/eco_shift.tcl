@@ -27,7 +27,14 @@ eco_summary "Shift mode before repair (extracted)"
 
 set before [eco_cells]
 global_route -start_incremental
+# Shift-mode hold misses are tens of picoseconds, so the long delay cells
+# stay out of this repair. A dlygate4sd3 on a register's D pin, shared with a
+# functional path, took 1.2 ns of func setup at ss (run 36).
+set long_delays [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd2_1 */sky130_fd_sc_hd__dlygate4sd3_1
+  */sky130_fd_sc_hd__dlymetal6s4s_1 */sky130_fd_sc_hd__dlymetal6s6s_1 */sky130_fd_sc_hd__clkdlybuf4s50_*}]
+set_dont_use $long_delays
 repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+unset_dont_use $long_delays
 eco_route $before
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

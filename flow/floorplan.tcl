@@ -27,8 +27,8 @@ puts [format "Cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
   $cell_um2 $macro_um2 $utilization]
 
 # Limits
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-  error [format "utilization %.2f%% is more than a point off %s%%" $utilization $::env(CORE_UTILIZATION)]
+if {abs($utilization - $::env(UTILIZATION_TARGET)) > 1.0} {
+  error [format "utilization %.2f%% is more than a point off %s%%" $utilization $::env(UTILIZATION_TARGET)]
 }
 if {abs($core_width / $core_height - 4.0) > 0.04} {
   error [format "core is %.3f:1, not a 4:1 strip" [expr {$core_width / $core_height}]]

@@ -52,6 +52,13 @@ set front_cells {u_derotator.* u_carrier_nco.* u_carrier_loop.* u_track_i.* u_tr
   u_rst_smp.* u_fifo_drops.* u_cfg_bundle.applied* u_cfg_bundle.start_count* u_cfg_bundle.config_loaded*
   u_cfg_bundle.shadow*}
 set middle_cells {u_occ_smp.*}
+# The status snapshot is clk_smp's only large group east of the bins. Left
+# free, placement drew it 0.8 mm east toward its clk_sys reader, took the
+# clk_smp tree's east end there, and the mux and its west arm followed: the
+# trunk's first stages then missed the slew limit (run 36). It stands over
+# the last bin, one clk_sys period's wire from its reader.
+set last_bin_cells {u_status_bundle.snapshot*}
+set last_zone bin[expr {[llength $energy_rams] - 1}]
 set host_cells {u_packet_rx.* u_packet_tx.*}
 set bins_middle [expr {([lindex [dict get $fences bin0] 0] + [lindex [dict get $fences bin3] 1]) / 2}]
 set middle_zone bin0
@@ -62,7 +69,7 @@ foreach zone {bin0 bin1 bin2 bin3} {
   }
 }
 
-proc named_zone {name front_cells middle_cells middle_zone host_cells} {
+proc named_zone {name front_cells middle_cells middle_zone host_cells last_bin_cells last_zone} {
   if {[regexp {^u_bin\\?\[(\d+)\\?\]\.} $name -> bin]} {
     return bin$bin
   }
@@ -74,6 +81,11 @@ proc named_zone {name front_cells middle_cells middle_zone host_cells} {
   foreach pattern $front_cells {
     if {[string match $pattern $name]} {
       return front
+    }
+  }
+  foreach pattern $last_bin_cells {
+    if {[string match $pattern $name]} {
+      return $last_zone
     }
   }
   foreach pattern $middle_cells {
@@ -94,7 +106,7 @@ foreach inst [$block getInsts] {
   if {$type ni {CORE BLOCK}} {
     continue
   }
-  set zone [named_zone [$inst getName] $front_cells $middle_cells $middle_zone $host_cells]
+  set zone [named_zone [$inst getName] $front_cells $middle_cells $middle_zone $host_cells $last_bin_cells $last_zone]
   if {$zone ne ""} {
     dict set zone_of $inst $zone
     lappend queue $inst

@@ -191,7 +191,7 @@ class Def:
 def settings():
     text = read(ROOT / "flow/config.mk")
     values = dict(re.findall(r"^export (\w+)\s*=\s*(.*?)\s*$", text, re.M))
-    for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+    for key in ("UTILIZATION_TARGET", "DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
                 "IO_PLACER_H", "IO_PLACER_V"):
         if key not in values:
             raise Failed(f"flow/config.mk sets no {key}")
@@ -225,13 +225,12 @@ def check_floorplan(floorplan, masters, config):
         master = masters[component["master"]]
         area += master["width"] * master["height"]
     utilization = 100.0 * area / (width * height)
-    target = float(config["CORE_UTILIZATION"])
+    target = float(config["UTILIZATION_TARGET"])
     die = floorplan.die
     die_mm2 = (die[2] - die[0]) * (die[3] - die[1]) / 1e6
     print(f"floorplan: core {width:.2f} x {height:.2f} um, {width / height:.3f}:1, "
           f"utilization {utilization:.2f}%, die {die_mm2:.3f} mm2")
     check(abs(utilization - target) <= 1.0, f"utilization {utilization:.2f}% is not {target}% within a point")
-    check(abs(float(config["CORE_ASPECT_RATIO"]) - 0.25) < 1e-9, "CORE_ASPECT_RATIO is not 0.25")
     check(abs(width / height - 4.0) <= 0.04, f"core is {width / height:.3f}:1, not 4:1")
     check(die_mm2 < 7.0, f"die of {die_mm2:.3f} mm2 is not under 7 mm2")
     return core
