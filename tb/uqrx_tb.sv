@@ -376,6 +376,29 @@ module uqrx_tb;
       pending_q.delete();
   endfunction
 
+  // Rule that a data mismatch breaks, named in its message
+  string follow_rule = "";
+
+  // Last full-size symbol of each channel and the run of full-size symbols before it
+  bit     cut_watch = 0;
+  int     cut_level = 0;
+  int     cut_last [2] = '{-10, -10};
+  int     cut_run [2] = '{0, 0};
+
+  // A symbol that straddles two transmitted symbols loses size where their data differ, so every
+  // followed symbol must reach 70% of what its own samples give
+  bit size_watch [2] = '{0, 0};
+
+  function automatic void check_size(input int ch, input int n, input int value);
+    longint samples = source.tx_cycle[ch][(n + 1) % LOG_SIZE] - source.tx_cycle[ch][n % LOG_SIZE];
+    real full = source.amplitude[ch] * 127.0 / 128.0 * samples / real'(64'h1 << cfg[11 + 8 * ch][20:16]);
+    if (full > 127.0)
+      full = 127.0;
+    check((value < 0 ? -value : value) >= 0.7 * full,
+          $sformatf("%s symbol %0d is %0d, below 70%% of the %.1f that its %0d samples give%s", ch ? "Q" : "I", n, value,
+                    full, samples, follow_rule));
+  endfunction
+
   function automatic void take_symbol(input int ch, input int value);
     int n;
     int wanted;
@@ -396,7 +419,7 @@ module uqrx_tb;
       if (source.tx_valid[ch][n % LOG_SIZE]) begin
         wanted = source.tx_data[ch][n % LOG_SIZE] ? -polarity[ch] : polarity[ch];
         if (value == 0 || (value > 0) != (wanted > 0)) begin
-          if (realign_allowed[ch]) begin
+          if (realign_allowed[ch] || cut_watch) begin
             aligned[ch] = 0;
             unmatched[ch] = 0;
             realigning[ch] = 1;
@@ -405,8 +428,14 @@ module uqrx_tb;
             pend(ch, value);
             return;
           end
-          fail($sformatf("%s symbol %0d is %0d, transmitted data %0d", ch ? "Q" : "I", n, value, wanted));
+          fail($sformatf("%s symbol %0d is %0d, transmitted data %0d%s", ch ? "Q" : "I", n, value, wanted, follow_rule));
         end
+      end
+      if (size_watch[ch] && source.tx_valid[ch][n % LOG_SIZE])
+        check_size(ch, n, value);
+      if (cut_watch && (value >= cut_level || value <= -cut_level)) begin
+        cut_run[ch] = n == cut_last[ch] + 1 ? cut_run[ch] + 1 : 1;
+        cut_last[ch] = n;
       end
       count_window(ch, n);
       next_symbol[ch]++;
@@ -483,7 +512,7 @@ module uqrx_tb;
       $display("note: %s symbols follow the transmitted data from symbol %0d, polarity %0d", ch ? "Q" : "I",
                found_first, found_polarity);
       new_run_queue(ch);
-    end else if (found == 0 && unmatched[ch] > 600) begin
+    end else if (found == 0 && unmatched[ch] > 600 && !cut_watch) begin
       fail($sformatf("%s symbols match no run of the transmitted data", ch ? "Q" : "I"));
       armed[ch] = 0;
     end else if (found == 0) begin
@@ -834,11 +863,39 @@ module uqrx_tb;
     phase_slack[other] = (latest - earliest) / 2.0 * rate_other + 2.0;
   endfunction
 
+  int begun_state;
+
+  // A symbol size written during the second search, which must hold from its hand-off
+  int second_symbol_chips = 0;
+  int second_symbol_shift = 0;
+
+  task automatic change_second_symbol_size();
+    int other = 1 - lead;
+    set_field(CHIPS_PER_SYMBOL, other, second_symbol_chips);
+    set_field(SYMBOL_SHIFT, other, second_symbol_shift);
+    write_registers(11 + 8 * other, 1);
+    source.chips_per_symbol[other] = second_symbol_chips;
+    $display("note: %s chips_per_symbol %0d written during the second search", other ? "Q" : "I",
+             second_symbol_chips);
+    second_symbol_chips = 0;
+  endtask
+
+  // Waits for an acquisition state under the last start sent
+  task automatic wait_state(input int state, input longint cycles, input string message);
+    longint limit = source.cycle + cycles;
+    do
+      read_status();
+    while (!(start_count() == starts_sent % 65536 && acq_state() == state) && source.cycle < limit);
+    check(start_count() == starts_sent % 65536 && acq_state() == state,
+          $sformatf("%s (acq_state %0d, start_count %0d)", message, acq_state(), start_count()));
+  endtask
+
   task automatic wait_acquisition(input bit second_only = 0);
     longint limit = source.cycle + 3 * (search_cycles(0) + search_cycles(1)) + 40000;
     do
       read_status();
     while (!(start_count() == starts_sent && acq_state() inside {1, 2}) && source.cycle < limit);
+    begun_state = acq_state();
     check(acq_state() inside {1, 2}, "acquisition not seen to begin");
     check(start_count() == starts_sent, $sformatf("start_count %0d after %0d starts", start_count(), starts_sent));
     if (second_only) begin
@@ -865,6 +922,8 @@ module uqrx_tb;
              first_energy);
     final_state = first_state;
     if (first_state == 2) begin
+      if (second_symbol_chips > 0)
+        change_second_symbol_size();
       expect_second(running_request);
       check(peak_found() == 1, "peak_found clear after a first search that went on");
       wait_second(limit);
@@ -1197,6 +1256,152 @@ module uqrx_tb;
     start_data();
   endtask
 
+  // Symbol size change while tracking
+
+  // The write goes out at the start of a chip k such that neither size starts a symbol in the next
+  // three chips, so it lands with the same next symbol start for any latency up to 32 cycles. A
+  // symbol ended by a count of chips from its start would miss the new boundary by more than half
+  // a symbol, which the data check sees.
+  function automatic bit size_change_fits(input int k, input int old, input int chips, input int length);
+    int counted = k - k % old + chips;
+    int next = (k / chips + 1) * chips;
+    if (k + 4 >= length)
+      return 0;
+    for (int j = 1; j <= 3; j++)
+      if ((k + j) % old == 0 || (k + j) % chips == 0)
+        return 0;
+    return counted > k + 3 && (counted - next > chips / 2 || next - counted > chips / 2);
+  endfunction
+
+  task automatic change_symbol_size(input int ch, input int chips, input int shift);
+    int old = cfg[11 + 8 * ch][15:0];
+    longint limit = source.cycle + 300000;
+    int k = 0;
+    bit found = 0;
+    wait_link_idle();
+    while (!found && source.cycle < limit) begin
+      @(posedge clk_smp);
+      k = source.chip_index[ch];
+      found = !source.half[ch] && source.code_phase[ch] < source.rate[ch]
+              && size_change_fits(k, old, chips, source.code_length[ch]);
+    end
+    check(found, "no chip found for the symbol size change");
+    set_field(CHIPS_PER_SYMBOL, ch, chips);
+    set_field(SYMBOL_SHIFT, ch, shift);
+    write_registers(11 + 8 * ch, 1);
+    source.chips_per_symbol[ch] = chips;
+    $display("note: %s chips_per_symbol %0d to %0d written at chip %0d, taken at chip %0d", ch ? "Q" : "I", old,
+             chips, k, source.chip_index[ch]);
+    check(source.chip_index[ch] <= k + 1, "symbol size change not taken within a chip");
+  endtask
+
+  // One cut at a search start
+
+  task automatic wait_followed(input int count, input longint cycles, output bit followed);
+    longint limit = source.cycle + cycles;
+    int first [2] = '{checked[0], checked[1]};
+    while ((checked[0] < first[0] + count || checked[1] < first[1] + count) && source.cycle < limit)
+      @(posedge clk_sys);
+    followed = checked[0] >= first[0] + count && checked[1] >= first[1] + count;
+  endtask
+
+  // Both channels run one chip a symbol at 28 Mchip/s, with the Q chips one sample ahead of the
+  // I chips, so their symbols end one cycle apart. After the start the signal drops to a quarter,
+  // so the last full-size symbol of each channel is the last one made before the stop. A round
+  // counts only where the last 16 symbols of both channels were full-size, because a prompt one
+  // sample off halves about every other symbol and moves its ends by a cycle.
+  localparam int CUT_AMPLITUDE = 120;
+  localparam int CUT_ROUNDS = 20;
+
+  task automatic run_cut();
+    int order [2] = '{0, 0};
+    int rounds = 0;
+    bit followed;
+    int counted = 0;
+    longint last_end [2];
+    longint next_end [2];
+    longint cut_first;
+    longint cut_after;
+    set_code(0, 6);
+    set_code(1, 2);
+    source.code_phase[1] = 32'h8000_0000;
+    for (int ch = 0; ch < 2; ch++) begin
+      set_field(RATE, ch, 64'h8000_0000);
+      set_field(CHIPS_PER_SYMBOL, ch, 1);
+      set_field(SYMBOL_SHIFT, ch, 2);
+      set_field(LOCK_THRESHOLD, ch, 20);
+      source.set_channel(ch, cfg[10 + 8 * ch], 1, CUT_AMPLITUDE / 4);
+      source.data_random[ch] = 0;
+    end
+    set_field(DWELL_CODE, 0, 1);
+    set_field(DWELLS_M1, 0, 0);
+    set_field(PASSES, 0, 0);
+    set_field(BIN_STEP, 0, 0);
+    source.set_carrier(cfg[0], source.carrier_offset);
+    source.noise_gain = 1;
+    plan_search();
+    set_field(THRESHOLD, 0, threshold_for(CUT_AMPLITUDE / 4, 1));
+    armed = '{0, 0};
+    write_registers(0, REGISTERS);
+    send_start();
+    wait_acquisition();
+    check(final_state == 3, $sformatf("acquisition for the cut rounds ended in acq_state %0d", final_state));
+    cut_level = CUT_AMPLITUDE * 127 / 128 * 3 / 4;
+
+    while (rounds < CUT_ROUNDS && !(rounds >= 6 && order[0] > 0 && order[1] > 0)) begin
+      for (int ch = 0; ch < 2; ch++)
+        source.set_amplitude(ch, CUT_AMPLITUDE);
+      wait_smp(2000);
+      start_data();
+      cut_watch = 1;
+      wait_followed(48, 40000, followed);
+      cut_last = '{-10, -10};
+      cut_run = '{0, 0};
+      if (followed)
+        wait_followed(24, 20000, followed);
+      realign_allowed = '{1, 1};
+      wait_smp(random_word() % 8);
+      send_start();
+      wait_smp(300);
+      for (int ch = 0; ch < 2; ch++) begin
+        source.data_random[ch] = 0;
+        source.set_amplitude(ch, CUT_AMPLITUDE / 4);
+      end
+      wait_acquisition();
+      check(final_state == 3, $sformatf("cut round %0d: acquisition ended in acq_state %0d", rounds, final_state));
+      wait_smp(1000);
+      cut_watch = 0;
+      armed = '{0, 0};
+      rounds++;
+      if (!followed || cut_run[0] < 16 || cut_run[1] < 16) begin
+        $display("note: cut round %0d left out, symbols followed %0d, last full-size runs I %0d and Q %0d", rounds,
+                 followed, cut_run[0], cut_run[1]);
+        continue;
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        last_end[ch] = source.tx_cycle[ch][(cut_last[ch] + 1) % LOG_SIZE] - 1;
+        next_end[ch] = source.tx_cycle[ch][(cut_last[ch] + 2) % LOG_SIZE] - 1;
+      end
+      cut_first = last_end[0] > last_end[1] ? last_end[0] : last_end[1];
+      cut_after = next_end[0] < next_end[1] ? next_end[0] : next_end[1];
+      $display("note: cut round %0d, start taken at sample %0d, last symbols end at I %0d and Q %0d, next at I %0d and Q %0d",
+               rounds, start_taken, last_end[0], last_end[1], next_end[0], next_end[1]);
+      check(cut_first < cut_after,
+            $sformatf("Acquisition, step 1: no single cut at the search start, I symbols delivered up to sample %0d and Q up to %0d, but the next I symbol ends at %0d and the next Q at %0d",
+                      last_end[0], last_end[1], next_end[0], next_end[1]));
+      check(cut_first >= start_taken - 8 && cut_first <= start_taken + 100,
+            $sformatf("last symbol before the search start ends at sample %0d, start taken at %0d", cut_first,
+                      start_taken));
+      counted++;
+      order[last_end[0] > last_end[1] ? 0 : 1]++;
+    end
+    $display("note: %0d cut rounds, %0d counted, last delivered symbol I in %0d and Q in %0d", rounds, counted,
+             order[0], order[1]);
+    check(order[0] > 0 && order[1] > 0,
+          $sformatf("cut at the search start seen after an I symbol %0d times and after a Q symbol %0d times in %0d rounds",
+                    order[0], order[1], rounds));
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1249,12 +1454,22 @@ module uqrx_tb;
     set_field(SYMBOL_SHIFT, 1, 9);
     source.set_channel(0, cfg[10], 8, 100);
     source.set_channel(1, cfg[18], 64, 200);
+    second_symbol_chips = 11;
+    second_symbol_shift = 9;
+    size_watch[0] = 1;
+    follow_rule = ", where the I symbols start at multiples of the chips_per_symbol in force at the hand-off (Code position and correlators)";
     acquire_and_lock(1);
     check_loop_latency(0);
     ready_percent = 70;
     wait_checked(80, 150000);
     check_polarity();
     check_symbol_size(64, 0.9);
+    check_counters_clear();
+
+    // Symbol size change while tracking
+    follow_rule = ", where the I symbols start at multiples of the chips_per_symbol written while tracking (Code position and correlators)";
+    change_symbol_size(0, 16, 9);
+    wait_checked(40, 100000);
     check_counters_clear();
   endtask
 
@@ -1382,6 +1597,11 @@ module uqrx_tb;
     logic [31:0] packet [64];
     real continued;
     int x = seed % 2 == 0 ? hypotheses / 2 : hypotheses + 7;
+
+    // First search at code rate 0, from the power-on registers
+    send_start();
+    wait_state(4, 20000, "Acquisition: a first search whose rate word is 0 did not end at once as missed");
+
     base_settings(3.0e3);
     set_code(0, 3);
     set_code(1, 4);
@@ -1404,6 +1624,7 @@ module uqrx_tb;
 
     // Missed search
     acquire(1, passes * hypotheses + x, 0, 0);
+    check(begun_state == 1, "Acquisition: the start after a search at code rate 0 did not begin at step 1");
     check(first_state == 4, $sformatf("acq_state %0d after a search with the code outside its window", first_state));
     check(tracking_i() == 0 && tracking_q() == 0, "tracking after a missed search");
     continued = expected_phase[lead] - passes * hypotheses;
@@ -1433,6 +1654,27 @@ module uqrx_tb;
     wait_checked(40, 120000);
     check_polarity();
     check_counters_clear();
+
+    // Second search at code rate 0
+    source.data_random = '{0, 0};
+    armed = '{0, 0};
+    set_field(RATE, 1 - lead, 0);
+    write_registers(0, REGISTERS);
+    plan_search();
+    wait_link_idle();
+    planned_take = source.cycle + 1;
+    place_codes(1, passes * hypotheses / 2, 0, 0, planned_take);
+    send_start();
+    wait_state(5, 3 * search_cycles(lead) + 40000,
+               "Acquisition: a second search whose rate word is 0 did not end at once as missed");
+
+    // The next start after nonzero rates
+    set_field(RATE, 1 - lead, frequency_word(4.0e6));
+    write_registers(0, REGISTERS);
+    acquire(1, passes * hypotheses / 2, 1, passes * hypotheses / 2);
+    check(begun_state == 1, "Acquisition: the start after a second search at code rate 0 did not begin at step 1");
+    check(final_state == 3, $sformatf("acquisition after a second search at code rate 0 ended in acq_state %0d",
+                                      final_state));
   endtask
 
   task automatic run_energy();
@@ -1638,6 +1880,7 @@ module uqrx_tb;
     check_carrier(cfg[0] + frequency_word(40.0e3), 2000.0);
     wait_checked(64, 100000);
     check(aligned[0] && aligned[1], "symbols not followed after the re-acquisition");
+    run_cut();
   endtask
 
   task automatic wait_mid_packet();
@@ -1759,7 +2002,37 @@ module uqrx_tb;
     wait_checked(48, 80000);
     check(!expect_smp_restart[0] && !expect_smp_restart[1], "no smp_restart packet after the second rst_smp_n");
     check_counters_clear();
+    run_short_reset();
     joint_reset_sys_held();
+  endtask
+
+  // Lone rst_smp_n of three cycles while Q leads with a prompt dump every four cycles, so that a
+  // lead dump is accepted within the seven cycles before the reset
+  task automatic run_short_reset();
+    source.data_random = '{0, 0};
+    armed = '{0, 0};
+    set_field(LEAD_Q, 0, 1);
+    set_field(CHIPS_PER_SYMBOL, 1, 1);
+    set_field(SYMBOL_SHIFT, 1, 2);
+    set_field(CARRIER_KP_SHIFT, 0, 7);
+    set_field(CARRIER_KI_SHIFT, 0, 14);
+    source.set_channel(1, cfg[18], 1, 100);
+    write_registers(0, REGISTERS);
+    plan_search();
+    acquire(1, passes * hypotheses / 2, 1, passes * hypotheses / 2);
+    check(final_state == 3, $sformatf("acquisition with Q leading ended in acq_state %0d", final_state));
+    wait_lock(60000);
+    wait_smp(2000);
+    @(negedge clk_smp);
+    rst_smp_n = 0;
+    expect_smp_restart = '{1, 1};
+    wait_smp(3);
+    @(negedge clk_smp);
+    rst_smp_n = 1;
+    wait_smp(200);
+    read_status();
+    check(!tracking_i() && !tracking_q(), "tracking after a lone rst_smp_n of three cycles");
+    set_field(LEAD_Q, 0, 0);
   endtask
 
   task automatic run_buffers();
@@ -1881,11 +2154,65 @@ module uqrx_tb;
     start_data();
     wait_checked(48, 80000);
     check_counters_clear();
+    run_wrapped_starts();
+  endtask
+
+  // 65,536 starts during one long search bring the start count back to its value. The search
+  // misses, and exactly one acquisition must follow it. A shorter search is written for that one
+  // while the long search runs, and peak_search tells the long search (after a second search)
+  // from the one that follows (after a first search).
+  task automatic run_wrapped_starts();
+    longint limit;
+    bit again = 0;
+    source.data_random = '{0, 0};
+    armed = '{0, 0};
+    set_field(DWELL_CODE, 0, 5);
+    set_field(DWELLS_M1, 0, 200);
+    set_field(PASSES, 0, 1);
+    set_field(THRESHOLD, 0, 32'hFFFF_FFFF);
+    source.set_amplitude(0, 0);
+    source.set_amplitude(1, 0);
+    write_registers(0, REGISTERS);
+    send_start();
+    wait_state(1, 40000, "long search not seen to begin");
+    check(peak_search() == 1, "peak_search clear before the long search");
+    repeat (65536)
+      send(START);
+    flush(1000000);
+    read_status();
+    check(acq_state() == 1 && peak_search() == 1 && start_count() == starts_sent % 65536,
+          $sformatf("65,536 starts not taken within the long search (acq_state %0d, start_count %0d)", acq_state(),
+                    start_count()));
+    $display("note: 65,536 starts taken by sample %0d", source.cycle);
+    set_field(DWELL_CODE, 0, 4);
+    set_field(DWELLS_M1, 0, 0);
+    set_field(PASSES, 0, 0);
+    write_registers(0, REGISTERS);
+    plan_search();
+
+    limit = source.cycle + 600000;
+    do
+      read_status();
+    while (acq_state() == 1 && peak_search() == 1 && source.cycle < limit);
+    check(acq_state() == 1 && peak_search() == 0,
+          $sformatf("Acquisition: no acquisition began after the search that took 65,536 starts (acq_state %0d, peak_search %0d)",
+                    acq_state(), peak_search()));
+    do
+      read_status();
+    while (acq_state() == 1 && source.cycle < limit);
+    check(acq_state() == 4, $sformatf("acquisition after the wrapped starts ended in acq_state %0d", acq_state()));
+    limit = source.cycle + 3 * search_cycles(lead);
+    while (source.cycle < limit) begin
+      read_status();
+      again |= acq_state() != 4;
+    end
+    check(!again, "Acquisition: more than one acquisition followed the starts taken during one search");
   endtask
 
   // Run selection and verdict
 
   localparam longint WATCHDOG = 600000;
+  localparam longint LONG_WATCHDOG = 1800000;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1901,8 +2228,9 @@ module uqrx_tb;
     end
     fork
       begin
-        #(WATCHDOG * smp_period);
-        fail($sformatf("watchdog: %s did not finish in %0d clk_smp cycles", test_name, WATCHDOG));
+        #((test_name == "sequence" ? LONG_WATCHDOG : WATCHDOG) * smp_period);
+        fail($sformatf("watchdog: %s did not finish in %0d clk_smp cycles", test_name,
+                       test_name == "sequence" ? LONG_WATCHDOG : WATCHDOG));
         $display("BENCH FAIL");
         $finish;
       end
