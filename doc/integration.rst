@@ -315,8 +315,18 @@ for at least three cycles of each clock. Only then are the crossing state and
 the symbol buffers cleared, because a lone reset keeps them (Specification,
 Resets). The resets may then be released in either order. After power-on all
 configuration registers and the start count are 0. A lone reset must last at
-least three cycles of the clock of its domain. The sequence for functional
-use is:
+least three cycles of the clock of its domain.
+
+When both resets are low together, they stay low together for at least three
+cycles of each clock. After one reset pin rises, the other must not fall for
+at least 10 ns. The joint reset is the OR of the two pins, with a copy of its
+gate at each group of its loads (Floorplan and clocking, Reset lines). Timing
+bounds every path from either pin to its registers by one clk_smp period
+(8.928 ns, Port timing), so 10 ns lets the rise reach both inputs of every
+copy before the fall. A closer pair can pulse a copy low and clear the
+crossing state that a lone reset keeps.
+
+The sequence for functional use is:
 
 1. Hold ``scan_mode`` and ``scan_en`` at 0.
 2. Start clk_smp and clk_sys.

@@ -164,8 +164,8 @@ Malformed and unknown packets
      - The payload is dropped, the command is not carried out, and
        ``rx_errors`` counts one
 
-``rx_errors`` is a 16-bit counter that stops at 65535 and is cleared only by a
-clk_sys reset.
+``rx_errors`` counts a dropped packet when its header is taken. It is a 16-bit
+counter that stops at 65535 and is cleared only by a clk_sys reset.
 
 Flow control
 ~~~~~~~~~~~~
@@ -188,9 +188,10 @@ A start packet whose transfer reaches clk_smp while that domain is in reset
 is not lost: the start count is part of the applied configuration, which
 a lone clk_smp reset keeps, and the acquisition begins when the reset ends.
 
-A status request while an earlier one is still pending (requested but its
-status packet not yet sent) is merged with it, and one status packet answers
-both.
+A status request merges with a pending one if it is taken at least two
+clk_sys edges before that packet's header is presented, and one status packet
+answers both. Its clk_smp fields may then come from a snapshot taken before
+the later request.
 
 uqrx to host
 ------------
@@ -258,15 +259,17 @@ Symbol buffers
 The I buffer holds 1024 words and the Q buffer 2048. A word that arrives at a
 full buffer is dropped and counted in ``drops_i`` or ``drops_q``. Each buffer
 keeps up to four positions of words that start a run after a clk_smp reset.
-While all four are taken, such a word is dropped and counted, and the next
-stored word takes the mark in its place.
+While all four positions are taken, each word that would carry the mark is
+dropped and counted, and the first word stored after a position frees carries
+it.
 
 Status packet
 ~~~~~~~~~~~~~
 
 The status packet has eight payload words. Fields from clk_smp are a snapshot
-taken in one clk_smp cycle after the request reached that domain. Fields from
-clk_sys are read when the status header is sent.
+taken in one clk_smp cycle after the pending request has reached that domain.
+Fields from clk_sys are read in the cycle before the status header is first
+presented.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +283,8 @@ clk_sys are read when the status header is sent.
      - [2:0]
      - acq_state
      - 0 idle, 1 first search, 2 second search, 3 tracking, 4 first search
-       missed, 5 second search missed
+       missed, 5 second search missed. It shows tracking from the second
+       hand-off.
    * - 0
      - [3]
      - peak_found
@@ -300,11 +304,12 @@ clk_sys are read when the status header is sent.
    * - 0
      - [16]
      - tracking_i
-     - I channel has been handed off and is tracking
+     - I channel is tracking. A channel's tracking flag rises when its
+       hand-off advance ends.
    * - 0
      - [17]
      - tracking_q
-     - Q channel has been handed off and is tracking
+     - Q channel is tracking
    * - 0
      - [18]
      - locked_i
@@ -359,8 +364,10 @@ clk_sys are read when the status header is sent.
      - drops_q
      - Q words dropped likewise (clk_sys)
 
-Unused bits read as 0. Counters stop at their largest value. Counters in
-clk_smp are cleared by a clk_smp reset, those in clk_sys by a clk_sys reset.
+Unused bits read as 0. The peak fields read 0 until a search has completed,
+and a clk_smp reset clears them. Counters stop at their largest value.
+Counters in clk_smp are cleared by a clk_smp reset, those in clk_sys by a
+clk_sys reset.
 
 Configuration registers
 -----------------------
@@ -489,17 +496,23 @@ Configuration changes
 
 An applied configuration changes in one clk_smp cycle, all fields together.
 A change while a channel is tracking takes effect at once (gains, shifts,
-ratio, rate and symbol size). Code taps, seeds and length are read only at a
-search start and a hand-off, so changing them while tracking has no effect
-until the next acquisition. Any configuration transfer also ends the
-retention of a missed search, so the next start begins from the seeds.
+ratio and rate), and a new symbol size 22 clk_smp edges later (Specification,
+Code position and correlators). A carrier loop update in flight when register 4
+changes may use some old and some new fields. Code taps, seeds and length are
+read only at a search start and a hand-off, so changing them while tracking
+has no effect until the next acquisition. A configuration transfer after a
+search has missed ends its retention, so the next start begins from the
+seeds. A transfer taken while the search still runs does not, and the repeat
+keeps the code and rate of the missed search.
 
 Resets
 ------
 
-Both resets must be asserted together at power-on, for at least three cycles
-of each clock. A reset of one domain alone must last at least three cycles of
-that domain's clock. The table gives what a lone reset does.
+Both resets must be asserted together at power-on. When both are low
+together, they stay low together for at least three cycles of each clock. A
+reset of one domain alone must last at least three cycles of that domain's
+clock. After one reset pin rises, the other must not fall for at least 10 ns.
+The table gives what a lone reset does.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +533,8 @@ that domain's clock. The table gives what a lone reset does.
        and ``host_tx_valid`` stay low. A packet in flight is abandoned in
        both directions. The configuration shadow is kept, so a later partial
        write cannot load reset values into the applied configuration.
+       Payload words of a configuration write taken before the reset stay in
+       the shadow and go to clk_smp with the next transfer.
        Tracking goes on. The symbol buffers keep their contents and pointers,
        and words leave a buffer only when the last word of their packet is
        taken, so none is lost. The next symbol packet of each channel carries

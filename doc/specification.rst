@@ -147,7 +147,7 @@ state is:
 - bundle toggles and their synchronized copies;
 - the configuration shadow (clk_sys) and the applied configuration with its
   start count (clk_smp);
-- the start count last acted on (clk_smp);
+- the pending start and the lowest bit of the start count last seen (clk_smp);
 - the symbol buffer pointers, their restart queues and the SRAM contents.
 
 In test mode (scan_mode = 1) each synchronizer is bypassed, so that the
@@ -247,10 +247,20 @@ old P. So P is half a chip behind E and L a whole chip behind.
 Each channel has six correlators: the real and imaginary parts of y times E,
 P and L. A correlator adds y or subtracts it (chip 0 adds). The sums are 24
 bits and wrap. A symbol covers the samples whose prompt chip belongs to it.
-Symbols start at every chip index that is a multiple of chips_per_symbol,
-and at index 0 (chips_per_symbol = 0 gives one symbol per code period). At
+Symbols start at every chip index that is a multiple of the symbol size in
+force, and at index 0 (a size of 0 gives one symbol per code period). A new
+chips_per_symbol comes into force at the 22nd clk_smp edge after the edge
+that loads it into the applied configuration, and a later change within that
+time replaces it. Until then the old size goes on, so the symbol in progress
+ends at the first multiple of the new size after the change is in force. The
+replica follows the searched channel's chips_per_symbol in the same way, and
+a hand-off passes on the size in force with the chip index. A change that is
+not yet in force in the replica at a hand-off comes into force in the
+channel at the 22nd edge after the hand-off edge. At
 the end of a symbol the six sums are copied to dump registers (the prompt
-dump) and the correlators start again from the next sample.
+dump) and the correlators start again from the next sample. The prompt dump
+is loaded 4 clk_smp edges after the edge that registers the symbol's last
+sample at the pins.
 
 A soft symbol is sat8(Pr >>> symbol_shift) for I and sat8(Pi >>> symbol_shift)
 for Q, where Pr and Pi are the prompt dump's real and imaginary parts. The
@@ -268,12 +278,19 @@ bits (sat12), giving E, P and L:
 
    e_code = (E - L) * P
    integ  <= integ + (e_code >>/ code_ki_shift)
-   word   =  rate + integ + (e_code >>/ code_kp_shift)
+   prop   <= e_code >>/ code_kp_shift
+   word   <= rate + integ + prop
 
 Here ``>>/`` is an arithmetic right shift rounded towards zero, so a gain
 shift larger than the error's magnitude leaves the word unchanged. A positive
 e_code means the local code is late and the NCO speeds up. The integrator is
 32 bits and wraps. It is cleared at a hand-off.
+
+The new word is in the NCO's word register 8 clk_smp edges after the edge
+that loaded the prompt dump, and the NCO uses it from the next cycle. The
+proportional term is taken once for each prompt dump, 6 edges after the edge
+that loaded it, with the code_kp_shift then in force, and a new rate changes
+the word at once.
 
 The discriminator reads the data axis alone because the other axis carries
 the other channel's signal. Its correlation with this channel's code is not
@@ -296,7 +313,8 @@ A tracking channel packs its soft symbols four to a word, earliest in bits
 [7:0], and pushes each full word into its symbol crossing with a restart
 bit. The restart bit is set on the first word after a clk_smp reset. If the
 crossing is full, the word is dropped and ``fifo_drops`` counts it; a dropped
-restart bit moves to the next word.
+restart bit moves to the next word. A partly filled word is kept through a
+new acquisition and completed with the channel's next symbols.
 
 Carrier loop
 ------------
@@ -325,6 +343,12 @@ it from the next cycle. The loop counts the edges from each lead dump to the
 word update that follows it and reports the count as ``loop_latency``, so
 that the latency can be measured at the ports. The loop does nothing while the lead channel is not
 tracking.
+
+The other channel's tracking flag and latest cross product are read at the
+fourth clk_smp edge after the edge that loaded the lead dump. A dump of the
+other channel in the same cycle as the lead's counts as its latest. The
+latest cross product of each channel is kept through a stop and a hand-off
+until the channel's next dump.
 
 At the start of every first search the loop loads carrier_nominal into the
 integrator and the NCO word, clears the proportional term and drops any
@@ -357,8 +381,10 @@ Bins
 
 Each bin b rotates the derotated sample by its own NCO, with word
 (b - 1) x bin_step, using the same table and arithmetic as the carrier
-derotator. The bin NCOs start at phase 0 at each search start. Every bin
-sees the derotated sample through the same number of register stages. A bin
+derotator. The bin NCOs' halves and carry are 0 in the second cycle of the
+replica's free run, at a repeated search as at a fresh one, and a strobe in
+the first cycle of that run counts as one of its HYPOTHESES strobes. Every
+bin sees the derotated sample through the same number of register stages. A bin
 correlator combines the derotated sample of cycle t - D with the replica's
 taps of cycle t, where D = 6 and a tracking channel combines the sample of
 cycle t with its own chips of cycle t. A code found at tap h is therefore h
@@ -378,10 +404,11 @@ With k = dwell_code (5 at most) and I, Q the dumped sums of hypothesis h:
 
    E = ((I >>> k)^2 + (Q >>> k)^2) >> energy_shift
 
-The first dwell of a pass writes E into the bin's energy RAM at address
-a = pass x HYPOTHESES + h. Every later dwell of the pass adds E to the entry,
-saturating at 2^32 - 1. Since the first dwell writes without reading, neither
-power-up contents nor an earlier search can leak into a result.
+E is clamped to 2^32 - 1. The first dwell of a pass writes E into the bin's
+energy RAM at address a = pass x HYPOTHESES + h. Every later dwell of the pass
+adds E to the entry, saturating at 2^32 - 1. Since the first dwell writes
+without reading, neither power-up contents nor an earlier search can leak
+into a result.
 
 Passes and the slip
 ~~~~~~~~~~~~~~~~~~~
@@ -408,14 +435,20 @@ found if the peak is at least threshold.
 Acquisition
 -----------
 
-An acquisition begins when the applied start count differs from the count
-last acted on, which is then updated. It takes two searches, because the I
-and Q codes are independent.
+Each start transfer raises the applied start count by one and sets a pending
+start. An acquisition begins when a start is pending and no acquisition runs,
+and its beginning clears the pending start. It takes two searches, because
+the I and Q codes are independent.
 
 1. First search: the lead channel's code (taps, seeds, length, rate) is
    loaded into the replica, both channels stop tracking and clear their lock
    state, and the carrier loop is set to the nominal word and held. All four
-   bins are searched.
+   bins are searched. Both channels stop at the edge that ends the cycle in
+   which the search starts (search_start high). A prompt dump loaded at an
+   earlier edge still gives its symbol and its code-loop update, which
+   reaches the code NCO word 8 edges after its dump (7 edges after the stop
+   at the latest) and stays there until the next hand-off. No dump is loaded
+   at the stop edge or later until the channel's next hand-off.
 2. If found, the lead channel is handed off, and the carrier loop is loaded
    with the peak bin's word and released.
 3. Second search: the replica is loaded with the other channel's code and
@@ -428,8 +461,18 @@ keeps its slip position. The next start, if no configuration transfer came
 in between, repeats the missed search from where it stopped, so that its
 first pass tests the phases that follow the last pass of the missed one.
 Otherwise, and after a clk_smp reset, a start begins at step 1 and loads the
-replica from the seeds. A start during a search is acted on when the current
-acquisition ends, and begins at step 1.
+replica from the seeds. Any number of starts during an acquisition give
+exactly one acquisition after it ends, which begins at step 1.
+
+A search whose channel's rate word, as taken at its start, is 0 ends at once
+as not found, with peak_found and the peak fields 0, since its replica would
+never strobe. acq_state shows the miss from the third edge after the edge
+that begins the search. A start with no configuration transfer in between
+repeats such a search, which ends at once again.
+
+Each search keeps threshold, bin_step, dwell_code, energy_shift, dwells_m1 and
+passes as they were at its start. The lead hand-off uses carrier_nominal and
+bin_step as they are then.
 
 Hand-off
 ~~~~~~~~
@@ -445,6 +488,10 @@ advances the channel, while the replica runs on:
 
 The channel's prompt is then aligned with the signal to within a quarter of
 a chip, and the channel starts making symbols at its next symbol start.
+
+The lead hand-off loads the carrier word P x HYPOTHESES + 11 clk_smp edges
+after the edge that begins the cycle of the last strobe of the last hold, and
+the carrier NCO uses it from the next cycle.
 
 Symbol crossings and buffers
 ----------------------------
