@@ -322,3 +322,13 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.32 (the sign-off record's cell area)
+   * - :doc:`r36-rtl-mends-layout`
+     - the layout of the five RTL mends (3c5c5f8) in five trials; sign-off
+       slack, electrical, clocks, crossings, size and lock only; electrical
+       fails on clk_sys trunk slew at ss (0.527 ns)
+     - +0.075 (sign-off, worst setup or recovery at ss)
+     - 0
+     - +0.107 (sign-off, ff)
+     - 0
+     - 0 router
+     - 0.969 (cells before scan, floorplan check)
