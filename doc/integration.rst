@@ -20,6 +20,12 @@ figures names its run in its title, so that the tables can be replaced from
 a later run as a whole. Figures that rest on the SRAMs' typical-only models
 are marked as estimates.
 
+The layout of main after release 1.3 carries the RTL mends of five defects
+(run 36) and is not signed off. Its die, pins, supplies and ports are
+release 1.3's, but its insertion and port delays, power and scan chains
+differ. None of the tables below was redone for it, so
+they describe release 1.3 only, until a signed-off layout replaces them.
+
 Placement
 ---------
 
