@@ -1362,7 +1362,11 @@ module uqrx_tb;
       realign_allowed = '{1, 1};
       wait_smp(random_word() % 8);
       send_start();
-      wait_smp(300);
+      // The drop lands after the stop, about 7 samples after the start is
+      // taken, and before the first dwell, about 70 after it. A later drop
+      // let the full-size random data into pass 0, whose false peaks handed
+      // I off at a wrong code phase in most rounds.
+      wait_smp(32);
       for (int ch = 0; ch < 2; ch++) begin
         source.data_random[ch] = 0;
         source.set_amplitude(ch, CUT_AMPLITUDE / 4);
