@@ -109,3 +109,19 @@ Figures
 Not run on this layout: the whole sign-off command, the own scan shift,
 clock controller and reset simulations, equivalence of the routed netlist
 (CI runs it), the hand-off views and their checks, and the crossing table.
+
+Bench on both RTLs
+------------------
+
+With the bench of commit fd670ea, the sign-off command's bench check passes
+17 of 17 on the mended RTL (coverage 3 of 3, mutants 29 of 30, two
+survivors listed in the README) and fails 11 of 17 on release 1.3's RTL,
+with one line for each defect:
+
+.. code-block:: text
+
+   BENCH FAIL I symbol 179 is -7, below 70% of the 79.5 that its 410 samples give, where the I symbols start at multiples of the chips_per_symbol in force at the hand-off (Code position and correlators)
+   BENCH FAIL Acquisition: a first search whose rate word is 0 did not end at once as missed (acq_state 1, start_count 1)
+   BENCH FAIL Acquisition: no acquisition began after the search that took 65,536 starts (acq_state 4, peak_search 0)
+   BENCH FAIL Acquisition, step 1: no single cut at the search start, I symbols delivered up to sample 137769 and Q up to 137776, but the next I symbol ends at 137773 and the next Q at 137780
+   %Error: carrier_loop.v:263: Assertion failed in uqrx_tb.dut.u_carrier_loop.update_after_dump_check: 'assert' failed.
