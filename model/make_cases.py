@@ -18,6 +18,8 @@ NOISE_GAIN = 22
 NOISE_START = 4000
 NOISE_SPREAD = 256
 HANDOFF_AMPLITUDE = 128
+# Bit 14 set, and longer than the 63-chip code, so one symbol a code period
+WIDE_SYMBOL_CHIPS = (1 << 14) | 21
 BIN_ONE_LEVELS = (384, 120)
 BIN_THREE_AMPLITUDE = 300
 BIN_THREE_STEP = 1 << 28
@@ -119,10 +121,11 @@ def write_noise():
 
 def write_handoff():
     """Prompt sums of the first symbols for prompt offsets of -2 to +2 samples."""
-    settings = [(CODES[0][1], 256, 10), (CODES[2][1], 0, 8)]
+    settings = [("I", CODES[0][1], 256, 10), ("Q", CODES[2][1], 0, 8),
+                ("I, 63-chip code", CODES[6][1], WIDE_SYMBOL_CHIPS, 8)]
     rows = [(HANDOFF_AMPLITUDE, "amplitude of both channels")]
     level = m.rotate(HANDOFF_AMPLITUDE, 0, 0)[0]
-    for channel, (fields, chips_per_symbol, shift) in zip("IQ", settings):
+    for channel, fields, chips_per_symbol, shift in settings:
         length = fields["code_length"]
         chips = np.array(generator(fields).chips(length), dtype=np.int64)
         signal = np.repeat(1 - 2 * chips, 4)
@@ -136,7 +139,8 @@ def write_handoff():
                 window = signal[begin + offset:begin + offset + len(local)]
                 prompt = int(level * (window * local).sum())
                 (near if abs(offset) <= 1 else far).append(abs(m.soft_symbol(prompt, shift)))
-        full = m.soft_symbol(level * 4 * (chips_per_symbol or length), shift)
+        longest = max(last - first for first, last in zip(starts[:-1], starts[1:]))
+        full = m.soft_symbol(level * 4 * longest, shift)
         if min(near) <= max(far):
             sys.exit(f"hand-off case {channel}: a half-chip error is not told from a quarter chip")
         rows += [(chips_per_symbol, f"{channel}: chips_per_symbol"), (shift, f"{channel}: symbol_shift"),

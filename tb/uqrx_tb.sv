@@ -653,7 +653,7 @@ module uqrx_tb;
 
   logic [31:0] cfg [REGISTERS];
   logic [31:0] code_words [40];
-  int          handoff_values [11];
+  int          handoff_values [16];
   int          hypotheses = 48;
 
   // Configuration fields
@@ -1480,6 +1480,7 @@ module uqrx_tb;
   task automatic run_handoff();
     logic [31:0] handoff_word;
     logic [31:0] saturation [7];
+    real         phase_error = 0;
     foreach (cfg[i])
       cfg[i] = 0;
     set_field(BIN_STEP, 0, 64'h0400_0000);
@@ -1522,6 +1523,7 @@ module uqrx_tb;
       check(final_state == 3, $sformatf("acquisition ended in acq_state %0d", final_state));
       check(first_bin == 1 && second_bin == 1, "peak outside bin 1 at zero offset");
       check_phase(0, first_phase);
+      phase_error = first_phase - expected_phase[0];
       while ((runs_started[0] == runs[0] || runs_started[1] == runs[1] || run_length[0] < 4 || run_length[1] < 4)
              && source.cycle < start_taken + 200000)
         @(posedge clk_sys);
@@ -1548,6 +1550,8 @@ module uqrx_tb;
             $sformatf("carrier word %08h, rate_i %08h, rate_q %08h with loop gains of a shift of 31, expected %08h, %08h, %08h",
                       carrier_word(), rate_i(), rate_q(), handoff_word, cfg[10], cfg[18]));
     end
+
+    handoff_size_change(phase_error);
 
     // Saturated carrier discriminator
     $readmemh("tests/cases/carrier.hex", saturation);
@@ -1595,6 +1599,66 @@ module uqrx_tb;
     check(rate_i() == cfg[10] && rate_q() == cfg[18],
           $sformatf("rate_i %08h, rate_q %08h with code errors of one LSB and gain shifts of 1, expected %08h, %08h",
                     rate_i(), rate_q(), cfg[10], cfg[18]));
+  endtask
+
+  // Symbol size written during the lead search
+
+  // Had the replica not taken a size written during the search, the old size would hold the channel
+  // for 22 edges after the hand-off. The lead peak is therefore planned at the last address, from the
+  // phase error of the rounds before, so that the hand-off advance of 2 or 3 half-chips ends within
+  // them. The search starts with one chip a
+  // symbol, which shows in any symbol made under it. The size written during the search has bit 14
+  // set and exceeds the 63-chip code, so that each code period is one symbol.
+  localparam int WIDE_CASE = 10;
+
+  task automatic handoff_size_change(input real phase_error);
+    int runs = runs_started[0];
+    int chips = handoff_value(WIDE_CASE + 1);
+    int bound = handoff_value(WIDE_CASE + 4);
+    int last_address;
+    reset_smp();
+    set_code(0, 6);
+    set_field(CHIPS_PER_SYMBOL, 0, 1);
+    set_field(SYMBOL_SHIFT, 0, handoff_value(WIDE_CASE + 2));
+    source.set_channel(0, cfg[10], 1, handoff_value(0));
+    write_registers(5, 8);
+    plan_search();
+    last_address = passes * hypotheses - 1;
+    wait_link_idle();
+    planned_take = source.cycle + 1;
+    place_codes(1, last_address - SEARCH_DELAY * half_chips_per_sample(0) - phase_error, 1, 37, planned_take);
+    send_start();
+    shift_expectation(1);
+
+    // Well after the search start and long before its end
+    wait_smp(START_LATENCY + START_SLACK + 400);
+    set_field(CHIPS_PER_SYMBOL, 0, chips);
+    write_registers(11, 1);
+    source.chips_per_symbol[0] = chips;
+    $display("note: I chips_per_symbol %0d written during the lead search", chips);
+    wait_acquisition();
+    check(final_state == 3 && first_bin == 1,
+          $sformatf("acquisition with a size written during the lead search ended in acq_state %0d, bin %0d",
+                    final_state, first_bin));
+    check(first_phase >= last_address - 1,
+          $sformatf("lead peak at phase %0d, where the last address %0d was planned for a short hand-off advance",
+                    first_phase, last_address));
+    while ((runs_started[0] == runs || run_length[0] < 4) && source.cycle < start_taken + 200000)
+      @(posedge clk_sys);
+    $display("note: first I symbols %0d %0d %0d %0d after the size change, full %0d, quarter-chip bound %0d",
+             run_first[0][0], run_first[0][1], run_first[0][2], run_first[0][3], handoff_value(WIDE_CASE + 3), bound);
+    check(runs_started[0] > runs && run_length[0] >= 4, "fewer than four I symbols after the size change");
+    for (int k = 0; k < 4; k++)
+      check(run_first[0][k] >= bound,
+            $sformatf("I symbol %0d after the hand-off is %0d, below %0d for a quarter chip, where chips_per_symbol %0d written during the lead search holds from the hand-off (Code position and correlators)",
+                      k, run_first[0][k], bound, chips));
+
+    // Settings of the rounds before
+    set_code(0, 0);
+    set_field(CHIPS_PER_SYMBOL, 0, handoff_value(1));
+    set_field(SYMBOL_SHIFT, 0, handoff_value(2));
+    source.set_channel(0, cfg[10], handoff_value(1), handoff_value(0));
+    write_registers(5, 8);
   endtask
 
   task automatic run_search();
