@@ -1608,7 +1608,8 @@ module uqrx_tb;
   // phase error of the rounds before, so that the hand-off advance of 2 or 3 half-chips ends within
   // them. The search starts with one chip a
   // symbol, which shows in any symbol made under it. The size written during the search has bit 14
-  // set and exceeds the 63-chip code, so that each code period is one symbol.
+  // set and exceeds the 63-chip code, so that each code period is one symbol. The passes cover less
+  // than one code period, so that the code shows at one phase alone.
   localparam int WIDE_CASE = 10;
 
   task automatic handoff_size_change(input real phase_error);
@@ -1618,10 +1619,11 @@ module uqrx_tb;
     int last_address;
     reset_smp();
     set_code(0, 6);
+    set_field(PASSES, 0, (2 * source.code_length[0] - 1) / hypotheses);
     set_field(CHIPS_PER_SYMBOL, 0, 1);
     set_field(SYMBOL_SHIFT, 0, handoff_value(WIDE_CASE + 2));
     source.set_channel(0, cfg[10], 1, handoff_value(0));
-    write_registers(5, 8);
+    write_registers(2, 11);
     plan_search();
     last_address = passes * hypotheses - 1;
     wait_link_idle();
@@ -1655,10 +1657,12 @@ module uqrx_tb;
 
     // Settings of the rounds before
     set_code(0, 0);
+    set_field(PASSES, 0, 0);
     set_field(CHIPS_PER_SYMBOL, 0, handoff_value(1));
     set_field(SYMBOL_SHIFT, 0, handoff_value(2));
     source.set_channel(0, cfg[10], handoff_value(1), handoff_value(0));
-    write_registers(5, 8);
+    write_registers(2, 11);
+    plan_search();
   endtask
 
   task automatic run_search();
