@@ -381,18 +381,45 @@ proc local_tree {clock tap input place iterms} {
   return $tap_net
 }
 
-# Trunk rule, double spacing
-# The SDC holds every net to 0.5 ns of slew. Trunk stages of 1.55 mm at double
-# width reached 0.57 to 0.68 ns at ss (run 11); at single width they carry
-# less capacitance, and stages of 1.2 mm stay within the limit. Stages
-# of up to 1.25 mm let clk_sys's far west branch, whose taps reached 2.43 mm
-# from the mux in run 24, keep two stages: with a third, its latest register
-# came to 4.505 ns at ss, over the 4.5 ns budget.
+# Trunk stages and rule
+# The SDC holds every net to 0.5 ns of slew. Stages of 1.55 mm at double
+# width reached 0.57 to 0.68 ns at ss (run 11). On a clkbuf_16 the rising
+# edge is the slow one, and two stages of 1225 um of single width and double
+# spacing reached 0.527 ns in sign-off's extraction (run 36), 0.42 ns of it
+# at the driver. A stage is therefore a clkinv_4 driving a clkinv_16 beside
+# it, whose edges are about a third faster at 0.3 pF, for an input no larger.
+# In run 37 the same stages came to 0.40 ns in our extraction (0.51 before).
+# Stages of up to 1.25 mm let clk_sys's far west branch, whose taps reached
+# 2.43 mm from the mux in run 24, keep two stages: with a third, its latest
+# register came to 4.505 ns at ss, over the 4.5 ns budget.
+set trunk_stage {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
 create_ndr -name clock_trunk -spacing *2
+
+# Trunk stages, two cells at each point
+proc stage_points {points} {
+  concat {*}[lmap point $points {list $point $point}]
+}
+
+proc stage_cells {count} {
+  concat {*}[lrepeat $count $::trunk_stage]
+}
+
+# Scores compared in order, each within 1e-9
+proc score_less {score best} {
+  foreach a $score b $best {
+    if {$a < $b - 1e-9} {
+      return 1
+    }
+    if {$a > $b + 1e-9} {
+      return 0
+    }
+  }
+  return 0
+}
 
 # One domain: controller to the middle, trunk, padding and taps.
 # Returns the tap nets, the place of the mux, the mux and the trunk nets.
-proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} {
+proc build_domain {clock trunk_step line_step tap_span smallest_tap} {
   set block [ord::get_db_block]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   lassign [split [get_full_name $source] /] mux_name pin_name
@@ -401,47 +428,6 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
   set prefix [lindex [split $mux_name .] 0].
 
   set taps [domain_taps $root_net $tap_span $smallest_tap]
-  set places [dict create]
-  dict for {tap iterms} $taps {
-    dict set places $tap [centroid $iterms]
-  }
-  set xs [lmap place [dict values $places] {lindex $place 0}]
-  set west_x [tcl::mathfunc::min {*}$xs]
-  set east_x [tcl::mathfunc::max {*}$xs]
-  set trunk_y [band_middle $west_x $east_x 10.0]
-
-  # Root
-  # The mux takes the domain's clock from one short edge and scan_clk from the
-  # east edge. It stands where the slower of the two reaches the farthest tap
-  # soonest, counting 0.26 ns for each clkbuf_16 stage and 0.22 ns for each mm
-  # that a stage drives, as the stages of run 6 took at ss. Placed by stage
-  # count alone, the clk_smp mux went to x = 1168 um and scan_clk then ran
-  # 6.2 mm to the farthest clk_smp tap (run 12).
-  set sources [list [lindex [port_place $clock] 0] [lindex [port_place scan_clk] 0]]
-  set best {}
-  for {set x $west_x} {$x <= $east_x} {set x [expr {$x + 10.0}]} {
-    set latest 0.0
-    foreach pin_x $sources {
-      set line [expr {abs($pin_x - $x)}]
-      set line_stages [expr {max(1, int(ceil($line / $line_step)))}]
-      foreach arm [list [expr {$x - $west_x}] [expr {$east_x - $x}]] {
-        set arm_stages [expr {max(1, int(ceil($arm / $trunk_step)))}]
-        set delay [expr {0.26 * ($line_stages + $arm_stages) + 0.22 * ($line + $arm) / 1000.0}]
-        set latest [expr {max($latest, $delay)}]
-      }
-    }
-    if {![llength $best] || $latest < [lindex $best 0] - 1e-9} {
-      set best [list $latest $x]
-    }
-  }
-  set root_x [lindex $best 1]
-
-  # Controller beside the root of its trunk
-  set cells [controller_cells $prefix]
-  foreach inst $cells {
-    $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu [expr {$trunk_y + 5.0}]]
-    $inst setPlacementStatus PLACED
-  }
 
   # Taps
   # The registers of each slice are cut into taps of at most tap_size
@@ -483,10 +469,61 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
   }
   set fine $fitted
 
+  # Extent of the fine taps, whose centroids the branches reach
+  set xs [lmap iterms [dict values $fine] {lindex [centroid $iterms] 0}]
+  set west_x [tcl::mathfunc::min {*}$xs]
+  set east_x [tcl::mathfunc::max {*}$xs]
+  set trunk_y [band_middle $west_x $east_x 10.0]
+
+  # Root
+  # The mux takes the domain's clock from one short edge and scan_clk from the
+  # east edge. It stands where its arms need the fewest trunk stages, at
+  # least two a side as the branches have. Of those places it takes the one
+  # where the slower of the two clocks reaches the farthest tap soonest,
+  # counting 0.26 ns for each stage and 0.22 ns for each mm that a stage
+  # drives (run 6 at ss), and then the one with the shortest longest stage,
+  # which sets the slew. Placed without the lines, the clk_smp mux went to
+  # x = 1168 um and scan_clk then ran 6.2 mm to the farthest clk_smp tap
+  # (run 12). Placed by that estimate alone, the clk_sys mux went 2.1 mm from
+  # its west taps with three stages on that side, and its registers came
+  # 0.85 ns later (run 37, trial a). The extent is that of the taps as cut to
+  # size: taken from the slices before, it put the clk_sys mux 2450 um from
+  # its farthest west tap (run 36).
+  set sources [list [lindex [port_place $clock] 0] [lindex [port_place scan_clk] 0]]
+  set best {}
+  for {set x [expr {ceil($west_x)}]} {$x <= $east_x} {set x [expr {$x + 1.0}]} {
+    set latest 0.0
+    set longest 0.0
+    set stages 0
+    foreach pin_x $sources {
+      set line [expr {abs($pin_x - $x)}]
+      set line_stages [expr {max(1, int(ceil($line / $line_step)))}]
+      foreach arm [list [expr {$x - $west_x}] [expr {$east_x - $x}]] {
+        set arm_stages [expr {max(2, int(ceil($arm / $trunk_step)))}]
+        set delay [expr {0.26 * ($line_stages + $arm_stages) + 0.22 * ($line + $arm) / 1000.0}]
+        set latest [expr {max($latest, $delay)}]
+        set longest [expr {max($longest, $arm / $arm_stages)}]
+        set stages [expr {max($stages, $arm_stages)}]
+      }
+    }
+    set score [list $stages $latest $longest]
+    if {![llength $best] || [score_less $score [lrange $best 0 2]]} {
+      set best [list {*}$score $x]
+    }
+  }
+  set root_x [lindex $best 3]
+
+  # Controller beside the root of its trunk
+  set cells [controller_cells $prefix]
+  foreach inst $cells {
+    $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu [expr {$trunk_y + 5.0}]]
+    $inst setPlacementStatus PLACED
+  }
+
   # Branches
   # Seen from the mux, the taps of each side are taken from the farthest in,
   # at most branch_taps at a time over at most tap_span. A branch is a chain of
-  # trunk buffers in at least two equal steps of at most trunk_step out to its farthest
+  # trunk stages in at least two equal steps of at most trunk_step out to its farthest
   # tap, and its last wire passes its taps. The branches of a side share
   # their first stage, a head buffer at the mux for every head_branches of
   # them, so the mux drives a few buffers only and near taps pass as many
@@ -523,10 +560,12 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
       }
       set head $side[expr {$index / $::head_branches}]
       if {![dict exists $heads $head]} {
-        dict set heads $head [buffer_chain ${clock}_trunk_${head}_head $trunk_cell $root_net [lrange $points 0 0]]
-        lappend trunk_nets {*}[dict get $heads $head]
+        set head_nets [buffer_chain ${clock}_trunk_${head}_head $::trunk_stage $root_net [stage_points [lrange $points 0 0]]]
+        dict set heads $head [lindex $head_nets end]
+        lappend trunk_nets {*}$head_nets
       }
-      set chain [buffer_chain ${clock}_trunk_${side}$index $trunk_cell [dict get $heads $head] [lrange $points 1 end]]
+      set chain [buffer_chain ${clock}_trunk_${side}$index [stage_cells [expr {$stages - 1}]] \
+                   [dict get $heads $head] [stage_points [lrange $points 1 end]]]
       lappend trunk_nets {*}$chain
       foreach entry $branch {
         lassign $entry distance tap x
@@ -545,8 +584,8 @@ proc build_domain {clock trunk_cell trunk_step line_step tap_span smallest_tap} 
   list $tap_nets [list $root_x $trunk_y] $mux $trunk_nets
 }
 
-lassign [build_domain clk_smp $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
-lassign [build_domain clk_sys $trunk_cell $trunk_step $line_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
+lassign [build_domain clk_smp $trunk_step $line_step $tap_span $smallest_tap] smp_taps smp_root smp_mux smp_trunk
+lassign [build_domain clk_sys $trunk_step $line_step $tap_span $smallest_tap] sys_taps sys_root sys_mux sys_trunk
 
 # Raw clocks
 # Each fast clock port drives its controller's own flops and clock gate
