@@ -332,3 +332,14 @@ Runs
      - 0
      - 0 router
      - 0.969 (cells before scan, floorplan check)
+   * - :doc:`r37-trunk-stages`
+     - the clock trunks' stages as inverter pairs and the mux placed by stage
+       count (7a14da0), in three trials; sign-off slack, electrical, clocks,
+       crossings and size only; electrical met but for run 36's stale
+       pending row
+     - +0.077 (sign-off, worst setup or recovery at ss)
+     - 0
+     - +0.083 (sign-off, ff)
+     - 0
+     - 0 router
+     - not measured
