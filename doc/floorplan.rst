@@ -387,15 +387,19 @@ Each tree starts at its controller. A line from the pin brings the fast
 clock, and another brings scan_clk from the east pin, to the controller's
 mux. The line's stages over the long wires are clock inverters in pairs,
 and its last stage, at the controller, is a clkbuf_16 that drives the
-controller's own flops and gate. From the mux, one head buffer per side
-feeds branches of clkbuf_16 cells along the middle band. A branch serves up
-to six taps within 600 um and reaches its farthest tap in at least two
-equal stages of at most 1.2 mm. A tap spans at most 500 um, and its
+controller's own flops and gate. From the mux, a head stage for every six
+branches of a side feeds the branches along the middle band. A branch serves
+up to five taps within 600 um and reaches its farthest tap in at least two
+equal stages of at most 1.25 mm. Each trunk stage is a clkinv_4 driving a
+clkinv_16 beside it. A clkbuf_16's rising edge is slow at ss, and two
+clkbuf_16 stages of 1225 um reached 0.527 ns of slew in the sign-off
+command's extraction (run 36), against 0.5 ns. The pairs' edges are about a
+third faster at the same load, and their input is about a clkbuf_16's. A tap spans at most 500 um, and its
 buffer, on the trunk level at the tap's x, drives a local tree of exactly
 two levels: at most three first-level buffers of up to six leaves each, and
 leaves of up to 24 registers within 80 um, so a tap holds at most 432
-registers. All are clkbuf_16 but for leaves of eight registers or fewer
-(clkbuf_8). In run 18, taps with five and six first-level buffers reached
+registers. The tap, first-level and leaf buffers are clkbuf_16 but for
+leaves of eight registers or fewer (clkbuf_8). In run 18, taps with five and six first-level buffers reached
 0.50 and 0.55 ns of slew at ss, and leaves of 32 registers 148.7 ps at tt,
 in the sign-off command's extraction. Every register is therefore the same
 number of stages from its mux: head, branch, tap, first level and leaf. The
@@ -414,11 +418,15 @@ clkdlybuf4s50_1 (0.97 ns). The earlier controller then gets delay cells in
 front of its scan_clk input until the chain ends of both domains see
 scan_clk within half a cell.
 
-The controllers stand where the same rule as before puts them (x = 1998 um
-for clk_smp and about 2520 um for clk_sys). The clk_smp
-registers reach from x = 180 um to 3500 um, whose middle is about
-1840 um. Moving the controller there would shorten the func line by 160 um
-and the west branches by as much, about 0.1 ns, and was not taken.
+Each controller stands where its trunk's arms need the fewest stages. Of
+those places, it takes the one where an estimate of the latest tap's
+arrival is least, and then the one whose longest stage is shortest, since
+that stage sets the slew. The arms are measured to the taps as cut to size.
+In run 37 this put the clk_smp mux at x = 1997 um, with taps from 90 to
+3145 um, and the clk_sys mux at 2582 um, 2396 um from its farthest west
+tap and 2395 um from its farthest east one. Measured to the uncut taps, the
+clk_sys mux had stood at 2635 um, 2450 um from its farthest west tap (run
+36).
 
 Each domain has a skew budget of 0.6 ns and an insertion budget of 4.5 ns,
 controller included. The floor below is the least insertion that this
