@@ -77,10 +77,10 @@ foreach port {clk_sys scan_clk} {
 # The trees' leaves and the repair's buffers stand among the capture
 # registers in front of the SRAMs' read data pins, and legalizing and repair
 # moved one capture register from 63 to 112 um from its pin (run 38), over
-# the 100 um that the pin's load limit allows, while its place stayed free.
-# Held in place instead, they failed the padding check. Each capture
-# register that moved goes back to its place, and legalizing keeps it there
-# when the place is still free.
+# the 100 um that the pin's load limit allows. Held in place instead, they
+# failed the padding check, and one pushed away in a trial had left its
+# place free (run 39). Each capture register that moved goes back to its
+# place, and legalizing keeps it there when the place is still free.
 set capture_places {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
