@@ -72,54 +72,9 @@ foreach port {clk_sys scan_clk} {
   lappend held [list $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]
   puts [format "first stage %s at %.2f, %.2f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]]
 }
-
-# SRAM capture registers
-# The trees' leaves and the repair's buffers stand among the capture
-# registers in front of the SRAMs' read data pins, and legalizing and repair
-# moved one capture register from 63 to 112 um from its pin (run 38), over
-# the 100 um that the pin's load limit allows. Held in place instead, they
-# failed the padding check, and one pushed away in a trial had left its
-# place free (run 39). Each capture register that moved goes back to its
-# place, and legalizing keeps it there when the place is still free.
-set capture_places {}
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^dout1\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
-        lappend capture_places [list $register {*}[$register getLocation] [$register getOrient]]
-      }
-    }
-  }
-}
 detailed_placement
 
 source [file join [file dirname [info script]] tree_repair.tcl]
-set returned 0
-foreach place $capture_places {
-  lassign $place register x y orient
-  lassign [$register getLocation] now_x now_y
-  if {$now_x != $x || $now_y != $y} {
-    $register setOrient $orient
-    $register setLocation $x $y
-    incr returned
-  }
-}
-detailed_placement
-set kept 0
-foreach place $capture_places {
-  lassign $place register x y
-  if {[$register getLocation] eq [list $x $y]} {
-    incr kept
-  }
-}
-puts "SRAM capture registers: [llength $capture_places], $returned moved back, [expr {$kept}] at their places"
 check_placement -verbose
 foreach inst $first_stages {
   $inst setPlacementStatus PLACED
