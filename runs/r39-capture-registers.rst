@@ -84,9 +84,10 @@ passed but the own clock check:
      - 111.0 um
      - 73.7 um
 
-The last legalization also moved tree cells that the balance had already
-measured, and the latest clk_sys register is now itself a capture register
-behind a leaf that moved. The trial met the read distance and missed a
+The latest clk_sys register is now a capture register. The cause was not
+traced: the last legalization can move tree cells after the balance has
+measured them, which would fit the wider spread of the taps, but this was
+not checked. The trial met the read distance and missed a
 specification target that run 38 meets, with every clock figure worse, so
 main keeps run 38's layout (commit df90b6c returns the clock tree stage to
 it). A return of the capture registers before the balance, so that the
