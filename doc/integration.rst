@@ -8,23 +8,28 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-Release 1.3's layout is run 29's: release 1.2's floorplan and trees with
-the first stages of the clk_sys and scan_clk lines held at their pins
-(Floorplan and clocking, Clock trees). The tables of insertion delay and
-port delays come from its hand-off views, built by ``make handoff`` on run
-34's build of that layout, and power from run 34's sign-off run. The other
-tables are still release 1.2's (run 27) and were not redone for release
-1.3: pins, die and supplies are unchanged, and the hand-off views of each
-release (``build/handoff``) carry the current figures. Each table of
+Main's layout is run 38's. Run 38 was ``make signoff`` on a clean checkout
+of commit 5797f0f, which carries the RTL mends of five defects (run 36) and
+the clock trunks' stages as inverter pairs with the new mux placement
+(run 37). It built the layout from the RTL, and its routed database came out
+bit for bit as run 37's layout c (``6_final.odb`` sha256
+1bd5ccfa2db6d39d...). The die, supplies and ports are release 1.3's, and
+several pins stand at new positions along their edges (Pins).
+
+The sign-off command gave **SIGNOFF PASS** in run 38: 29 checks passed, and
+frozen, rebuilt, levels, faults and record were not applicable. Every own
+step of ``make signoff`` passed but one, the SRAM read distance
+(``sram_distance``). One read data pin of ``u_buffer_i.u_bank[0]``
+(``dout1[7]``) lies 111.0 um from its capture register, over the 100 um
+limit, so ``make signoff`` as a whole failed. The own clock check passed,
+with clk_smp's insertion and both skews at ss held by the three rows of the
+pending list (Insertion delays).
+
+Every table below comes from run 38: its routed DEF, its own checks, its
+hand-off views (``make handoff``) and its sign-off run. Each table of
 figures names its run in its title, so that the tables can be replaced from
 a later run as a whole. Figures that rest on the SRAMs' typical-only models
 are marked as estimates.
-
-The layout of main after release 1.3 carries the RTL mends of five defects
-(run 36) and is not signed off. Its die, pins, supplies and ports are
-release 1.3's, but its insertion and port delays, power and scan chains
-differ. None of the tables below was redone for it, so
-they describe release 1.3 only, until a signed-off layout replaces them.
 
 Placement
 ---------
@@ -41,15 +46,15 @@ that direction.
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The distances were read from the routed DEF of run 27, to the
+table shows. The distances were read from the routed DEF of run 38, to the
 edge of the metal, and for met5 to the strap's centre line. On the north
 edge the nearest wires are the sample pins' own, which run in from their
-pins on met3 and drop to met2 within 112 um of the west edge. Further east,
-signal wires keep 12.1 um clear. The LEF abstract closes every layer that
+pins on met3 and drop to met2 within 226 um of the west edge. Further east,
+signal wires keep 11.4 um clear. The LEF abstract closes every layer that
 the block uses over its whole outline, so the chip routes nothing across it
 and meets its supply only at the strap ends on the short edges.
 
-.. list-table:: Clearance along the long edges (run 27, routed DEF)
+.. list-table:: Clearance along the long edges (run 38, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -65,7 +70,7 @@ and meets its supply only at the strap ends on the short edges.
    * - North
      - 10.4 um
      - 10.1 um
-     - 8.5 um (met2 and met3)
+     - 4.4 um (met2 and met3)
      - 15.8 um (VSS)
 
 Pins
@@ -79,10 +84,10 @@ west edge and ``rst_smp_n`` near its south end. On the east edge the 68 host
 link pins stand level with the packet units' fence, with clk_sys, scan_clk,
 ``scan_en`` and ``rst_sys_n`` among them, and the scan pins take the rest of
 the edge. The table gives the span of each group by its distance from the
-south edge, as drawn (N), read from the routed DEF of run 27. The two host
+south edge, as drawn (N), read from the routed DEF of run 38. The two host
 link groups overlap, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 27, routed DEF)
+.. list-table:: Pin positions (run 38, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -92,27 +97,27 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - West
      - ``smp_i[9:0]``, ``smp_q[9:0]``
      - 20
-     - 1229.8 to 1255.6
+     - 1232.5 to 1259.7
    * - West
      - ``clk_smp``, ``rst_smp_n``
      - 2
-     - 632.1, 43.9
+     - 632.1, 20.7
    * - East
      - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_rx_ready``
      - 34
-     - 500.8 to 733.4
+     - 500.8 to 730.7
    * - East
      - ``host_tx_data[31:0]``, ``host_tx_valid``, ``host_tx_ready``
      - 34
-     - 564.7 to 714.3
+     - 530.7 to 704.8
    * - East
      - ``scan_in[15:0]``
      - 16
-     - 15.3 to 133.6
+     - 16.7 to 492.7
    * - East
      - ``scan_out[15:0]``
      - 16
-     - 798.7 to 1250.2
+     - 768.7 to 1251.5
    * - East
      - ``clk_sys``, ``scan_clk``, ``scan_en``, ``rst_sys_n``
      - 4
@@ -120,7 +125,7 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - East
      - ``scan_mode``
      - 1
-     - 73.8
+     - 57.5
 
 Clocks
 ------
@@ -165,7 +170,7 @@ counted from the block's clock pin. Early and late include the 5% on-chip
 variation of the SDC, and the mean and latest are taken midway between the
 two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 34's build, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 38, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -177,25 +182,25 @@ two. The mean is what the port budgets count from.
      - ff mean / latest
    * - func, capture
      - clk_smp
-     - 18,464
-     - 3.952 / 4.368
-     - 4.160 / 4.372
-     - 1.435 / 1.586
-     - 1.511 / 1.582
+     - 18,682
+     - 3.941 / 4.356
+     - 4.148 / 4.337
+     - 1.442 / 1.594
+     - 1.518 / 1.582
    * - func, capture
      - clk_sys
      - 1,880
-     - 4.026 / 4.450
-     - 4.238 / 4.421
-     - 1.448 / 1.600
-     - 1.524 / 1.575
+     - 3.885 / 4.293
+     - 4.089 / 4.272
+     - 1.415 / 1.564
+     - 1.490 / 1.550
    * - shift
      - scan_clk
-     - 20,334
-     - 3.955 / 4.371
-     - 4.163 / 4.374
-     - 1.451 / 1.604
-     - 1.527 / 1.599
+     - 20,552
+     - 3.949 / 4.364
+     - 4.157 / 4.354
+     - 1.463 / 1.617
+     - 1.540 / 1.609
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
@@ -205,14 +210,16 @@ hand-off figures.
 The own clock check reads the same kind of extraction (the kit's rules at
 each corner, with its via resistance) but takes each register's late
 arrival, with the SDC's 5% late derate, against the specification's 4.5 ns
-insertion budget. On this layout it puts the latest register at 4.590 ns
-(clk_smp) and 4.642 ns (clk_sys) in func and capture and at 4.592 and
-4.560 ns in shift, over the budget, and skew at 0.913 and 0.735 ns against
-0.6 ns; in shift the first and last registers of the 16 chains see scan_clk
-within 0.850 ns of each other against 0.8 ns (own clock check, run 30).
-These misses are open (README, Status). At ff every clock target is met:
-insertion 1.661 and 1.654 ns, skew 0.332 and 0.256 ns, scan ports within
-0.314 ns.
+insertion budget. On this layout it puts the latest register at 4.554 ns
+(clk_smp) and 4.486 ns (clk_sys) in func and capture and at 4.572 and
+4.445 ns in shift. clk_smp is over the budget in every mode, and clk_sys
+is within it. Skew is 0.806 ns (clk_smp) and 0.820 ns (clk_sys) against
+0.6 ns, and 0.808 and 0.816 ns in shift. In shift the first and last
+registers of the 16 chains see scan_clk within 0.716 ns of each other,
+within the 0.8 ns target (own clock check, run 38). The clk_smp insertion
+and both skews are open and stand in the pending list (README, Status). At
+ff every clock target is met: insertion 1.661 and 1.627 ns, skew 0.302 and
+0.295 ns, scan ports within 0.283 ns.
 
 Port timing
 -----------
@@ -277,7 +284,7 @@ register nearest the mean arrival. Compared once on run 6 at ss in func
 mode, that register's arrival and the mean differed by less than 1 ps for
 both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 34's build, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 38, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -286,32 +293,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 8.368 / 3.952
-     - 5.586 / 1.435
+     - 8.356 / 3.941
+     - 5.594 / 1.442
    * - func, capture
      - host inputs
-     - 8.950 / 4.026
-     - 6.100 / 1.448
+     - 8.793 / 3.885
+     - 6.064 / 1.415
    * - func, capture
      - host outputs
-     - 0.550 / -4.026
-     - 3.400 / -1.448
+     - 0.707 / -3.885
+     - 3.436 / -1.415
    * - func, capture
      - ``scan_out[13:0]``
-     - -2.368 / -3.952
-     - 0.414 / -1.435
+     - -2.356 / -3.941
+     - 0.406 / -1.442
    * - func, capture
      - ``scan_out[15:14]``
-     - -2.450 / -4.026
-     - 0.400 / -1.448
+     - -2.293 / -3.885
+     - 0.436 / -1.415
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 20.371 / 3.955
-     - 17.604 / 1.451
+     - 20.364 / 3.949
+     - 17.617 / 1.463
    * - shift
      - every output
-     - 11.629 / -3.955
-     - 14.396 / -1.451
+     - 11.636 / -3.949
+     - 14.383 / -1.463
 
 Power-on and resets
 -------------------
@@ -397,7 +404,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 27, chain listing of the layout)
+.. list-table:: Scan chains (run 38, ``scan_chains.csv`` of the hand-off views)
    :header-rows: 1
 
    * - Chains
@@ -406,14 +413,14 @@ the list of every chain's flops in order.
      - Flops
    * - 0 to 13
      - clk_smp
-     - 1,317 or 1,318
-     - 18,446
+     - 1,333 or 1,334
+     - 18,664
    * - 14 and 15
      - clk_sys
      - 930 and 931
      - 1,861
 
-One load of the longest chain takes 1,318 scan_clk cycles, 52.7 us at 40 ns.
+One load of the longest chain takes 1,334 scan_clk cycles, 53.4 us at 40 ns.
 A test runs as follows:
 
 1. Set ``scan_mode`` to 1 before the test and hold it there. In test mode the
@@ -434,33 +441,34 @@ A test runs as follows:
 The window of step 4 follows from the block's own delays at both corners.
 A change of ``scan_en`` must reach each mux select while scan_clk is low
 there, and every scan enable before the first shift edge after a capture
-reaches that register. The table gives the delays from the pins in run 27
-(``make scan_enable_paths``, shift mode, the flow's extraction). The
-mux select follows scan_en 1.2 to 3.3 ns after its change, later than
-scan_clk's edges reach the muxes, so the window may open at scan_clk's fall.
-The latest scan enables set its end: at ss the last of them sees scan_en
-5.44 ns after the pin, while their registers' first shift edge arrives from
-3.60 ns after scan_clk's rise. With setup and clock uncertainty, timing
-sign-off leaves 0.57 ns of slack on the window's end at ss (run 27).
+reaches that register. The table gives the delays from the pins in run 38
+(``make scan_enable_paths``, shift mode, on the kit's extraction of each
+corner as the own checks read it). The mux select follows scan_en 1.1 to
+3.6 ns after its change, later than scan_clk's edges reach the muxes, so
+the window may open at scan_clk's fall. The latest scan enables set its
+end: at ss the last of them sees scan_en 5.79 ns after the pin, while their
+registers' first shift edge arrives from 3.63 ns after scan_clk's rise.
+With setup and clock uncertainty, timing sign-off leaves 0.52 ns of slack
+on the window's end at ss (run 38).
 
-.. list-table:: scan_en and scan_clk from the pins, in ns (run 27, ``make scan_enable_paths``)
+.. list-table:: scan_en and scan_clk from the pins, in ns (run 38, ``make scan_enable_paths``)
    :header-rows: 1
 
    * - Corner
      - scan_clk at the muxes, rise / fall
      - scan_en at the mux selects
-     - scan_en at the 20,307 scan enables
+     - scan_en at the 20,525 scan enables
      - scan_clk at their registers
    * - ss
-     - 1.280 to 1.423 / 1.151 to 1.281
-     - 2.893 to 3.321
-     - 1.661 to 5.439
-     - 3.600 to 4.438
+     - 1.388 to 1.544 / 1.255 to 1.398
+     - 3.124 to 3.595
+     - 1.591 to 5.794
+     - 3.629 to 4.572
    * - ff
-     - 0.559 to 0.626 / 0.506 to 0.567
-     - 1.180 to 1.353
-     - 0.651 to 2.556
-     - 1.449 to 1.782
+     - 0.528 to 0.588 / 0.476 to 0.531
+     - 1.116 to 1.293
+     - 0.601 to 2.280
+     - 1.334 to 1.689
 
 The hand-off SDC of shift and capture carries the window as it stands at
 the pins: ``set_input_delay -clock scan_clk -max -3.0`` and ``-min -20.0``,
@@ -482,15 +490,15 @@ pattern generation should treat a register fed across a crossing as unknown
 in capture.
 
 The controller simulation of the routed netlist shows the capture with the
-delays of the layout. In run 27 it passes with scan_en at both edges of
+delays of the layout. In run 38 it passes with scan_en at both edges of
 its window and fails with a change moved outside them (tests, Clock
-controllers). The figures below are run 27's. Each controller gives two
+controllers). The figures below are run 38's. Each controller gives two
 full pulses in each of two captures and follows scan_clk in shift, at both
 corners. With delays, the first capture pulse leaves a controller 34.4 to
 39.6 ns after ``scan_en`` falls at the pin, depending on the corner, the
 phase of the fast clock and where in its window ``scan_en`` falls.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 27, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 38, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -500,24 +508,24 @@ phase of the fast clock and where in its window ``scan_en`` falls.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.677 of 8.928
-     - 1.583 / 1.796
-     - 1.586 / 1.726
+     - 4.662 of 8.928
+     - 1.620 / 1.818
+     - 1.645 / 1.770
    * - ``u_occ_sys``
      - ss
-     - 5.214 of 10.0
-     - 1.644 / 1.858
-     - 1.521 / 1.672
+     - 5.225 of 10.0
+     - 1.605 / 1.830
+     - 1.559 / 1.711
    * - ``u_occ_smp``
      - ff
-     - 4.550 of 8.928
-     - 0.549 / 0.635
-     - 0.569 / 0.616
+     - 4.544 of 8.928
+     - 0.567 / 0.647
+     - 0.594 / 0.636
    * - ``u_occ_sys``
      - ff
      - 5.090 of 10.0
-     - 0.568 / 0.658
-     - 0.541 / 0.593
+     - 0.559 / 0.649
+     - 0.556 / 0.609
 
 Power
 -----
@@ -526,28 +534,28 @@ uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
 These are the feed points with which the block's IR drop is judged. The
-routed DEF of run 27 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+routed DEF of run 38 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come from the sign-off command's whole run on release
-1.3's layout (run 34).
+Power and IR drop come from the sign-off command's whole run in run 38,
+which takes the power of its workload in func mode at tt.
 
-.. list-table:: Power (run 34, sign-off run)
+.. list-table:: Power (run 38, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power of one block (estimate)
-     - 295 mW (clock network 67 mW, SRAMs 90 mW)
+     - 298 mW (clock network 69 mW, SRAMs 90 mW)
    * - Static IR drop in the block (estimate)
-     - 1.79% of 1.8 V (32.1 mV) at worst, from the feed points
+     - 1.80% of 1.8 V (32.4 mV) at worst, from the feed points
    * - Left to the chip's grid up to the feed points
-     - 1.21% of 1.8 V (21.9 mV) on each rail
+     - 1.20% of 1.8 V (21.6 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.79% taken inside the block, the chip's grid
+and of the block add. With 1.80% taken inside the block, the chip's grid
 must keep its own drop from the supply pads to the block's feed points within
-the remaining 1.21%, with both instances drawing their current. The block's
+the remaining 1.20%, with both instances drawing their current. The block's
 figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
@@ -555,18 +563,23 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
-alone. The insertion and port delays on this page come from the views that
-``make handoff`` built on run 34's build of release 1.3's layout, the other
-hand-off figures from those of run 27 (release 1.2). On run 34's build the
-LEF check, the arc comparison (4.4 ps at worst), the netlist check, the SDC
-check and the three controller simulations of the hand-off netlist, with
-its 112 antenna diodes, passed, and the controller simulation's bad inputs
-failed as they should; ``make handoff_bad_inputs`` ran on run 27's views,
-where each of its bad inputs failed, and runs again in the release run. The SDC check
-reads every file on the hand-off netlist, which contains the antenna diodes,
-and the shift files with the hand-off SPEF as well. Any warning of these
-reads fails the check. The flow's netlist, which leaves out the diodes that
-the SPEF names, is one of its bad inputs.
+alone. Every hand-off figure on this page comes from the views that
+``make handoff`` built in run 38. On that build the LEF check, the arc
+comparison (8.3 ps at worst), the netlist check, the SDC check and the three
+controller simulations of the hand-off netlist, with its 130 antenna
+diodes, passed. The four select checks of the SDC check had 0.403 and
+0.486 ns of setup at ss and 0.479 and 0.439 ns of hold at ff. Every bad
+input failed as it should: the SDC check's five (a file that sources
+another, an unknown port, scan_en early, no hold multicycle path and the
+flow's netlist), the controller simulation's six (the late selects, the
+late scan enables, and each edge of the window moved outside it) and the
+six of ``make handoff_bad_inputs`` (a diode left out of the netlist and one
+moved to another net, three spoiled abstracts, and the ss block's arcs
+against the ff view). The SDC check reads every file on the hand-off
+netlist, which contains the antenna diodes, and the shift files with the
+hand-off SPEF as well. Any warning of these reads fails the check. The
+flow's netlist, which leaves out the diodes that the SPEF names, is one of
+its bad inputs.
 
 On run 14, ``make handoff_occ_sim`` first failed as a whole although its
 three simulations (without delays and with the delays of ss and ff) passed.
@@ -577,11 +590,11 @@ pulse of either controller and writes the SDC and the SDF with the layout
 tool's timer, where the first views of run 14 used the standalone timer.
 Rerun so on the same layout, ``make handoff_sdc`` and
 ``make handoff_occ_sim`` passed, and the two timers gave insertion delays
-within 4 ps of each other (func, ss). In run 27 this bad input failed as it
-should, with 14 errors, seven on each controller. Since scan_clk now runs
-through each capture, the late selects let a scan_clk pulse through both
-controllers in both captures, high for 12.0 to 20.2 ns, and each controller
-also gave a short phase and missed a shift edge.
+within 4 ps of each other (func, ss). In run 38 this bad input failed as it
+should, with 14 errors, seven on each controller, as in run 27. Since
+scan_clk now runs through each capture, the late selects let a scan_clk
+pulse through both controllers in both captures, high for 12.2 to 20.2 ns,
+and each controller also gave a short phase and missed a shift edge.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -623,11 +636,12 @@ also gave a short phase and missed a shift edge.
        and ff (``build/ownchecks/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 27 took their delays from the
-hand-off SPEF of their corner, ss or ff. Run 27 wrote its crossing report
-into ``build/ownchecks``, where every crossing passes, with 5.013 ns of data
+The SDC and the controller simulation of run 38 took their delays from the
+hand-off SPEF of their corner, ss or ff. Run 38 wrote its crossing report
+into ``build/ownchecks``, where every crossing passes, with 4.225 ns of data
 slack at worst (I symbol FIFO, ss). ``make crossing_table`` copies a run's
-report into ``runs/crossings.txt``, and the copy there is run 27's.
+report into ``runs/crossings.txt``. The copy there is still run 27's, of
+release 1.2's layout, and run 38's stands in its build only.
 
 Estimates
 ---------
