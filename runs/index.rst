@@ -343,3 +343,23 @@ Runs
      - 0
      - 0 router
      - not measured
+   * - :doc:`r38-mends-signoff`
+     - ``make signoff`` with ``--record`` on a clean checkout of 5797f0f
+       (run 37's layout c bit for bit); SIGNOFF PASS, 29 checks; every own
+       step passed but the SRAM read distance (111.0 um); main's layout
+     - +0.077 (sign-off, worst setup or recovery at ss)
+     - 0
+     - +0.083 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.34 (the sign-off record's cell area)
+   * - :doc:`r39-capture-registers`
+     - SRAM capture registers returned to their sites after the trees, in
+       five trials; ``make signoff`` on a0ec517: SIGNOFF PASS, read distance
+       met, own clock check missed clk_sys's insertion (4.509 ns); not taken
+     - +0.152 (sign-off, worst setup or recovery at ss)
+     - 0
+     - +0.105 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.36 (the sign-off record's cell area)
