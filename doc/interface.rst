@@ -500,10 +500,11 @@ ratio and rate), and a new symbol size 22 clk_smp edges later (Specification,
 Code position and correlators). A carrier loop update in flight when register 4
 changes may use some old and some new fields. Code taps, seeds and length are
 read only at a search start and a hand-off, so changing them while tracking
-has no effect until the next acquisition. A configuration transfer after a
-search has missed ends its retention, so the next start begins from the
-seeds. A transfer taken while the search still runs does not, and the repeat
-keeps the code and rate of the missed search.
+has no effect until the next acquisition. Any configuration transfer also
+ends the retention of a missed search, so the next start begins from the
+seeds. This holds for a transfer taken at any time from the search's start
+to the next start, while the search still runs or after it has missed; the
+transfer that carries a start does not count.
 
 Resets
 ------

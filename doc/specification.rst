@@ -458,7 +458,8 @@ the I and Q codes are independent.
 A search that is not found ends the acquisition with acq_state "first
 search missed" or "second search missed". The replica then keeps running and
 keeps its slip position. The next start, if no configuration transfer came
-in between, repeats the missed search from where it stopped, so that its
+since the missed search began (Interface, Configuration changes), repeats
+the missed search from where it stopped, so that its
 first pass tests the phases that follow the last pass of the missed one.
 Otherwise, and after a clk_smp reset, a start begins at step 1 and loads the
 replica from the seeds. Any number of starts during an acquisition give

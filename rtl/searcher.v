@@ -113,6 +113,7 @@ module searcher #(
     reg        searched_q;
     reg        retain;
     reg        transfer_seen;
+    reg        searched_transfer;
     reg        start_parity;
     reg        start_pending;
 
@@ -185,11 +186,26 @@ module searcher #(
     end
 
     // Retention of a missed search
+    // Any configuration transfer from a search's LOAD to the next start ends
+    // the retention. A start's own transfer is seen in the LOAD that it
+    // begins, after the replica has taken the applied configuration, so
+    // only a transfer seen outside LOAD counts.
+    wire search_transfer = searched_transfer || (transfer_seen && phase != LOAD);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            searched_transfer <= 1'b0;
+        else if (phase == LOAD)
+            searched_transfer <= 1'b0;
+        else if (transfer_seen)
+            searched_transfer <= 1'b1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             retain <= 1'b0;
         else if (phase == DECIDE && !found)
-            retain <= !start_new;
+            retain <= !start_new && !search_transfer;
         else if (transfer_seen || (phase == IDLE && start_new))
             retain <= 1'b0;
     end
