@@ -72,13 +72,29 @@ foreach port {clk_sys scan_clk} {
   lappend held [list $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]
   puts [format "first stage %s at %.2f, %.2f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]]
 }
+
+# SRAM capture registers
+# The trees' leaves and the repair's buffers stand among the capture
+# registers in front of the SRAMs' read data pins, and this stage's
+# legalisations moved one from 63 to 111 um from its pin (run 38), over the
+# 100 um that the pin's load limit allows. Placement leaves them room of
+# their own (flow/cell_padding.tcl), so they are held there, and unsized,
+# until the trees are legal and repaired.
+set held_captures [lmap inst [capture_registers] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus FIRM
+  set inst
+}]
+set_dont_touch [get_cells [lmap inst $held_captures {$inst getName}]]
+puts "SRAM capture registers held: [llength $held_captures]"
 detailed_placement
 
 source [file join [file dirname [info script]] tree_repair.tcl]
 check_placement -verbose
-foreach inst $first_stages {
+foreach inst [concat $first_stages $held_captures] {
   $inst setPlacementStatus PLACED
 }
+unset_dont_touch [get_cells [lmap inst $held_captures {$inst getName}]]
 
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
