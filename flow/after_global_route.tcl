@@ -19,6 +19,15 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -congestion_report_file $report
 }
 
+# Tree trim on the global routes (flow/clock_arrival.tcl)
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[trim_tree slow 0.04]} {
+  detailed_placement
+}
+set report $::env(REPORTS_DIR)/congestion_tree_trim.rpt
+global_route -end_incremental -congestion_report_file $report
+
 # Spreading
 # The routes of the step can leave single tracks over capacity where cells
 # stand packed. The cells within 7 um of each such gcell edge get two sites of

@@ -46,6 +46,18 @@ for {set round 1} {$round <= 2} {incr round} {
   eco_summary "After tap balance round $round (extracted)"
 }
 
+# Tree trim on the routed wires (flow/clock_arrival.tcl): first-level and
+# leaf buffers, and tap buffers behind a delay cell
+set before [eco_cells]
+global_route -start_incremental
+if {[trim_tree slow 0.01 1]} {
+  eco_route $before
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  eco_summary "After tree trim (extracted)"
+} else {
+  global_route -end_incremental
+}
+
 # Metal fill comes after this stage and adds coupling: on the first layout
 # repaired here, the worst input path read +0.24 ns in this stage and -0.07 ns
 # after fill, so setup keeps 0.4 ns in hand. The repair changes only the

@@ -35,6 +35,8 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+estimate_parasitics -placement
+trim_tree slow 0.06
 
 # Port budgets follow the trees
 set ::clock_tree_built 1
