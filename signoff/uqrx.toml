@@ -230,19 +230,22 @@ reason = "While shifting, every register takes its scan input on scan_clk and ig
 
 [[crossing]]
 scheme = "other"
-from = ["u_bin[0].u_logic.group[2].hypothesis[4].u_correlator.dump_i[21]",
-        "u_bin[0].u_logic.group[2].hypothesis[6].u_correlator.sum_q[11]",
-        "u_bin[1].u_logic.group[1].hypothesis[11].u_correlator.dump_q[10]",
-        "u_bin[1].u_logic.group[2].hypothesis[2].u_correlator.dump_q[12]",
-        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.dump_q[10]",
-        "u_bin[2].u_logic.group[2].hypothesis[3].u_correlator.dump_q[20]",
-        "u_bin[2].u_logic.group[2].hypothesis[3].u_correlator.dump_q[21]",
-        "u_bin[3].u_logic.group[1].hypothesis[11].u_correlator.dump_q[19]",
-        "u_bin[3].u_logic.group[2].hypothesis[3].u_correlator.dump_q[10]",
-        "u_bin[3].u_logic.group[2].hypothesis[5].u_correlator.dump_i[12]",
-        "u_bin[3].u_logic.group[2].hypothesis[5].u_correlator.dump_q[11]", "u_buffer_i.drops[9]",
-        "u_buffer_q.u_bank[3].u_ram.read_data[27]", "u_carrier_loop.weight_low[22]",
-        "u_derotator.pin_i[8]", "u_derotator.pin_q[9]",
+from = ["u_bin[0].u_logic.group[1].hypothesis[7].u_correlator.dump_q[20]",
+        "u_bin[0].u_logic.group[1].hypothesis[8].u_correlator.dump_q[21]",
+        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.dump_i[19]",
+        "u_bin[1].u_logic.group[2].hypothesis[6].u_correlator.sum_q[10]",
+        "u_bin[1].u_logic.u_nco.low[4]",
+        "u_bin[2].u_logic.group[2].hypothesis[0].u_correlator.sum_q[12]",
+        "u_bin[2].u_logic.group[2].hypothesis[2].u_correlator.dump_q[9]",
+        "u_bin[3].u_logic.group[1].hypothesis[8].u_correlator.dump_i[9]",
+        "u_bin[3].u_logic.group[2].hypothesis[2].u_correlator.dump_i[13]",
+        "u_bin[3].u_logic.group[2].hypothesis[4].u_correlator.dump_i[12]",
+        "u_bin[3].u_logic.group[2].hypothesis[6].u_correlator.sum_q[12]",
+        "u_buffer_i.drops[6]",
+        "u_carrier_loop.g_channel[0].partial_low[15]",
+        "u_cfg_bundle.shadow[148]",
+        "u_derotator.pin_q[2]",
+        "u_searcher.bin_words[36]",
         "u_packet_tx.host_tx_data", "u_packet_tx.host_tx_valid",
         "u_cfg_bundle.request_toggle", "u_cfg_bundle.u_acknowledge_sync.second_stage",
         "u_cfg_bundle.u_alive_sync.second_stage", "u_packet_rx.config_send", "u_packet_rx.enabled"]
