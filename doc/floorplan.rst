@@ -128,7 +128,10 @@ Global placement pulls each read data register towards its many loads, up
 to 770 um from its pin in run 3, where the pin allows only 27.6 fF. After
 global placement the flow therefore moves each of them to just outside the
 halo in front of its pin, in four bands 15 um apart by bit, and legalization
-gives it a site there.
+gives it a site there with two free sites on either side. The clock tree
+stage holds them on those sites, unsized, while it legalizes the trees and
+the repair's buffers around them: its legalizations had moved one of them
+from 63 to 111 um from its pin (run 38).
 
 Zones
 ~~~~~
@@ -409,14 +412,32 @@ a clkbuf_4 in them.
 
 The taps are balanced by delay, never by stage count. After the trees are
 built, after global routing and again on the routed layout, the timer gives
-the mean arrival of each tap's registers at ss, and each tap that is early
-against the latest tap of its domain gets one delay cell in front of its tap
-buffer, the largest that does not overshoot, until all are within one cell.
-The latest tap gets none. The cells are clkbuf_2 (0.31 ns at ss into a light
+the latest arrival among each tap's registers at ss, and each tap that is
+early against the latest of its domain gets one delay cell in front of its
+tap buffer, the largest that does not overshoot it, until none fits. The
+latest tap gets none. The cells are clkbuf_2 (0.31 ns at ss into a light
 load), clkdlybuf4s15_1 (0.50 ns), clkdlybuf4s25_1 (0.64 ns) and
-clkdlybuf4s50_1 (0.97 ns). The earlier controller then gets delay cells in
-front of its scan_clk input until the chain ends of both domains see
-scan_clk within half a cell.
+clkdlybuf4s50_1 (0.97 ns). On the routed layout only taps that already have
+a cell take one more, so that no trunk net is routed again.
+
+The cells step in 0.3 ns or more, and the registers of one tap reach their
+clock up to 0.17 ns apart at ss, so after the balance alone the earliest
+registers of clk_sys stood about 0.4 ns before its latest (run 38). A trim
+follows each balance. From the top down, it shrinks each tap, first-level
+and leaf buffer one cell at a time (clkbuf_16, clkbuf_8, clkbuf_4, and for
+leaves clkbuf_2 and then the clock delay cells above) as long as the latest
+register under it stays a margin before the latest register of its domain
+and its output slew stays within 0.30 ns (tap and first level) or 0.16 ns
+(leaf) at ss. A shrunk buffer keeps its first cell as a property, and one
+whose subtree has come to stand within the margin of the latest on later
+wires takes its sizes back first, one at a time. The margins are 0.06 ns on
+the placement, 0.04 ns on the global routes and 0.01 ns on the routed
+layout, where only the first-level and leaf buffers and the tap buffers
+behind a delay cell change. No register that stands latest is slowed, so the
+trim does not raise the insertion; the shrunk buffers load their drivers
+less, and the latest arrivals came a little earlier in run 40. The earlier
+controller then gets delay cells in front of its scan_clk input until the
+chain ends of both domains see scan_clk within half a cell.
 
 Each controller stands where its trunk's arms need the fewest stages. Of
 those places, it takes the one where an estimate of the latest tap's
@@ -490,11 +511,11 @@ gate.
      - 4.290
      - 4.152
 
-The latest registers stand 0.2 to 0.4 ns above the floor. Every tap is
-padded up to the latest tap's mean arrival, the latest register of a tap
-came up to 0.14 ns after the tap's mean on the estimated wires of the clock
-tree step (``4_clock_tree.rpt``), and the delay cells come in steps of at
-least 0.2 ns.
+In run 20 the latest registers stood 0.2 to 0.4 ns above the floor. Every
+tap was then padded up to the latest tap's mean arrival, the latest register
+of a tap came up to 0.14 ns after the tap's mean on the estimated wires of
+the clock tree step (``4_clock_tree.rpt``), and the delay cells came in
+steps of at least 0.2 ns.
 
 The latest path of each domain at ss, stage by stage, is reported by
 ``make clock_paths``. The table below compares run 17, the signed-off
