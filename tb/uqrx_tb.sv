@@ -779,6 +779,13 @@ module uqrx_tb;
     return passes * ((get_field(DWELLS_M1) + 1) * dwell + hold) + passes * hypotheses + 16;
   endfunction
 
+  // From a search's start to its end: the fill and a hold after each pass, of HYPOTHESES strobes
+  // each, the dwells, and the peak scan of every written entry
+  function automatic longint search_length(input int ch);
+    longint hold = (longint'(hypotheses) << 32) / cfg[10 + 8 * ch] + 1;
+    return (passes + 1) * hold + passes * (get_field(DWELLS_M1) + 1) * dwell + passes * hypotheses + 11;
+  endfunction
+
   function automatic longint handoff_cycles(input int ch, input real phase);
     real steps = passes * hypotheses - phase + 1;
     return SEARCH_DELAY + longint'(steps / (1.0 - half_chips_per_sample(ch))) + 16;
@@ -865,6 +872,9 @@ module uqrx_tb;
 
   int begun_state;
 
+  // Rule that an acquisition begun at a repeated second search breaks, named in its message
+  string step_one_rule = "";
+
   // A symbol size written during the second search, which must hold from its hand-off
   int second_symbol_chips = 0;
   int second_symbol_shift = 0;
@@ -878,6 +888,29 @@ module uqrx_tb;
     $display("note: %s chips_per_symbol %0d written during the second search", other ? "Q" : "I",
              second_symbol_chips);
     second_symbol_chips = 0;
+  endtask
+
+  // Writes the signal's rate word of channel ch so that the last word is taken LATE_TRANSFER samples
+  // before the estimated end of the search that began at sample begun, in its peak scan. The status
+  // that follows must still show that search.
+  localparam int LATE_TRANSFER = 60;
+
+  bit late_write = 0;
+
+  task automatic write_late(input int ch, input longint begun, input int state);
+    longint finish = begun + search_length(ch);
+    longint due = finish - LATE_TRANSFER - longint'((REGISTERS + 1) * sys_period / smp_period);
+    while (source.cycle < due)
+      @(posedge clk_smp);
+    set_field(RATE, ch, source.rate[ch]);
+    write_registers(0, REGISTERS);
+    $display("note: %s rate word written, last word taken %0d samples before the search's estimated end",
+             ch ? "Q" : "I", finish - rx_taken_cycle);
+    read_status();
+    check(acq_state() == state && start_count() == starts_sent,
+          $sformatf("the rate word meant for the end of a search was taken after it (acq_state %0d), so the round tests nothing",
+                    acq_state()));
+    late_write = 0;
   endtask
 
   // Waits for an acquisition state under the last start sent
@@ -897,6 +930,8 @@ module uqrx_tb;
     while (!(start_count() == starts_sent && acq_state() inside {1, 2}) && source.cycle < limit);
     begun_state = acq_state();
     check(acq_state() inside {1, 2}, "acquisition not seen to begin");
+    check(step_one_rule == "" || begun_state == 1, step_one_rule);
+    step_one_rule = "";
     check(start_count() == starts_sent, $sformatf("start_count %0d after %0d starts", start_count(), starts_sent));
     if (second_only) begin
       check(acq_state() == 2, "a repeated second search began as a first search");
@@ -925,6 +960,8 @@ module uqrx_tb;
       if (second_symbol_chips > 0)
         change_second_symbol_size();
       expect_second(running_request);
+      if (late_write)
+        write_late(1 - lead, start_taken + START_LATENCY + search_length(lead) + 3, 2);
       check(peak_found() == 1, "peak_found clear after a first search that went on");
       wait_second(limit);
     end else begin
@@ -2189,6 +2226,8 @@ module uqrx_tb;
     wait_lock(60000);
     start_data();
     wait_checked(32, 80000);
+    run_late_transfers();
+    run_transfer_sweep();
 
     // Start during a search
     set_code(0, 2);
@@ -2227,6 +2266,100 @@ module uqrx_tb;
     wait_checked(48, 80000);
     check_counters_clear();
     run_wrapped_starts();
+  endtask
+
+  // A transfer late in a search that then misses ends its retention (Interface, Configuration
+  // changes). Each missed search runs at a wrong rate word of its channel, and the right word is
+  // written in its peak scan, with no transfer after the miss. The next start must begin at step 1,
+  // with the replica loaded from the seeds at the right rate.
+  localparam logic [31:0] WRONG_RATE = 32'h5A3C_0000;
+
+  task automatic run_late_transfers();
+    source.data_random = '{0, 0};
+    armed = '{0, 0};
+    set_field(RATE, 0, WRONG_RATE);
+    set_field(RATE, 1, WRONG_RATE);
+    set_field(DWELL_CODE, 0, 4);
+    set_field(DWELLS_M1, 0, 0);
+    set_field(PASSES, 0, 5);
+    plan_search();
+    set_field(THRESHOLD, 0, threshold_for(100, 1));
+    write_registers(0, REGISTERS);
+
+    // Missed first search
+    send_start();
+    write_late(lead, start_taken + START_LATENCY, 1);
+    wait_state(4, search_cycles(lead) + 20000, "first search at a wrong rate word not seen to miss");
+    $display("note: first search at rate word %08h missed with energy %0d", WRONG_RATE, peak_energy());
+    check(peak_found() == 0, "peak_found set after a missed first search");
+
+    // Fresh first search, missed second search
+    late_write = 1;
+    acquire(1, passes * hypotheses / 2, 1, passes * hypotheses / 2);
+    check(first_state == 2,
+          $sformatf("Configuration changes: the first search after a transfer late in a missed one ended in acq_state %0d, not found at the new rate word",
+                    first_state));
+    check_phase(lead, first_phase);
+    check(final_state == 5, $sformatf("second search at a wrong rate word ended in acq_state %0d", final_state));
+
+    // Fresh acquisition
+    step_one_rule = "Configuration changes: the start after a transfer late in a missed second search did not begin at step 1";
+    acquire(1, passes * hypotheses / 2, 1, passes * hypotheses / 2);
+    check(final_state == 3, $sformatf("acquisition after two late transfers ended in acq_state %0d", final_state));
+    check_phase(lead, first_phase);
+    check_phase(1 - lead, second_phase);
+    wait_lock(60000);
+    start_data();
+    wait_checked(48, 80000);
+  endtask
+
+  // The same rule for a transfer in each of a short search's last cycles, and in the first ones after
+  // its miss, in steps of a quarter sample. Each search misses, since the signal's energy in a
+  // 128-sample dwell stays far below a threshold of 2^32 - 1, and the transfer writes rate word 0 for
+  // the lead channel. A start that loads it afresh ends at once with the peak fields 0, where a
+  // repeat of the search gives the energy of its dwell.
+  localparam int SWEEP_FIRST = -32;
+  localparam int SWEEP_LAST = 0;
+
+  task automatic run_transfer_sweep();
+    longint finish;
+    int rounds = 0;
+    int during = 0;
+    source.data_random = '{0, 0};
+    armed = '{0, 0};
+    set_field(DWELL_CODE, 0, 0);
+    set_field(DWELLS_M1, 0, 0);
+    set_field(PASSES, 0, 1);
+    set_field(THRESHOLD, 0, 32'hFFFF_FFFF);
+    plan_search();
+    for (int step = 4 * SWEEP_FIRST; step <= 4 * SWEEP_LAST + 3; step++) begin
+      real offset = step / 4.0;
+      set_field(RATE, lead, 64'h8000_0000);
+      write_registers(0, REGISTERS);
+      // A random wait moves the start against clk_sys, so that the transfers reach every cycle
+      wait_smp(random_word() % 8);
+      send_start();
+      finish = start_taken + START_LATENCY + search_length(lead);
+      while (source.cycle < finish + longint'($floor(offset)) - longint'(2.0 * sys_period / smp_period))
+        @(posedge clk_smp);
+      #((offset - $floor(offset)) * smp_period);
+      set_field(RATE, lead, 0);
+      write_registers(10 + 8 * lead, 1);
+      read_status();
+      rounds++;
+      if (acq_state() == 1 && start_count() == starts_sent)
+        during++;
+      wait_state(4, 20000, "short search not seen to miss");
+      send_start();
+      wait_state(4, 20000, "start after a transfer late in a missed search not seen to end");
+      check(peak_energy() == 0 && peak_found() == 0,
+            $sformatf("Configuration changes: the start after a transfer %.2f samples from the estimated end of a missed search repeated it (peak energy %0d)",
+                      offset, peak_energy()));
+    end
+    $display("note: %0d of %0d transfers near the end of a missed search taken before the status showed the miss",
+             during, rounds);
+    check(during > 0 && during < rounds, "the sweep's transfers not seen on both sides of the miss");
+    set_field(RATE, lead, 64'h8000_0000);
   endtask
 
   // 65,536 starts during one long search bring the start count back to its value. The search
