@@ -363,3 +363,23 @@ Runs
      - 0
      - 0 router; KLayout deck no marker
      - 1.36 (the sign-off record's cell area)
+   * - :doc:`r40-retention-layout`
+     - layout trials of the retention mend: run 38's flow, SRAM capture
+       registers held through the clock tree stage, tap balance on the
+       latest register and the tree trim; trial e taken
+     - +0.369 (flow, routed repair, slow)
+     - 0
+     - +0.089 (flow, routed repair)
+     - 0
+     - 0 router
+     - see the record
+   * - :doc:`r41-retention-signoff`
+     - ``make signoff`` with ``--record`` on a clean checkout of 41304c3
+       (run 40's trial e bit for bit); SIGNOFF PASS, 29 checks; every own
+       step passed; main's layout
+     - +0.310 (sign-off, worst setup or recovery at ss)
+     - 0
+     - +0.107 (sign-off, ff)
+     - 0
+     - 0 router; KLayout deck no marker
+     - 1.32 (the sign-off record's cell area)
