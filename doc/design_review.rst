@@ -267,9 +267,15 @@ each case.
        each tap's latest register with finer steps (runs 31 to 33) came out
        no better, since the latest taps are those without delay cells and
        the repairs and fill after the balance move taps by up to 0.1 ns.
-       Left open, with the misses in the pending list.
+       From run 40 each tap is balanced on its latest register without
+       overshoot, and a trim then shrinks the tree buffers of early
+       subtrees towards the latest register (Floorplan and clocking, Clock
+       trees). Run 41's layout has 4.541 (clk_smp) and 4.433 ns (clk_sys)
+       of insertion and 0.696 and 0.726 ns of skew at ss. Left open, with
+       the misses in the pending list.
      - Own clock check, run 20 and release run; hand-off SDC insertion,
-       run 27; own check on each corner's extraction, runs 30 to 33
+       run 27; own check on each corner's extraction, runs 30 to 33 and
+       41
    * - U4
      - Taps are balanced at ss alone. Near taps are delayed by cells, far
        ones by trunk wire, and cells shrink more than wire at ff, so padded
@@ -280,7 +286,9 @@ each case.
        run 29's layout has 0.332 and 0.256 ns of skew at ff, within budget,
        and the own check's hold between registers of different taps is
        +0.114 ns (clk_smp) and +0.128 ns (clk_sys) at ff. The taps are
-       still balanced at ss alone; whether ss and ff disagree by more than
+       still balanced and trimmed at ss alone; run 41's layout has 0.278
+       and 0.273 ns of skew at ff and +0.122 and +0.131 ns of hold between
+       taps. Whether ss and ff disagree by more than
        one step per tap was not measured. Left open.
      - Own clock check at ff; hold in timing sign-off; hold between taps
        in the own check (run 30)
