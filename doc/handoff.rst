@@ -110,13 +110,15 @@ first also includes the start of ``make handoff`` and its check of the feed
 points. The time of ``handoff_bad_inputs`` is counted from its own first
 file. The times of ``handoff_occ_sim`` and ``handoff_readme``, and so that
 of the whole of ``make handoff``, could not be read from the run's files and
-are not given. The times were not read again on the views of run 38.
+are not given. The times were not read again on the views of run 41.
 
 The README and the headers of ``arcs.txt`` and ``scan_chains.csv`` give the
-source of run 38's views as the routed database and commit 5797f0f "with
+source of run 41's views as the routed database and commit 41304c3 "with
 uncommitted changes". The sign-off command's ``--record`` option had
 rewritten ``runs/signoff.csv`` earlier in the same ``make signoff``, and
-that file was the only change. In run 17 the same words came from ``make
+``make crossing_table`` had copied run 41's crossing report into
+``runs/crossings.txt``. Those two files were the changes in the checkout
+after the run. In run 17 the same words came from ``make
 crossing_report``, which then rewrote the committed crossing report. It now
 writes into ``build/ownchecks`` and leaves the checkout as it was.
 
@@ -164,10 +166,10 @@ pass:
    * - Obstructions
      - met1 to met4 are closed over the whole outline.
 
-On the layout of run 38 every check passed: a 4997.21 x 1264.3 um outline,
+On the layout of run 41 every check passed: a 4997.21 x 1264.3 um outline,
 22 signal pin shapes on the west edge and 105 on the east edge, 309 labels
 of 129 pins, and 90 VDD and 92 VSS pin shapes at the strap ends.
-``make handoff_bad_inputs`` spoils three copies of the abstract. On run 38's
+``make handoff_bad_inputs`` spoils three copies of the abstract. On run 41's
 abstract the check failed on each of them for its reason:
 
 .. list-table::
@@ -175,7 +177,7 @@ abstract the check failed on each of them for its reason:
    :widths: 40 60
 
    * - Bad abstract
-     - Failure, run 38
+     - Failure, run 41
    * - ``host_tx_valid`` moved 10 um along the east edge
      - GDS labels: its shape is no pin shape of the GDS and holds no label,
        and its label lies on no pin shape
@@ -247,8 +249,8 @@ late and early clock-to-output delay at an output.
      - as above, on a chain of clk_sys
 
 A view passes when every arc is within 20 ps of the block's own, well under
-the 50 ps of hold uncertainty. On the layout of run 38 the worst difference
-was 8.3 ps:
+the 50 ps of hold uncertainty. On the layout of run 41 the worst difference
+was 5.2 ps:
 
 .. list-table::
    :header-rows: 1
@@ -262,99 +264,99 @@ was 8.3 ps:
      - View, ff (ns)
    * - ``host_tx_ready``
      - setup
-     - 0.188
-     - 0.188
-     - -0.075
-     - -0.075
+     - 0.434
+     - 0.434
+     - 0.006
+     - 0.006
    * - ``host_tx_ready``
      - hold
-     - 2.578
-     - 2.578
-     - 0.984
-     - 0.984
+     - 3.035
+     - 3.035
+     - 1.103
+     - 1.103
    * - ``host_rx_valid``
      - setup
-     - 0.215
-     - 0.215
-     - -0.146
-     - -0.146
+     - 0.140
+     - 0.140
+     - -0.200
+     - -0.200
    * - ``host_rx_valid``
      - hold
-     - 2.777
-     - 2.777
-     - 1.054
-     - 1.054
+     - 2.825
+     - 2.825
+     - 1.061
+     - 1.061
    * - ``smp_i[0]``
      - setup
-     - -1.503
-     - -1.503
-     - -0.674
-     - -0.674
+     - -1.697
+     - -1.697
+     - -0.717
+     - -0.717
    * - ``smp_i[0]``
      - hold
-     - 2.568
-     - 2.568
-     - 0.973
-     - 0.973
+     - 2.765
+     - 2.765
+     - 1.016
+     - 1.016
    * - ``host_tx_valid``
      - late
-     - 5.470
-     - 5.472
-     - 1.953
-     - 1.954
+     - 5.502
+     - 5.507
+     - 1.943
+     - 1.945
    * - ``host_tx_valid``
      - early
-     - 4.947
-     - 4.944
-     - 1.732
-     - 1.732
+     - 4.978
+     - 4.975
+     - 1.724
+     - 1.724
    * - ``host_rx_ready``
      - late
-     - 8.023
-     - 8.026
-     - 2.901
-     - 2.901
+     - 7.763
+     - 7.767
+     - 2.711
+     - 2.711
    * - ``host_rx_ready``
      - early
-     - 4.817
-     - 4.815
-     - 1.705
-     - 1.704
+     - 4.987
+     - 4.984
+     - 1.729
+     - 1.728
    * - ``scan_out[0]``
      - late
-     - 8.957
-     - 8.963
-     - 3.114
-     - 3.116
+     - 8.310
+     - 8.314
+     - 2.929
+     - 2.930
    * - ``scan_out[0]``
      - early
-     - 7.872
-     - 7.864
-     - 2.761
-     - 2.757
+     - 7.454
+     - 7.449
+     - 2.617
+     - 2.612
    * - ``scan_out[15]``
      - late
-     - 5.350
-     - 5.355
+     - 5.416
+     - 5.421
      - 1.893
-     - 1.894
+     - 1.896
    * - ``scan_out[15]``
      - early
-     - 4.824
-     - 4.819
-     - 1.686
-     - 1.685
+     - 4.892
+     - 4.890
+     - 1.684
+     - 1.683
 
 The input arcs agree to within 0.1 ps because a view's check arcs are the
 block's own figures at zero slew, so for inputs the comparison shows that
 the view reads back as it was written. The output arcs pass through the
-view's load tables and the top's derate, and differ by up to 8.3 ps. The
+view's load tables and the top's derate, and differ by up to 5.2 ps. The
 hold arcs and clock-to-output delays at ss contain the clock insertion of
-run 38, up to 4.34 ns on clk_smp and 4.27 ns on clk_sys at ss on the
+run 41, up to 4.32 ns on clk_smp and 4.22 ns on clk_sys at ss on the
 hand-off SPEF (Integration notes, Insertion delays).
 ``make handoff_bad_inputs`` also compares the ss block's arcs with the ff
-view. On run 38 that comparison failed as it should, on every arc and by up
-to 5.8 ns.
+view. On run 41 that comparison failed as it should, on every arc and by up
+to 5.4 ns.
 
 Parasitics
 ----------
@@ -393,7 +395,7 @@ its timing and IR drop.
      - ``sky130_fd_sc_hd__nom.tlef``
 
 On run 6 the kit's via resistance added about 1% to the total resistance of
-the ss SPEF. That share was not measured again on run 38, whose database
+the ss SPEF. That share was not measured again on run 41, whose database
 also holds far lower figures on via3 and via4 (0.38 and 0.006 ohm) than the
 kit (3.41 and 0.38 ohm), as the extraction logs show.
 
@@ -444,7 +446,7 @@ position and register. Position 0 takes the chain's ``scan_in`` and the last
 position feeds its ``scan_out``. Register names are the netlist's instance
 names without Verilog's escape. The list is written only when every listed
 register is a scan flop of ``uqrx.v`` and every scan flop of it is listed
-once. Run 38 has 16 chains and 20,525 registers: chains 0 to 13 on clk_smp
+once. Run 41 has 16 chains and 20,526 registers: chains 0 to 13 on clk_smp
 with 1,333 or 1,334 registers, and chains 14 and 15 on clk_sys with 930 and
 931.
 
@@ -465,7 +467,7 @@ Estimates and limits
   loads come from the views' tables and were not compared, nor were the
   views' pin capacitances and limits.
 - The SPEF files were not compared with sign-off's own extraction, not even
-  on run 38, where the sign-off command ran on the same layout. That
+  on run 41, where the sign-off command ran on the same layout. That
   sign-off takes the nominal via resistance at every corner is our reading
   of its description.
 - The abstract was read back by the layout tool, but no top was floorplanned

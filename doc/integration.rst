@@ -8,24 +8,23 @@ enter on the west edge. The host link, clk_sys, the scan ports and scan_clk
 are on the east edge. Ports, packets and registers are defined in the
 Interface, and the layout in Floorplan and clocking.
 
-Main's layout is run 38's. Run 38 was ``make signoff`` on a clean checkout
-of commit 5797f0f, which carries the RTL mends of five defects (run 36) and
-the clock trunks' stages as inverter pairs with the new mux placement
-(run 37). It built the layout from the RTL, and its routed database came out
-bit for bit as run 37's layout c (``6_final.odb`` sha256
-1bd5ccfa2db6d39d...). The die, supplies and ports are release 1.3's, and
-several pins stand at new positions along their edges (Pins).
+Main's layout is run 41's. Run 41 was ``make signoff`` with ``--record`` on
+a clean checkout of commit 41304c3, which adds the searcher's retention mend,
+the SRAM capture registers held through the clock tree stage, and the tap
+balance and tree trim of run 40. It built the layout from the RTL, and its
+routed database came out bit for bit as run 40's trial e (``6_final.odb``
+sha256 5eebd8c9dcd77c68...). The die, supplies and ports are release 1.3's,
+and several pins stand at new positions along their edges (Pins).
 
-The sign-off command gave **SIGNOFF PASS** in run 38: 29 checks passed, and
+The sign-off command gave **SIGNOFF PASS** in run 41: 29 checks passed, and
 frozen, rebuilt, levels, faults and record were not applicable. Every own
-step of ``make signoff`` passed but one, the SRAM read distance
-(``sram_distance``). One read data pin of ``u_buffer_i.u_bank[0]``
-(``dout1[7]``) lies 111.0 um from its capture register, over the 100 um
-limit, so ``make signoff`` as a whole failed. The own clock check passed,
-with clk_smp's insertion and both skews at ss held by the three rows of the
-pending list (Insertion delays).
+step of ``make signoff`` passed, so ``make signoff`` as a whole passed. The
+SRAM read distance is now met, with the worst read data pin 72.4 um from its
+capture register (``u_buffer_q.u_bank[0]``, ``dout1[7]``), where run 38 had
+111.0 um. The own clock check passed, with clk_smp's insertion and both
+skews at ss held by the three rows of the pending list (Insertion delays).
 
-Every table below comes from run 38: its routed DEF, its own checks, its
+Every table below comes from run 41: its routed DEF, its own checks, its
 hand-off views (``make handoff``) and its sign-off run. Each table of
 figures names its run in its title, so that the tables can be replaced from
 a later run as a whole. Figures that rest on the SRAMs' typical-only models
@@ -35,26 +34,28 @@ Placement
 ---------
 
 The two instances are identical and use the same views. Each one may be
-placed as drawn (N) or mirrored about either axis or both (FN, FS or S). Mirroring
-about the vertical axis swaps the west and east edges, and mirroring about
-the horizontal axis swaps the two long edges and reverses the order of the
-pins along each short edge. A rotation by 90 degrees is not allowed, because
-the pins are on met3 and the supply straps on met5, whose preferred direction
-in the kit is east to west. Turned, they would meet the chip's wires across
-that direction.
+placed as drawn (N) or mirrored about either axis or both (FN, FS or S).
+Mirroring about the vertical axis swaps the west and east edges, and
+mirroring about the horizontal axis swaps the two long edges and reverses
+the order of the pins along each short edge. A rotation by 90 degrees is not
+allowed, because the pins are on met3 and the supply straps on met5, whose
+preferred direction in the kit is east to west. Turned, they would meet the
+chip's wires across that direction.
 
 The long edges carry no pins, so the down-converter and the decoder may abut
 them. Inside the block, the rows and cells end at the core edge, the met4
 straps just past it, and signal wires keep clear of the die edge as the
-table shows. The distances were read from the routed DEF of run 38, to the
+table shows. The distances were read from the routed DEF of run 41, to the
 edge of the metal, and for met5 to the strap's centre line. On the north
 edge the nearest wires are the sample pins' own, which run in from their
-pins on met3 and drop to met2 within 226 um of the west edge. Further east,
-signal wires keep 11.4 um clear. The LEF abstract closes every layer that
-the block uses over its whole outline, so the chip routes nothing across it
-and meets its supply only at the strap ends on the short edges.
+pins on met3 and change to met2 and met4 within 204 um of the west edge.
+Further east, signal wires keep 11.0 um clear. On the south edge the nearest
+wire is the pin wire of ``scan_in[4]`` at the east end. The LEF abstract
+closes every layer that the block uses over its whole outline, so the chip
+routes nothing across it and meets its supply only at the strap ends on the
+short edges.
 
-.. list-table:: Clearance along the long edges (run 38, routed DEF)
+.. list-table:: Clearance along the long edges (run 41, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -65,12 +66,12 @@ and meets its supply only at the strap ends on the short edges.
    * - South
      - 10.9 um
      - 10.6 um
-     - 4.2 um (met2 and met3)
+     - 11.0 um (met2 and met3)
      - 24.5 um (VSS)
    * - North
      - 10.4 um
      - 10.1 um
-     - 4.4 um (met2 and met3)
+     - 3.0 um (met2, met3 and met4)
      - 15.8 um (VSS)
 
 Pins
@@ -84,10 +85,10 @@ west edge and ``rst_smp_n`` near its south end. On the east edge the 68 host
 link pins stand level with the packet units' fence, with clk_sys, scan_clk,
 ``scan_en`` and ``rst_sys_n`` among them, and the scan pins take the rest of
 the edge. The table gives the span of each group by its distance from the
-south edge, as drawn (N), read from the routed DEF of run 38. The two host
+south edge, as drawn (N), read from the routed DEF of run 41. The two host
 link groups overlap, and the LEF abstract gives the position of every pin.
 
-.. list-table:: Pin positions (run 38, routed DEF)
+.. list-table:: Pin positions (run 41, routed DEF)
    :header-rows: 1
 
    * - Edge
@@ -97,27 +98,27 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - West
      - ``smp_i[9:0]``, ``smp_q[9:0]``
      - 20
-     - 1232.5 to 1259.7
+     - 1233.9 to 1261.1
    * - West
      - ``clk_smp``, ``rst_smp_n``
      - 2
-     - 632.1, 20.7
+     - 632.1, 83.3
    * - East
      - ``host_rx_data[31:0]``, ``host_rx_valid``, ``host_rx_ready``
      - 34
-     - 500.8 to 730.7
+     - 500.8 to 661.3
    * - East
      - ``host_tx_data[31:0]``, ``host_tx_valid``, ``host_tx_ready``
      - 34
-     - 530.7 to 704.8
+     - 566.1 to 719.8
    * - East
      - ``scan_in[15:0]``
      - 16
-     - 16.7 to 492.7
+     - 11.2 to 491.3
    * - East
      - ``scan_out[15:0]``
      - 16
-     - 768.7 to 1251.5
+     - 801.4 to 1252.9
    * - East
      - ``clk_sys``, ``scan_clk``, ``scan_en``, ``rst_sys_n``
      - 4
@@ -125,7 +126,7 @@ link groups overlap, and the LEF abstract gives the position of every pin.
    * - East
      - ``scan_mode``
      - 1
-     - 57.5
+     - 109.1
 
 Clocks
 ------
@@ -161,16 +162,18 @@ Insertion delays
 ~~~~~~~~~~~~~~~~
 
 Each clock passes a line of buffers from its pin to its controller and then
-a tree to the registers. For the chip's clock balancing, each clock pin of
-the block is a sink with the insertion delay below: the chip's tree should
-bring the clock to the block's pin that much earlier than to the registers
-of a neighbour that shares a port path with the block. The figures are the
-arrival of the rising edge at the clock pins of the block's registers,
-counted from the block's clock pin. Early and late include the 5% on-chip
-variation of the SDC, and the mean and latest are taken midway between the
-two. The mean is what the port budgets count from.
+a tree to the registers. In the tree, the buffers of early subtrees may be
+smaller cells than the rest, and some leaves may be clock delay cells, as
+Floorplan and clocking, Clock trees describes. For the chip's clock
+balancing, each clock pin of the block is a sink with the insertion delay
+below: the chip's tree should bring the clock to the block's pin that much
+earlier than to the registers of a neighbour that shares a port path with
+the block. The figures are the arrival of the rising edge at the clock pins
+of the block's registers, counted from the block's clock pin. Early and late
+include the 5% on-chip variation of the SDC, and the mean and latest are
+taken midway between the two. The mean is what the port budgets count from.
 
-.. list-table:: Insertion delay in ns (run 38, ``make handoff_sdc``)
+.. list-table:: Insertion delay in ns (run 41, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -182,25 +185,25 @@ two. The mean is what the port budgets count from.
      - ff mean / latest
    * - func, capture
      - clk_smp
-     - 18,682
-     - 3.941 / 4.356
-     - 4.148 / 4.337
-     - 1.442 / 1.594
-     - 1.518 / 1.582
+     - 18,683
+     - 3.993 / 4.413
+     - 4.203 / 4.325
+     - 1.453 / 1.606
+     - 1.530 / 1.580
    * - func, capture
      - clk_sys
      - 1,880
-     - 3.885 / 4.293
-     - 4.089 / 4.272
-     - 1.415 / 1.564
-     - 1.490 / 1.550
+     - 3.878 / 4.286
+     - 4.082 / 4.222
+     - 1.400 / 1.547
+     - 1.473 / 1.524
    * - shift
      - scan_clk
-     - 20,552
-     - 3.949 / 4.364
-     - 4.157 / 4.354
-     - 1.463 / 1.617
-     - 1.540 / 1.609
+     - 20,553
+     - 3.953 / 4.369
+     - 4.161 / 4.295
+     - 1.453 / 1.606
+     - 1.529 / 1.585
 
 The same cells stand in the clock path in func and capture, so the two modes
 have the same figures. In shift, scan_clk reaches the registers of both
@@ -210,16 +213,16 @@ hand-off figures.
 The own clock check reads the same kind of extraction (the kit's rules at
 each corner, with its via resistance) but takes each register's late
 arrival, with the SDC's 5% late derate, against the specification's 4.5 ns
-insertion budget. On this layout it puts the latest register at 4.554 ns
-(clk_smp) and 4.486 ns (clk_sys) in func and capture and at 4.572 and
-4.445 ns in shift. clk_smp is over the budget in every mode, and clk_sys
-is within it. Skew is 0.806 ns (clk_smp) and 0.820 ns (clk_sys) against
-0.6 ns, and 0.808 and 0.816 ns in shift. In shift the first and last
-registers of the 16 chains see scan_clk within 0.716 ns of each other,
-within the 0.8 ns target (own clock check, run 38). The clk_smp insertion
+insertion budget. On this layout it puts the latest register at 4.541 ns
+(clk_smp) and 4.433 ns (clk_sys) in func and capture and at 4.510 and
+4.372 ns in shift. clk_smp is over the budget in every mode, and clk_sys
+is within it. Skew is 0.696 ns (clk_smp) and 0.726 ns (clk_sys) against
+0.6 ns, and 0.693 and 0.720 ns in shift. In shift the first and last
+registers of the 16 chains see scan_clk within 0.775 ns of each other,
+within the 0.8 ns target (own clock check, run 41). The clk_smp insertion
 and both skews are open and stand in the pending list (README, Status). At
-ff every clock target is met: insertion 1.661 and 1.627 ns, skew 0.302 and
-0.295 ns, scan ports within 0.283 ns.
+ff every clock target is met: insertion 1.659 and 1.600 ns, skew 0.278 and
+0.273 ns, scan ports within 0.296 ns.
 
 Port timing
 -----------
@@ -276,15 +279,15 @@ register, since every flop takes its D input while scan_en is low.
 
 The hand-off SDC has one file for each mode and corner, to be read with the
 block's netlist and the parasitics of that corner. It takes the clocks as
-ideal at the block's pins and propagated inside. Its port delays therefore carry the insertion delay as a
-number: an input delay is the budget plus the insertion delay, and an output
-delay the budget less it, with the late insertion for ``-max`` and the early
-one for ``-min``. The project's own SDC counts the same budgets from the
-register nearest the mean arrival. Compared once on run 6 at ss in func
-mode, that register's arrival and the mean differed by less than 1 ps for
-both fast clocks.
+ideal at the block's pins and propagated inside. Its port delays therefore
+carry the insertion delay as a number: an input delay is the budget plus the
+insertion delay, and an output delay the budget less it, with the late
+insertion for ``-max`` and the early one for ``-min``. The project's own SDC
+counts the same budgets from the register nearest the mean arrival. Compared
+once on run 6 at ss in func mode, that register's arrival and the mean
+differed by less than 1 ps for both fast clocks.
 
-.. list-table:: Port delays of the hand-off SDC in ns (run 38, ``make handoff_sdc``)
+.. list-table:: Port delays of the hand-off SDC in ns (run 41, ``make handoff_sdc``)
    :header-rows: 1
 
    * - Mode
@@ -293,32 +296,32 @@ both fast clocks.
      - ff -max / -min
    * - func, capture
      - ``smp_i``, ``smp_q`` (input)
-     - 8.356 / 3.941
-     - 5.594 / 1.442
+     - 8.413 / 3.993
+     - 5.606 / 1.453
    * - func, capture
      - host inputs
-     - 8.793 / 3.885
-     - 6.064 / 1.415
+     - 8.786 / 3.878
+     - 6.047 / 1.400
    * - func, capture
      - host outputs
-     - 0.707 / -3.885
-     - 3.436 / -1.415
+     - 0.714 / -3.878
+     - 3.453 / -1.400
    * - func, capture
      - ``scan_out[13:0]``
-     - -2.356 / -3.941
-     - 0.406 / -1.442
+     - -2.413 / -3.993
+     - 0.394 / -1.453
    * - func, capture
      - ``scan_out[15:14]``
-     - -2.293 / -3.885
-     - 0.436 / -1.415
+     - -2.286 / -3.878
+     - 0.453 / -1.400
    * - shift
      - every input but the clocks, resets, ``scan_en`` and ``scan_mode``
-     - 20.364 / 3.949
-     - 17.617 / 1.463
+     - 20.369 / 3.953
+     - 17.606 / 1.453
    * - shift
      - every output
-     - 11.636 / -3.949
-     - 14.383 / -1.463
+     - 11.631 / -3.953
+     - 14.394 / -1.453
 
 Power-on and resets
 -------------------
@@ -404,7 +407,7 @@ chain needs a lockup latch. The controllers' own flops and the first stage
 of each synchronizer are not in any chain. The hand-off netlist comes with
 the list of every chain's flops in order.
 
-.. list-table:: Scan chains (run 38, ``scan_chains.csv`` of the hand-off views)
+.. list-table:: Scan chains (run 41, ``scan_chains.csv`` of the hand-off views)
    :header-rows: 1
 
    * - Chains
@@ -414,7 +417,7 @@ the list of every chain's flops in order.
    * - 0 to 13
      - clk_smp
      - 1,333 or 1,334
-     - 18,664
+     - 18,665
    * - 14 and 15
      - clk_sys
      - 930 and 931
@@ -441,34 +444,34 @@ A test runs as follows:
 The window of step 4 follows from the block's own delays at both corners.
 A change of ``scan_en`` must reach each mux select while scan_clk is low
 there, and every scan enable before the first shift edge after a capture
-reaches that register. The table gives the delays from the pins in run 38
+reaches that register. The table gives the delays from the pins in run 41
 (``make scan_enable_paths``, shift mode, on the kit's extraction of each
 corner as the own checks read it). The mux select follows scan_en 1.1 to
-3.6 ns after its change, later than scan_clk's edges reach the muxes, so
+3.5 ns after its change, later than scan_clk's edges reach the muxes, so
 the window may open at scan_clk's fall. The latest scan enables set its
-end: at ss the last of them sees scan_en 5.79 ns after the pin, while their
-registers' first shift edge arrives from 3.63 ns after scan_clk's rise.
-With setup and clock uncertainty, timing sign-off leaves 0.52 ns of slack
-on the window's end at ss (run 38).
+end: at ss the last of them sees scan_en 5.91 ns after the pin, while their
+registers' first shift edge arrives from 3.65 ns after scan_clk's rise.
+With setup and clock uncertainty, timing sign-off leaves 0.44 ns of slack
+on the window's end at ss (run 41).
 
-.. list-table:: scan_en and scan_clk from the pins, in ns (run 38, ``make scan_enable_paths``)
+.. list-table:: scan_en and scan_clk from the pins, in ns (run 41, ``make scan_enable_paths``)
    :header-rows: 1
 
    * - Corner
      - scan_clk at the muxes, rise / fall
      - scan_en at the mux selects
-     - scan_en at the 20,525 scan enables
+     - scan_en at the 20,526 scan enables
      - scan_clk at their registers
    * - ss
-     - 1.388 to 1.544 / 1.255 to 1.398
-     - 3.124 to 3.595
-     - 1.591 to 5.794
-     - 3.629 to 4.572
+     - 1.375 to 1.533 / 1.241 to 1.384
+     - 2.952 to 3.477
+     - 1.774 to 5.910
+     - 3.652 to 4.510
    * - ff
-     - 0.528 to 0.588 / 0.476 to 0.531
-     - 1.116 to 1.293
-     - 0.601 to 2.280
-     - 1.334 to 1.689
+     - 0.523 to 0.584 / 0.470 to 0.525
+     - 1.071 to 1.244
+     - 0.687 to 2.321
+     - 1.324 to 1.664
 
 The hand-off SDC of shift and capture carries the window as it stands at
 the pins: ``set_input_delay -clock scan_clk -max -3.0`` and ``-min -20.0``,
@@ -490,15 +493,15 @@ pattern generation should treat a register fed across a crossing as unknown
 in capture.
 
 The controller simulation of the routed netlist shows the capture with the
-delays of the layout. In run 38 it passes with scan_en at both edges of
+delays of the layout. In run 41 it passes with scan_en at both edges of
 its window and fails with a change moved outside them (tests, Clock
-controllers). The figures below are run 38's. Each controller gives two
+controllers). The figures below are run 41's. Each controller gives two
 full pulses in each of two captures and follows scan_clk in shift, at both
 corners. With delays, the first capture pulse leaves a controller 34.4 to
 39.6 ns after ``scan_en`` falls at the pin, depending on the corner, the
 phase of the fast clock and where in its window ``scan_en`` falls.
 
-.. list-table:: Controller output behind the edge at the clock pin in ns (run 38, ``make handoff_occ_sim``)
+.. list-table:: Controller output behind the edge at the clock pin in ns (run 41, ``make handoff_occ_sim``)
    :header-rows: 1
 
    * - Controller
@@ -508,24 +511,24 @@ phase of the fast clock and where in its window ``scan_en`` falls.
      - Shift rise / fall
    * - ``u_occ_smp``
      - ss
-     - 4.662 of 8.928
-     - 1.620 / 1.818
-     - 1.645 / 1.770
+     - 4.661 of 8.928
+     - 1.672 / 1.869
+     - 1.643 / 1.763
    * - ``u_occ_sys``
      - ss
-     - 5.225 of 10.0
-     - 1.605 / 1.830
-     - 1.559 / 1.711
+     - 5.222 of 10.0
+     - 1.625 / 1.847
+     - 1.561 / 1.707
    * - ``u_occ_smp``
      - ff
-     - 4.544 of 8.928
-     - 0.567 / 0.647
-     - 0.594 / 0.636
+     - 4.545 of 8.928
+     - 0.587 / 0.668
+     - 0.592 / 0.631
    * - ``u_occ_sys``
      - ff
      - 5.090 of 10.0
-     - 0.559 / 0.649
-     - 0.556 / 0.609
+     - 0.562 / 0.652
+     - 0.556 / 0.605
 
 Power
 -----
@@ -534,28 +537,28 @@ uqrx has one supply net (VDD) and one ground net (VSS) at 1.8 V, and the
 SRAMs' supply pins join them. The block's supply pins are the ends of its
 met5 straps on the west and east die edges, where the chip's grid connects.
 These are the feed points with which the block's IR drop is judged. The
-routed DEF of run 38 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
+routed DEF of run 41 has 45 met5 straps on VDD and 46 on VSS, 1.6 um wide at
 a pitch of 27.2 um per net, which gives 90 feed points on VDD and 92 on VSS.
 
-Power and IR drop come from the sign-off command's whole run in run 38,
+Power and IR drop come from the sign-off command's whole run in run 41,
 which takes the power of its workload in func mode at tt.
 
-.. list-table:: Power (run 38, sign-off run)
+.. list-table:: Power (run 41, sign-off run)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power of one block (estimate)
-     - 298 mW (clock network 69 mW, SRAMs 90 mW)
+     - 291 mW (clock network 61 mW, SRAMs 90 mW)
    * - Static IR drop in the block (estimate)
-     - 1.80% of 1.8 V (32.4 mV) at worst, from the feed points
+     - 1.76% of 1.8 V (31.7 mV) at worst, from the feed points
    * - Left to the chip's grid up to the feed points
-     - 1.20% of 1.8 V (21.6 mV) on each rail
+     - 1.24% of 1.8 V (22.3 mV) on each rail
 
 The limit is 3% of the supply on each rail, and the drops of the chip's grid
-and of the block add. With 1.80% taken inside the block, the chip's grid
+and of the block add. With 1.76% taken inside the block, the chip's grid
 must keep its own drop from the supply pads to the block's feed points within
-the remaining 1.20%, with both instances drawing their current. The block's
+the remaining 1.24%, with both instances drawing their current. The block's
 figure rests on the SRAMs' typical-only models and is an estimate.
 
 Hand-off views
@@ -564,11 +567,11 @@ Hand-off views
 ``make handoff`` builds every view from the routed and filled layout into
 ``build/handoff``, and none is committed. Each target below can also be made
 alone. Every hand-off figure on this page comes from the views that
-``make handoff`` built in run 38. On that build the LEF check, the arc
-comparison (8.3 ps at worst), the netlist check, the SDC check and the three
-controller simulations of the hand-off netlist, with its 130 antenna
-diodes, passed. The four select checks of the SDC check had 0.403 and
-0.486 ns of setup at ss and 0.479 and 0.439 ns of hold at ff. Every bad
+``make handoff`` built in run 41. On that build the LEF check, the arc
+comparison (5.2 ps at worst), the netlist check, the SDC check and the three
+controller simulations of the hand-off netlist, with its 87 antenna
+diodes, passed. The four select checks of the SDC check had 0.510 and
+0.544 ns of setup at ss and 0.423 and 0.402 ns of hold at ff. Every bad
 input failed as it should: the SDC check's five (a file that sources
 another, an unknown port, scan_en early, no hold multicycle path and the
 flow's netlist), the controller simulation's six (the late selects, the
@@ -590,10 +593,10 @@ pulse of either controller and writes the SDC and the SDF with the layout
 tool's timer, where the first views of run 14 used the standalone timer.
 Rerun so on the same layout, ``make handoff_sdc`` and
 ``make handoff_occ_sim`` passed, and the two timers gave insertion delays
-within 4 ps of each other (func, ss). In run 38 this bad input failed as it
+within 4 ps of each other (func, ss). In run 41 this bad input failed as it
 should, with 14 errors, seven on each controller, as in run 27. Since
 scan_clk now runs through each capture, the late selects let a scan_clk
-pulse through both controllers in both captures, high for 12.2 to 20.2 ns,
+pulse through both controllers in both captures, high for 12.0 to 20.2 ns,
 and each controller also gave a short phase and missed a shift edge.
 
 .. list-table:: Hand-off views
@@ -636,12 +639,12 @@ and each controller also gave a short phase and missed a shift edge.
        and ff (``build/ownchecks/crossings.txt``)
      - ``make crossing_report``
 
-The SDC and the controller simulation of run 38 took their delays from the
-hand-off SPEF of their corner, ss or ff. Run 38 wrote its crossing report
-into ``build/ownchecks``, where every crossing passes, with 4.225 ns of data
-slack at worst (I symbol FIFO, ss). ``make crossing_table`` copies a run's
-report into ``runs/crossings.txt``. The copy there is still run 27's, of
-release 1.2's layout, and run 38's stands in its build only.
+The SDC and the controller simulation of run 41 took their delays from the
+hand-off SPEF of their corner, ss or ff. Run 41 wrote its crossing report
+into ``build/ownchecks``, where every crossing passes, with 4.878 ns of data
+slack at worst (Q symbol FIFO, ss). ``make crossing_table`` copies a run's
+report into ``runs/crossings.txt``. The committed copy there is run 38's,
+and run 41's stands in its build only.
 
 Estimates
 ---------
