@@ -381,14 +381,16 @@ Bins
 
 Each bin b rotates the derotated sample by its own NCO, with word
 (b - 1) x bin_step, using the same table and arithmetic as the carrier
-derotator. The bin NCOs' halves and carry are 0 in the second cycle of the
-replica's free run, at a repeated search as at a fresh one, and a strobe in
-the first cycle of that run counts as one of its HYPOTHESES strobes. Every
-bin sees the derotated sample through the same number of register stages. A bin
-correlator combines the derotated sample of cycle t - D with the replica's
-taps of cycle t, where D = 6 and a tracking channel combines the sample of
-cycle t with its own chips of cycle t. A code found at tap h is therefore h
-half-chips behind the replica, D samples earlier.
+derotator. A bin rotates the derotated sample of cycle s by the table entry
+of its NCO's upper half in cycle s + 2. The bin NCOs' halves and carry are 0
+in the second cycle of the replica's free run, at a repeated search as at a
+fresh one, and a strobe in the first cycle of that run counts as one of its
+HYPOTHESES strobes. Every bin sees the derotated sample through the same
+number of register stages. A bin correlator combines the derotated sample
+of cycle t - D with the replica's taps of cycle t, where D = 6 and a tracking
+channel combines the sample of cycle t with its own chips of cycle t. A code
+found at tap h is therefore h half-chips behind the replica, D samples
+earlier.
 
 Each bin has HYPOTHESES complex correlators, one per tap, with 22-bit sums. A
 dwell is 128 << dwell_code consecutive samples. At the end of a dwell all
