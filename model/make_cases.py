@@ -31,6 +31,9 @@ WEIGHTED_POWER_RATIO = 128
 REPLICA_LEVEL = 400
 REPLICA_PERIODS = 153
 REPLICA_OFFSET = 1 << 24
+TABLE_LEVELS = (452, 120)
+TABLE_RATE = 1 << 26
+TABLE_BIN_STEP = 1 << 23
 
 
 def write(name, rows):
@@ -58,6 +61,8 @@ CODES = [
                          "code_length": 1}),
     ("63-chip m-sequence, x^6 + x^5 + 1", code_fields((0, 5), 6, 63)),
     ("x^6 + x + 1 cut to 32 chips", dict(code_fields((0, 1), 6, 63), code_length=32)),
+    ("alternating chips", {"taps_a": 0, "taps_b": 0, "gold": 0, "seed_a": 2, "seed_b": 0,
+                           "code_length": 2}),
 ]
 
 
@@ -261,6 +266,92 @@ def write_replica():
     write("replica.hex", rows)
 
 
+def quarter_wave_table(quarter):
+    """Sine and cosine tables built from the 65 entries of a quarter wave."""
+    sine = []
+    for k in range(256):
+        magnitude = quarter[64 - k % 64] if k & 64 else quarter[k % 64]
+        sine.append(-magnitude if k & 128 else magnitude)
+    return sine, sine[64:] + sine[:64]
+
+
+def rotate_with(sine, cosine, xi, xq):
+    """The rotation of the derotator and the bins, with the table entries given."""
+    return (np.clip((xi * cosine + xq * sine) >> 7, -512, 511),
+            np.clip((xq * cosine - xi * sine) >> 7, -512, 511))
+
+
+def table_weights(hypotheses):
+    """Replica signs at each tap, summed over the dwell samples that each bin rotates by each table entry."""
+    samples = m.dwell_samples(5)
+    signs = 1 - 2 * np.asarray(generator(CODES[8][1]).chips(2), dtype=np.int64)
+    positions = m.first_dwell_positions(TABLE_RATE, hypotheses, samples)
+    taps = signs[((positions[None, :] - np.arange(hypotheses)[:, None]) // 2) % len(signs)]
+
+    # The replica's NCO holds in the free run's first cycle and a bin NCO is 0 in its second, so
+    # both stand at step n in cycle n + 1. The dwell begins at the step after the HYPOTHESES-th
+    # strobe, and the taps of cycle t meet the sample of cycle t - D, rotated by the bin's entry
+    # of cycle t - D + 2.
+    _, strobes = m.nco_sequence(TABLE_RATE, ((hypotheses + 1) << 32) // TABLE_RATE + samples)
+    first = np.flatnonzero(strobes)[hypotheses - 1] + 1
+    steps = hypotheses + np.concatenate([[0], np.cumsum(strobes[first:first + samples - 1])])
+    if not np.array_equal(steps, positions):
+        sys.exit(f"table case: the dwell's start disagrees with the model's replica at HYPOTHESES {hypotheses}")
+    weights = np.zeros((m.BINS, hypotheses, 256), dtype=np.int64)
+    for b in range(m.BINS):
+        upper, _ = m.nco_sequence((b - 1) * TABLE_BIN_STEP, first + samples)
+        index = upper[first - m.SEARCH_DELAY + 2:][:samples] >> 8
+        np.add.at(weights[b], (np.arange(hypotheses)[:, None], index[None, :]), taps)
+    return weights
+
+
+def table_peaks(hypotheses, tables):
+    """Peak energy, bin and address of the table case for each (sine, cosine) pair.
+
+    The carrier word stays 0, so the derotator uses entry 0 of the same table.
+    """
+    sine = np.array([table[0] for table in tables], dtype=np.int64)
+    cosine = np.array([table[1] for table in tables], dtype=np.int64)
+    yi, yq = rotate_with(sine[:, 0], cosine[:, 0], *TABLE_LEVELS)
+    ri, rq = rotate_with(sine, cosine, yi[:, None], yq[:, None])
+    weights = table_weights(hypotheses)
+    energies = m.energy(weights @ ri.T, weights @ rq.T, 5, 0)
+    return [m.peak_scan([m.EnergyRam(energies[b, :, column]) for b in range(m.BINS)], hypotheses)
+            for column in range(len(tables))]
+
+
+def write_table():
+    """Peak of constant levels against the alternating code, with bin 3 one table index a sample.
+
+    Bin 3 reads every entry of the table 16 times in the dwell, and the replica is a square
+    wave of the same period, so each entry weighs in the peak. The check covers every table
+    with one of the 65 quarter-wave entries one LSB up or down (130 tables, counting the
+    five that a 7-bit magnitude cannot hold), at every HYPOTHESES from 16 to 56.
+    """
+    quarter = m.SINE[:65]
+    if quarter_wave_table(quarter) != (m.SINE, m.COSINE):
+        sys.exit("table case: the model's table is not its quarter wave folded")
+    faults = []
+    for entry in range(65):
+        for error in (1, -1):
+            faulty = list(quarter)
+            faulty[entry] += error
+            faults.append((f"entry {entry} {error:+d}", quarter_wave_table(faulty)))
+    rows = [(TABLE_LEVELS[0], "I level"), (TABLE_LEVELS[1], "Q level"),
+            (TABLE_RATE, "I rate word of the alternating code"), (TABLE_BIN_STEP, "bin_step")]
+    for hypotheses in range(16, 57):
+        peaks = table_peaks(hypotheses, [(m.SINE, m.COSINE)] + [table for _, table in faults])
+        if peaks[0][1] != 3:
+            sys.exit(f"table case: the peak is in bin {peaks[0][1]} at HYPOTHESES {hypotheses}")
+        missed = [name for (name, _), peak in zip(faults, peaks[1:]) if peak == peaks[0]]
+        if missed:
+            sys.exit(f"table case: at HYPOTHESES {hypotheses} the peak does not tell {', '.join(missed)}")
+        energy, peak_bin, address = peaks[0]
+        rows += [(energy, f"HYPOTHESES {hypotheses}: peak energy"), (peak_bin, f"HYPOTHESES {hypotheses}: peak bin"),
+                 (address, f"HYPOTHESES {hypotheses}: peak address")]
+    write("table.hex", rows)
+
+
 def big_prompt(angle, axis):
     """A prompt component far beyond saturation, with the sign of the signal's axis at this angle."""
     return (1 << 22) if (math.cos(angle) if axis == 0 else math.sin(angle)) > 0 else -(1 << 22)
@@ -349,4 +440,5 @@ if __name__ == "__main__":
     write_bins()
     write_carrier()
     write_replica()
+    write_table()
     write_noise()
