@@ -652,7 +652,7 @@ module uqrx_tb;
   // Configuration
 
   logic [31:0] cfg [REGISTERS];
-  logic [31:0] code_words [40];
+  logic [31:0] code_words [45];
   int          handoff_values [16];
   int          hypotheses = 48;
 
@@ -1791,6 +1791,7 @@ module uqrx_tb;
     logic [31:0] tone [5];
     logic [31:0] peaks [14];
     logic [31:0] replica [126];
+    logic [31:0] table_peaks [127];
     int row;
     longint low;
     longint high;
@@ -1800,6 +1801,7 @@ module uqrx_tb;
     $readmemh("tests/cases/tone.hex", tone);
     $readmemh("tests/cases/bins.hex", peaks);
     $readmemh("tests/cases/replica.hex", replica);
+    $readmemh("tests/cases/table.hex", table_peaks);
     low = noise[3 + 2 * (hypotheses - 16)];
     high = noise[4 + 2 * (hypotheses - 16)];
 
@@ -1935,6 +1937,27 @@ module uqrx_tb;
                     first_state, first_energy, first_bin, first_phase, replica[row], replica[row + 1]));
     if (!replica[row + 2])
       $display("note: at HYPOTHESES %0d a replica started 1/256 half-chip ahead gives the same peak", hypotheses);
+
+    // Every table entry through bin 3, with constant levels against the alternating code
+    reset_smp();
+    row = 4 + 3 * (hypotheses - 16);
+    set_code(0, 8);
+    set_source_code(0, 5);
+    set_source_code(1, 5);
+    set_field(RATE, 0, table_peaks[2]);
+    set_field(BIN_STEP, 0, table_peaks[3]);
+    set_field(THRESHOLD, 0, table_peaks[row]);
+    source.set_channel(0, cfg[10], 0, table_peaks[0]);
+    source.set_channel(1, cfg[18], 0, table_peaks[1]);
+    write_registers(0, REGISTERS);
+    plan_search();
+    send_start();
+    wait_acquisition();
+    check(first_state == 2 && first_energy == table_peaks[row] && first_bin == table_peaks[row + 1] &&
+          first_phase == table_peaks[row + 2],
+          $sformatf("sine table through bin 3: acq_state %0d energy %0d bin %0d phase %0d, expected 2, %0d, %0d, %0d",
+                    first_state, first_energy, first_bin, first_phase, table_peaks[row], table_peaks[row + 1],
+                    table_peaks[row + 2]));
   endtask
 
   task automatic run_outer_bin();
